@@ -30,7 +30,7 @@ synchronous to ``pix_clk``; ring ports are synchronous to ``ring_clk``.
 Port                        Dir   Width  Function
 =========================== ===== ====== ==========================================
 pix_clk                     in    1      pixel clock, 1.0625 GHz
-pix_rst_n                   in    1      pixel-domain reset, active low, asynchronous
+pix_rst_n                   in    1      pixel-domain reset, active low, section 9
 out{p}_data                 out   144    port p pixels, lane l in [36l+35:36l]
 out{p}_valid                out   1      port p group valid
 out{p}_line                 out   1      first group of an active line
@@ -43,7 +43,7 @@ load_axis_tlast             in    1      last beat of a packet
 load_axis_tdest             in    3      destination memory and port
 load_axis_tready            out   1      stream ready
 ring_clk                    in    1      ring clock, 100 MHz
-ring_rst_n                  in    1      ring-domain reset, active low, asynchronous
+ring_rst_n                  in    1      ring-domain reset, active low, section 9
 ring_in_data                in    8      ring byte in
 ring_in_valid               in    1      ring byte valid
 ring_out_data               out   8      ring byte out
@@ -54,7 +54,9 @@ scan_out                    out   72     scan chain outputs
 =========================== ===== ====== ==========================================
 
 Here p is 0 to 3. A pixel is ``{R, G, B}`` with R in bits [35:24], G in [23:12]
-and B in [11:0], each a 12-bit code.
+and B in [11:0], each a 12-bit code. The pin-order file fixes the position of
+every pin. On the south edge it interleaves ``out{p}_data`` bit by bit across
+the four ports, so lane l of every port lies in quarter l of the edge.
 
 1.2 Ports of render_tile
 ------------------------
@@ -201,7 +203,8 @@ edge S + 2, and then adds one to the line count. A line strobe with the line
 count at ``V_ACTIVE`` or above starts nothing.
 
 Group n of line y carries pixels x = 4n to 4n + 3; lane l carries x = 4n + l.
-The group whose read is issued at edge R is loaded into the output port
+The group whose read is issued at edge R (the edge at which the pattern memory
+samples its read address) is loaded into the output port
 register at edge ``R + RENDER_LATENCY``, where ``RENDER_LATENCY`` is
 ``5 + TILE_LATENCY`` (24). So group 0 of a line appears after edge
 ``S + 2 + RENDER_LATENCY``.
@@ -268,7 +271,8 @@ is busy from the first byte of a packet until the last byte of its response
 or forwarded copy has been sent; a packet whose first byte arrives while the
 node is busy is dropped whole. The controller therefore keeps one packet at a
 time on the ring. A response leaves the node within 16 ring cycles of the
-request's last byte.
+request's last byte, or within 48 when the access waits for a load of its
+port (section 8).
 
 5.2 Register map
 ----------------
@@ -474,7 +478,9 @@ packet may have been cut. Software that was sending no packet sends a
 one-beat packet with tlast to close it.
 
 ``pix_rst_n`` must stay low for at least 8 cycles of ``pix_clk``, with the
-clock running.
+clock running. The ring domain does not see the pixel reset, which can be
+shorter than one ring cycle. The pixel half of the handshake answers
+NOT_READY while it lasts.
 
 9.2 Ring reset
 --------------

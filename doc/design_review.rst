@@ -1,0 +1,105 @@
+.. ===========================================================================
+.. design_review.rst : architecture review findings and their fixes
+.. ===========================================================================
+
+===============================
+HDR Renderer Design Review
+===============================
+
+1 Findings
+==========
+
+The architecture was reviewed before design work by reviewers who had no
+part in it. They worked concrete cases through the plan and reported only
+faults that they could show. The first review gave R1 to R10 and a second
+gave S1 to S4. Each finding is listed below with its failing case, its
+severity, the fix in the design and the test or run that covers it. Section
+numbers refer to the HDR Renderer Interface Specification.
+
+==== ======== ============================================== ============================================ ==============================
+ID   Severity Failing case                                   Fix                                          Covered by
+==== ======== ============================================== ============================================ ==============================
+R1   high     A ring write is in flight with the request     The pixel half of the handshake is reset by  Top testbench: pixel reset
+              toggle at 1 when pix_rst_n is pulsed alone.    the ring reset as the pixel domain sees it.  alone in each cycle of a ring
+              The pixel half's toggle is cleared, so after   During a pixel reset it answers each request write and of a ring read.
+              release it sees a new request and performs the with NOT_READY and touches no register
+              write a second time, and the toggles then      (Interface Specification, section 9.2).
+              agree, so nothing reports it.
+R2   high     A tready that depends on tdest has 941 - 425 - A two-entry buffer with a registered tready  Sign-off timing of the
+              425 - 28 = 63 ps inside the block, less than a that means not full. The oldest beat is      load_axis ports at 425 ps. Top
+              buffer and the port driver. A registered       written when its own memory is free (section testbench: stream loads during
+              tready that falls on any memory read stalls    7).                                          other ports' active video,
+              the stream through all of active video once                                                 back-pressure, a beat for a
+              the four ports' reads cover every cycle.                                                    busy memory.
+R3   high     One pattern word served four cycles, so its    The raster reads the pattern memory in every Top testbench: latency on all
+              groups reached the port register 24, 25, 26    active cycle, so each group has its own read 16 lanes and all four groups
+              and 27 cycles after the read. The latency was  at a fixed latency before its output. The    of a word, equal to
+              not fixed, and five added stages would take    stream writes a pattern memory only in       RENDER_LATENCY.
+              the last group to 32, over 31.                 cycles without a read (sections 4.1 and 7).
+R4   medium   The kit's scan flops have no reset pin, so a   Each reset acts at a fixed edge after        Top testbench reset tests:
+              reset synchronizer can't assert                assertion and after release, with its clock  each reset alone and together
+              asynchronously. A rule of tready low while the running. The edges and each reset's minimum  at its minimum length, in
+              reset input is low fails for up to three       length are stated (section 9).               mid-traffic, with a transfer
+              cycles after assertion.                                                                     in the first cycle after
+                                                                                                          release. Four-state reset
+                                                                                                          simulation.
+R5   medium   Segments of two per octave chosen by the       The segment index is v for v < 2, otherwise  Model test. Tile testbench:
+              leading one give no segment for black (0) and  2p + v[p-1] with p the position of the       curve inputs 0, 1, 2, 3 and
+              leave one segment unreachable, so the model    leading one (section 2.4).                   65,535.
+              and the RTL would each guess for the commonest
+              value of a test pattern.
+R6   high     A circle needs dx squared, dy squared and e    Three multipliers per evaluator, with the    First synthesis cell count per
+              times k for each pixel. With two multipliers   scale operand clamped to the range of        evaluator. Tile testbench:
+              an evaluator draws circles at half rate, and   fractional coverage. They are counted before circle at full rate.
+              the third multiplier (700 to 2,000 cells a     OBJECTS is set.
+              slot) was missing from the size estimate.
+R7   medium   A sweep with its normal along the 8K diagonal  s, c0 and c1 are signed S15.8 and the normal Model test. Tile testbench:
+              has s = 8,811 at pixel (7679, 4319), beyond    is S1.22 (section 2.2).                      sweep at the far corner with
+              the 8,191.94 that 13.4 holds, and a falling                                                 negative normal components.
+              normal makes s negative.
+R8   high     Without a testbench of its own, the tile's     The tile has its own testbench.              The tile's own testbench, in
+              sign-off would simulate the top's bench over                                                the tile's sign-off
+              all sixteen copies, 448,000 cells at gate                                                   gate-level, coverage and
+              level, about three times the size at which a                                                mutant runs.
+              whole sign-off run has run out of memory on
+              the build machine.
+R9   medium   A tile run fed along whole M5 straps sees only The tile's run is fed only at the top's via  Tile sign-off IR run with its
+              rail drop, while at the top current enters the landings, and the top's M8 pitch over the    sources at the top's via
+              straps only at M8 via stacks 40 um apart. The  tiles is set so that the tile stays within   landings.
+              strap drop between stacks, about 1.4%, is      its 1%.
+              measured at neither level.
+R10  medium   With scan_en held at 1 in the layout flow the  The layout flow leaves scan_en free. Only    Sign-off hold in the shift
+              timer passes no clock through the clock gates, the sign-off modes set the case analysis.    mode at FF, at both levels.
+              so about 2,200 gated flops per tile get no
+              shift-mode hold repair, and sign-off then
+              finds the misses.
+S1   high     The top's IR run loaded only the memories (9.2 The top's run keeps sign-off's default,      Top sign-off IR run, and the
+              mW) and not the sixteen tiles (about 12 mW     which counts each hardened tile with its own tile power check (not built
+              each, an estimate), so its drop would pass at  run's power. A project check fails if any    yet).
+              less than a twentieth of the real current.     render_tile instance has zero power in the
+                                                             top's run.
+S2   high     An object that moves past the left or top edge Positions are signed S15.4 through motion,   Top testbench: motion past the
+              needs a negative position. With unsigned       loader, evaluators and model. Motion         left and top edges over
+              positions it wraps to the far side of the      saturates, and an object wholly off screen   several frames. Tile
+              raster.                                        stays where motion leaves it (sections 2.2   testbench: negative positions.
+                                                             and 6.1).
+S3   medium   A pixel reset cuts a stream packet. The loader After a pixel reset the stream loader        Top testbench: pixel reset in
+              starts again at beat 0, so the rest of the     discards beats up to and including the next  the middle of a packet.
+              packet is written from word 0 and the pattern  tlast, and software sends a one-beat packet
+              is shifted.                                    if none was open. After its reset the ring
+                                                             node takes no packet until it has seen a gap
+                                                             (sections 7 and 9).
+S4   medium   Software rewrites an object over several ring  Writes go to registers that reach the tiles  Top testbench: a half-written
+              accesses. A frame strobe between them loads an only at a full load after COMMIT. Motion     object set without COMMIT.
+              object of old and new words (new x0 with old   works on separate working positions, and an
+              x1) for a frame.                               access during a load waits until the load
+                                                             ends (sections 5.2, 6.1 and 8).
+==== ======== ============================================== ============================================ ==============================
+
+2 Status
+========
+
+Every fix above is part of the specification. None of the covering tests
+and runs has passed yet, and the tile power check of S1 is not built yet.
+A later change to the architecture is reviewed in the same way, and its
+findings are added here.

@@ -1,0 +1,197 @@
+.. ===========================================================================
+.. integration.rst : notes for placing the renderer in a chip
+.. ===========================================================================
+
+===============================
+HDR Renderer Integration Notes
+===============================
+
+1 Block
+=======
+
+The renderer is delivered as one hard macro, ``render_top``, with its
+sixteen ``render_tile`` copies inside. Its outline is planned at
+592.3 x 296.2 um, twice as wide as tall, with the long side south against the
+link layer. It uses every metal layer up to M9 (signals on M1 to M7, power on
+M8 and M9), so no chip wiring can cross it. The ports and their behaviour
+are given in the HDR Renderer Interface Specification, and the design in the
+HDR Moving-Pattern Renderer Specification.
+
+2 Hand-off Views
+================
+
+The views come from one clean run of the full build, which also writes the
+sign-off reports. They are listed below.
+
+=============== ============ =========== ============================================================
+View            render_tile  render_top  Contents
+=============== ============ =========== ============================================================
+GDS             yes          yes         final layout, the top with the tiles merged in
+LEF             yes          yes         abstract with pins, obstructions and supply pins
+Liberty         yes          yes         timing views at SS and FF, written from the final layout
+netlist         yes          yes         final Verilog netlist with the scan chains stitched
+SPEF            yes          yes         parasitics extracted from the final layout, per corner
+SDC             yes          yes         constraints of the func and shift modes
+pin-order file               yes         order of every south-edge pin, shared with the link layer
+stage table     yes                      worst routed setup slack per tile stage, with each cloned
+                                         register and its fanout before and after
+=============== ============ =========== ============================================================
+
+The Liberty views are written one corner to a session, because with
+several corners loaded every view gets the slow corner's clock-to-output.
+Their constraints leave out the port driving cells, which would otherwise be
+counted into every arc.
+
+3 Pins
+======
+
+The pins are placed by edge as listed below.
+
+====== ====================================================================== ======
+Edge   Pins                                                                   Count
+====== ====================================================================== ======
+south  out{p}_data, out{p}_valid, out{p}_line, out{p}_frame,                  668
+       link{p}_frame_strobe, link{p}_line_strobe, load_axis_*, pix_clk,
+       pix_rst_n
+west   ring_clk, ring_rst_n, ring_in_data, ring_in_valid, ring_out_data,      20
+       ring_out_valid
+north  scan_en, scan_in[71:0], scan_out[71:0]                                 145
+east   none                                                                   0
+====== ====================================================================== ======
+
+The south edge follows the link layer's pin order. The data pins interleave
+the four ports bit by bit, so lane l of every port lands in quarter l of the
+edge. Pins are on M5 on the south and north edges and on M4 on the west
+edge. The pin-order file gives the position of every south-edge pin, marks,
+strobes and stream included, and is the reference for the link layer's own
+pin placement. The stream pins are at the east end of the south edge and
+``pix_clk`` and ``pix_rst_n`` at its centre. The ring pins are on the west
+edge beside the strip.
+
+4 Clocks and Resets
+===================
+
+``pix_clk`` runs at 1.0625 GHz and ``ring_clk`` at 100 MHz, asynchronous to
+each other. In the shift mode both run at 100 MHz and ``scan_en`` is 1.
+
+``pix_rst_n`` and ``ring_rst_n`` are active low and independent, and may be
+asserted and released in any order. Each is synchronized inside the block,
+so its clock must run while it is low. The edges at which each reset acts
+and the minimum lengths are given in the Interface Specification, section 9.
+
+The link layer inserts its sync a fixed count after its strobe. The figures
+it needs are below.
+
+====================== ===================== ============================================================
+Figure                 Value at OBJECTS = 3  Definition
+====================== ===================== ============================================================
+RENDER_LATENCY         24 cycles             pattern-memory read to output port register
+strobe to first group  26 cycles             edge S that accepts a line strobe to the edge that loads
+                                             group 0 of the line, S + 2 + RENDER_LATENCY
+====================== ===================== ============================================================
+
+Both figures change if timing closure adds a register stage, so the link
+layer takes them from the release that it integrates.
+
+5 Timing at the Boundary
+========================
+
+The port budgets are external delays relative to ``pix_clk`` or
+``ring_clk`` at the block's pin. They are listed below.
+
+============ ========= ======== ======== ========================================
+Interface    Clock     Maximum  Minimum  Counterpart
+============ ========= ======== ======== ========================================
+out{p}_*     pix_clk   330 ps   0 ps     link layer input registers
+link{p}_*    pix_clk   330 ps   0 ps     link layer strobe registers
+load_axis_*  pix_clk   425 ps   0 ps     DMA fabric, in and out
+ring_*       ring_clk  4 ns     0 ns     neighbouring ring nodes
+scan_*       either    5 ns     0 ns     tester, shift mode at 100 MHz
+============ ========= ======== ======== ========================================
+
+The block is closed with every input driven by a BUFx4_ASAP7_75t_R and every
+output loaded with 5 fF. A stronger load or a weaker driver is outside the
+closed budget. The budgets take the clock at the block's pin and at the link
+layer as one edge, so any chip-level skew between the two comes out of the
+link layer's 330 ps. Setup is closed at SS, 0.63 V, 100 C and hold at SS and
+FF, with 28 ps and 8 ps of uncertainty.
+
+6 Power
+=======
+
+6.1 Supplies and load
+---------------------
+
+The block has one supply, VDD, and one ground, VSS, taken in on its M9
+straps. Every tile's current flows through the top's grid, so the tiles
+are part of the top's load. The load is listed below.
+
+================ ====== ============ =============== ============================================
+Load             Count  Each         Total           Basis
+================ ====== ============ =============== ============================================
+render_tile      16     about 12 mW  about 192 mW    estimate, to be measured by the tile's run
+pattern memory   4      1.5 mW       6.0 mW          fixed value, abstract SRAM view
+curve store      4      0.8 mW       3.2 mW          fixed value, abstract SRAM view
+top's own cells                      to be measured  the top's run
+block                                to be measured  the top's run
+================ ====== ============ =============== ============================================
+
+Power is taken from the testbench workloads at full rate. The tile's figure
+comes from its own run, with every object slot in use, and the top's run
+counts each of the sixteen copies with it.
+
+6.2 IR drop
+-----------
+
+The specification allows 3% static drop per rail, shared between the levels
+as below.
+
+============================================== ==================== ==========================
+Part of the path                               Share of the supply  Judged by
+============================================== ==================== ==========================
+chip grid down to the top's M9 pins            not included         chip integration
+M9 pins to the tile landings, strip and SRAMs  2%                   the top's sign-off run
+landings to the tile's cells                   1%                   the tile's sign-off run
+============================================== ==================== ==========================
+
+The top's run feeds each M9 strap along its whole length, so the chip's grid
+must meet every M9 strap of the block. Its own drop down to those straps is
+not part of the block's 3% and must be budgeted at chip level. The SRAMs
+count with the fixed values above, so the top's figure is an estimate until
+real memory views replace the abstract ones.
+
+7 Scan
+======
+
+The block has 72 full-scan chains on ``scan_in[71:0]`` and
+``scan_out[71:0]``, enabled by ``scan_en``. Each chain holds flops of one
+clock domain and is at most about 1,500 flops long. Sixty-four chains each
+pass through two tile chains, and eight hold the top's own flops. Every
+clock gate takes ``scan_en`` as its test enable. ``scan_en`` must be 0 in
+functional operation. The chain order is the one in the delivered netlist.
+
+8 What Is Not Signed Off
+========================
+
+The block is not signed off at this revision. The items below lie outside
+sign-off or rest on estimates.
+
+==================================== ================================================================
+Item                                 State
+==================================== ================================================================
+sign-off                             no level has passed a full sign-off run yet, so the block is not
+                                     signed off
+flat timing                          the top's sign-off times each tile through its Liberty view, so
+                                     paths across a tile's boundary are checked with both levels'
+                                     parasitics only by the project's flat timing script
+SRAM timing and power                the memories are abstract views with typical-only Liberty, so
+                                     their timing at SS and FF and their power are estimates
+dynamic IR drop and current density  not judged. Only the static drop is.
+antennas                             the kit has no antenna rules, so none are checked
+DRC                                  the kit's flow deck only, with no class of error beyond a stock
+                                     block's
+test patterns                        no ATPG has been run. The chains are checked by a shift
+                                     simulation alone.
+clock skew to the link layer         outside the block, taken from the link layer's share
+chip grid drop                       outside the block's 3%
+==================================== ================================================================
