@@ -58,6 +58,11 @@ and B in [11:0], each a 12-bit code. The pin-order file fixes the position of
 every pin. On the south edge it interleaves ``out{p}_data`` bit by bit across
 the four ports, so lane l of every port lies in quarter l of the edge.
 
+Scan chains 0 to 63 each pass through two chains of one tile, chains 64 to
+70 hold the top's own pixel-domain flops, and chain 71 holds the ring-domain
+flops, which ``ring_clk`` shifts. Every other chain is shifted by
+``pix_clk``.
+
 1.2 Ports of render_tile
 ------------------------
 
@@ -158,9 +163,11 @@ shift::
 ================
 
 The tile's tables are written over the cfg_ bus. A write takes one cycle:
-``cfg_write`` high with ``cfg_addr`` and ``cfg_data``; the word is stored at
-that edge. A write to an address that is not in the table below is ignored.
-The loader writes tables only while no active pixel is in the tile.
+``cfg_write`` high with ``cfg_addr`` and ``cfg_data``. The tile registers the
+bus at its pins, so the word is stored one edge after the edge that samples
+it. A write to an address that is not in the table below is ignored, and bits
+of a table word outside its listed fields are ignored. The loader writes
+tables only while no active pixel is in the tile.
 
 The table words are listed below.
 
@@ -181,8 +188,16 @@ Address        Word                         Fields
 0x47 + 8s      slot s SCALE                 [19:0]
 ============== ============================ ==================================
 
-Here i is 0 to 15, j is 0 to 31 and s is 0 to ``OBJECTS - 1``. A reset of
-the tile clears every table word to zero.
+Here i is 0 to 15, j is 0 to 31 and s is 0 to ``OBJECTS - 1``. The tile
+registers ``rst`` at its pin like the bus, and a reset clears every table
+word to zero one edge after the edge that samples ``rst`` high. If a reset
+and a write reach the tables at one edge, the reset takes effect and the
+write is lost.
+
+The tile's pipeline has no reset. ``out_pixel`` is defined from
+``TILE_LATENCY`` edges after the inputs are first defined. A pixel inside the
+tile while its tables change, by a write or a reset, may be computed from a
+mixture of old and new words.
 
 
 4 Raster and Pixel Ports
@@ -461,7 +476,7 @@ stream beat past the memory's end  accepted and dropped
 ``pix_rst_n`` passes a two-flop synchronizer. Counting edge 1 as the first
 edge of ``pix_clk`` that samples it low, the top's pixel logic is in reset
 after edge 3 and stays in reset until the third edge that samples it high.
-The tiles' ``rst`` follows two edges later. While the pixel logic is in
+The tiles' ``rst`` follows two edges later, and their tables clear one edge after that. While the pixel logic is in
 reset:
 
 - ``load_axis_tready`` is low, and no beat is accepted;
