@@ -1,0 +1,92 @@
+# =============================================================================
+# render_top.toml : sign-off of the renderer top level
+# =============================================================================
+
+include = "signoff/render_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/render_top/render_top.v"
+def   = "build/render_top/final.def"
+gds   = "build/render_top/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/render_top.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/render_top.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# The hardened tile, from its own hand-off views
+[[macro]]
+name = "render_tile"
+lef  = "build/render_tile/views/render_tile.lef"
+gds  = "build/render_tile/views/render_tile.gds"
+
+[macro.lib]
+slow    = "build/render_tile/views/render_tile_slow.lib"
+typical = "build/render_tile/views/render_tile_typical.lib"
+fast    = "build/render_tile/views/render_tile_fast.lib"
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into chains by the layout flow"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+# Shift mode comes first: every scan flop then takes its scan input, and
+# chains never leave their clock domain, so no crossing carries data.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["pix_rst_n", "ring_rst_n", "*request_toggle*", "*response_toggle*", "*u_ring_node*packet*",
+          "*u_ring_access*response_data*", "*u_ring_access*response_status*"]
+reason = "in shift mode every scan flop takes its scan input from its own clock domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["pix_rst_n", "ring_rst_n"]
+reason = "raw reset pins, each through two-flop synchronizers in the domains that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*request_toggle*", "*response_toggle*"]
+reason = "register-access request and response toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_ring_node*packet*"]
+reason = "request address, data and operation, held from before the request toggle until the response"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_ring_access*response_data*", "*u_ring_access*response_status*"]
+reason = "response data and status, held from before the response toggle until the next request"
