@@ -1,0 +1,950 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_top_cases.py : command and expected files of the top testbench
+# ============================================================================
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import curves  # noqa: E402
+from render_model import PORTS, RING_OK, Renderer, pack_pixel  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+COMMAND = "python3 model/gen_top_cases.py"
+
+# ============================================================================
+# Bench flags and limits
+# ============================================================================
+
+NONBLOCK = 1
+NOT_READY_OK = 2
+ALT_DATA = 4
+OPTIONAL = 8
+AFTER_HIT = 16
+BUSY_PAIR = 32
+
+RING_LIMIT = 16          # ring cycles from a request to its response
+RING_LIMIT_LOAD = 48     # the same while a load of the port may run
+RING_OP_CYCLES = 170     # fewest pixel cycles that a ring access takes
+RING_OP_BUDGET = 450     # most, for the watchdog
+FULL_LOAD_MAX = 256
+MOTION_LOAD_MAX = 64
+LOAD_SURE = 8            # cycles after a frame strobe in which a load surely runs
+VBLANK = 300
+LOST_LINE_STEP = 1       # a line strobe lost to a load still counts its line
+
+REG_CONTROL = 0x00
+REG_STATUS = 0x01
+REG_H_ACTIVE = 0x02
+REG_V_ACTIVE = 0x03
+REG_GAMUT = 0x04
+REG_CURVE = 0x05
+REG_PALETTE = 0x10
+REG_OBJECT = 0x40
+
+
+def address(port, offset):
+    return (port << 8) | offset
+
+
+def sext24(value):
+    return value & 0xFFFFFF
+
+
+# ============================================================================
+# Case builder
+# ============================================================================
+
+class Case:
+    """Command stream and expected groups of one bench run.
+
+    The builder keeps the reference model in step with the commands and
+    follows each port's raster, so that strobes get the outcome that the
+    specification gives them. Times are pixel cycles from the start; after a
+    blocking ring access the time is a lower bound.
+    """
+
+    def __init__(self, name, phase_ps, seed):
+        self.name = name
+        self.model = Renderer()
+        self.random = random.Random(seed)
+        self.commands = []
+        self.expected = [[] for _ in range(PORTS)]
+        self.strobes = [0] * PORTS
+        self.time = 0
+        self.budget = 0
+        self.line_count = [0] * PORTS
+        self.line_end = [-1] * PORTS
+        self.load_start = [-10 ** 9] * PORTS
+        self.load_max = [0] * PORTS
+        self.load_exact = [False] * PORTS
+        self.measure = [False] * PORTS
+        self.emit("phase %d" % phase_ps)
+
+    # ------------------------------------------------------------------
+    # Time
+    # ------------------------------------------------------------------
+
+    def emit(self, text):
+        self.commands.append(text)
+
+    def wait(self, cycles):
+        if cycles > 0:
+            self.emit("wait %d" % cycles)
+            self.time += cycles
+            self.budget += cycles
+
+    def blocked(self):
+        """A blocking ring access took an unknown time of at least RING_OP_CYCLES."""
+        self.time += RING_OP_CYCLES
+        self.budget += RING_OP_BUDGET
+        self.load_exact = [False] * PORTS
+
+    def load_state(self, port, edge):
+        """'running', 'ended' or 'unknown' for a strobe of PORT at EDGE."""
+        since = edge - self.load_start[port]
+        if since >= self.load_max[port] + 1:
+            return "ended"
+        if self.load_exact[port] and 1 <= since <= LOAD_SURE:
+            return "running"
+        return "unknown"
+
+    # ------------------------------------------------------------------
+    # Register ring
+    # ------------------------------------------------------------------
+
+    def ring_raw(self, sent, expect, flags=0, limit=RING_LIMIT, alt=0, second=None, gap=1):
+        text = "ring %d %d %08x %d %s" % (flags, limit, alt, len(sent),
+                                         " ".join("%02x" % b for b in sent))
+        if second is not None:
+            text += " %d %d %s" % (gap, len(second), " ".join("%02x" % b for b in second))
+        text += " %d %s" % (len(expect), " ".join("%02x" % b for b in expect))
+        self.emit(text.rstrip())
+        if not flags & NONBLOCK:
+            self.blocked()
+        else:
+            self.budget += RING_OP_BUDGET
+
+    @staticmethod
+    def packet(operation, addr, data, status=0, node=1):
+        return [(operation << 6) | node, (addr >> 8) & 0xFF, addr & 0xFF,
+                (data >> 24) & 0xFF, (data >> 16) & 0xFF, (data >> 8) & 0xFF, data & 0xFF,
+                status]
+
+    def limit_for(self, addr):
+        port = (addr >> 8) & 3
+        if self.time - self.load_start[port] <= self.load_max[port] + 2 * RING_OP_CYCLES:
+            return RING_LIMIT_LOAD
+        return RING_LIMIT
+
+    def write(self, addr, data, flags=0, apply=True, limit=None):
+        status = self.model.write(addr, data) if apply else RING_OK
+        self.ring_raw(self.packet(1, addr, data), self.packet(3, addr, data, status), flags,
+                      limit or self.limit_for(addr))
+        return status
+
+    def read(self, addr, flags=0, alt=0, value=None, limit=None):
+        data, status = self.model.read(addr)
+        if value is not None:
+            data = value
+        self.ring_raw(self.packet(2, addr, 0), self.packet(3, addr, data, status), flags,
+                      limit or self.limit_for(addr), alt)
+        return data
+
+    def ring_join(self):
+        self.emit("rjoin")
+        self.blocked()
+
+    # ------------------------------------------------------------------
+    # Stream
+    # ------------------------------------------------------------------
+
+    def stream(self, dest, beats, mask=0xFFFFFFFF, apply=True):
+        self.emit("stream %x %08x %d" % (dest, mask, len(beats)))
+        for first in range(0, len(beats), 8):
+            self.emit("  " + " ".join("%016x" % b for b in beats[first:first + 8]))
+        if apply:
+            self.model.stream_packet(dest, beats)
+        self.budget += 3 * len(beats)
+
+    def stream_join(self):
+        self.emit("sjoin")
+
+    def flush(self, dest=0, data=0xF1F1F1F1F1F1F1F1):
+        """One-beat packet that ends the discard after a pixel reset."""
+        self.stream(dest, [data])
+
+    # ------------------------------------------------------------------
+    # Resets
+    # ------------------------------------------------------------------
+
+    def start(self):
+        self.emit("limit LIMIT")
+        self.emit("bothrst 16 6")
+        self.budget += 200
+        self.wait(20)
+        self.flush()
+
+    def pixel_reset(self, cycles=8):
+        self.emit("pixrst %d" % cycles)
+        self.model.pixel_reset()
+        self.time += cycles + 1
+        self.budget += cycles + 1
+        self.line_count = [0] * PORTS
+        self.line_end = [-1] * PORTS
+        self.load_start = [-10 ** 9] * PORTS
+
+    def ring_reset(self, cycles=4):
+        self.emit("ringrst %d" % cycles)
+        self.time += 10 * cycles
+        self.budget += 11 * cycles + 30
+
+    def both_reset(self, pixel_cycles=8, ring_cycles=4):
+        self.emit("bothrst %d %d" % (pixel_cycles, ring_cycles))
+        self.model.pixel_reset()
+        self.time += 10 * ring_cycles
+        self.budget += 11 * ring_cycles + 30
+        self.line_count = [0] * PORTS
+        self.line_end = [-1] * PORTS
+        self.load_start = [-10 ** 9] * PORTS
+
+    # ------------------------------------------------------------------
+    # Strobes
+    # ------------------------------------------------------------------
+
+    def strobe(self, frames=(), lines=(), width=1, expect=None):
+        """Drive strobes for WIDTH cycles; EXPECT names the outcome to check."""
+        edge = self.time
+        outcomes = {}
+        for port in frames:
+            outcomes[port] = self._frame(port, edge)
+        for port in lines:
+            outcomes[port] = self._line(port, edge)
+            self.strobes[port] += 1
+        if expect is not None:
+            for port, outcome in expect.items():
+                if outcomes[port] != outcome:
+                    raise AssertionError("%s: port %d strobe at %d gives %s, case wants %s"
+                                         % (self.name, port, edge, outcomes[port], outcome))
+        mask_f = sum(1 << p for p in frames)
+        mask_l = sum(1 << p for p in lines)
+        self.emit("strobe %x %x %d" % (mask_f, mask_l, width))
+        self.time += width
+        self.budget += width
+        return outcomes
+
+    def _active(self, port, edge):
+        return edge <= self.line_end[port]
+
+    def _frame(self, port, edge):
+        if self._active(port, edge):
+            self.model.status_event(port, 0x2)
+            return "ignored"
+        state = self.load_state(port, edge)
+        if state == "unknown":
+            raise AssertionError("%s: port %d frame strobe at %d meets a load of unknown length"
+                                 % (self.name, port, edge))
+        self.line_count[port] = 0
+        if state == "running":
+            self.model.status_event(port, 0x1)
+            return "late"
+        full = bool(self.model.register(port, REG_CONTROL) & 1)
+        self.model.frame_load(port)
+        self.load_start[port] = edge
+        self.load_max[port] = FULL_LOAD_MAX if full else MOTION_LOAD_MAX
+        self.load_exact[port] = True
+        return "full" if full else "motion"
+
+    def _line(self, port, edge):
+        seq = self.strobes[port]
+        if self._active(port, edge):
+            self.model.status_event(port, 0x2)
+            return "ignored"
+        state = self.load_state(port, edge)
+        if state == "unknown":
+            raise AssertionError("%s: port %d line strobe at %d meets a load of unknown length"
+                                 % (self.name, port, edge))
+        if state == "running":
+            # The lost line still takes its place in the frame.
+            self.model.status_event(port, 0x1)
+            self.line_count[port] += LOST_LINE_STEP
+            return "lost"
+        y = self.line_count[port]
+        v_active = self.model.register(port, REG_V_ACTIVE)
+        h_active = self.model.register(port, REG_H_ACTIVE)
+        if y >= v_active:
+            return "none"
+        self.line_count[port] += 1
+        self.line_end[port] = edge + 1 + h_active
+        groups = []
+        for n in range(h_active):
+            word = 0
+            for lane in range(4):
+                word |= pack_pixel(self.model.pixel(port, 4 * n + lane, y)) << (36 * lane)
+            groups.append(word)
+        measure = 0
+        if self.measure[port]:
+            self.measure[port] = False
+            measure = 1
+            self._check_distinct(port, groups)
+        self.expected[port].append((seq, int(y == 0), measure, groups))
+        return "line"
+
+    def _check_distinct(self, port, groups):
+        for lane in range(4):
+            values = [(groups[g] >> (36 * lane)) & ((1 << 36) - 1) for g in range(4)]
+            if 0 in values or len(set(values)) != 4:
+                raise AssertionError("%s: port %d lane %d groups of the measured word are not"
+                                     " distinct: %s" % (self.name, port, lane, values))
+
+    # ------------------------------------------------------------------
+    # Configuration
+    # ------------------------------------------------------------------
+
+    def configure(self, port, h_active, v_active, palette, objects=(), gamut=0, curve=0,
+                  commit=True):
+        self.write(address(port, REG_H_ACTIVE), h_active)
+        self.write(address(port, REG_V_ACTIVE), v_active)
+        if gamut:
+            self.write(address(port, REG_GAMUT), gamut)
+        if curve:
+            self.write(address(port, REG_CURVE), curve)
+        for entry, (red, green, blue) in enumerate(palette):
+            self.write(address(port, REG_PALETTE + 2 * entry), (red << 16) | green)
+            self.write(address(port, REG_PALETTE + 2 * entry + 1), blue)
+        for number, obj in enumerate(objects):
+            self.write_object(port, number, obj)
+        if commit:
+            self.write(address(port, REG_CONTROL), 1)
+
+    def write_object(self, port, number, obj, words=range(8)):
+        base = REG_OBJECT + 0x10 * number
+        values = [obj["kind"] | (obj.get("priority", 0) << 8),
+                  (obj["color"][0] << 16) | obj["color"][1], obj["color"][2],
+                  sext24(obj["p"][0]), sext24(obj["p"][1]), sext24(obj["p"][2]),
+                  sext24(obj["p"][3]),
+                  ((obj.get("vy", 0) & 0xFFFF) << 16) | (obj.get("vx", 0) & 0xFFFF)]
+        for word in words:
+            self.write(address(port, base + word), values[word])
+
+    def load_pattern(self, port, words, mask=0xFFFFFFFF):
+        self.stream(port, words, mask)
+
+    def load_curves(self, port, curve_list, mask=0xFFFFFFFF):
+        """Curve store words 0 up, two 32-bit words a beat."""
+        words = [w for c in curve_list for w in c]
+        beats = [words[2 * n] | (words[2 * n + 1] << 32) for n in range(len(words) // 2)]
+        self.stream(4 | port, beats, mask)
+
+    # ------------------------------------------------------------------
+    # Video
+    # ------------------------------------------------------------------
+
+    def frame(self, ports, lines, hblank, h_active):
+        """Frame strobe, vertical blanking and LINES line strobes on PORTS."""
+        self.strobe(frames=ports)
+        self.wait(VBLANK)
+        for _ in range(lines):
+            self.strobe(lines=ports)
+            self.wait(h_active + hblank)
+
+    # ------------------------------------------------------------------
+    # Output
+    # ------------------------------------------------------------------
+
+    def write_files(self, directory):
+        directory.mkdir(parents=True, exist_ok=True)
+        header = ["# Generated by %s; do not edit." % COMMAND,
+                  "# Case %s of the top testbench, expected values from the reference model."
+                  % self.name]
+        limit = 2 * self.budget + 30000
+        commands = [c.replace("LIMIT", str(limit)) for c in self.commands]
+        (directory / ("top_%s.cmd" % self.name)).write_text("\n".join(header + commands) + "\n")
+        lines = list(header)
+        lines.append("# L port strobe frame measure groups, then one word a group")
+        for port in range(PORTS):
+            for seq, frame, measure, groups in self.expected[port]:
+                lines.append("L %d %d %d %d %d" % (port, seq, frame, measure, len(groups)))
+                for first in range(0, len(groups), 4):
+                    lines.append("  " + " ".join("%036x" % g for g in groups[first:first + 4]))
+        (directory / ("top_%s.exp" % self.name)).write_text("\n".join(lines) + "\n")
+
+
+# ============================================================================
+# Content
+# ============================================================================
+
+CURVE_PQ = curves.curve_words("pq")
+CURVE_HLG = curves.curve_words("hlg")
+CURVE_SDR = curves.curve_words("sdr")
+
+
+def palette_colors(count, offset=0):
+    colors = []
+    for i in range(count):
+        k = i + offset
+        colors.append((2000 + (3701 * k) % 60000, 1500 + (7919 * k + 12000) % 61000,
+                       1000 + (5807 * k + 30000) % 62000))
+    return colors
+
+
+def random_pattern(rng, rows=64, entries=16):
+    words = []
+    for _ in range(rows * 4):
+        word = 0
+        for j in range(16):
+            word |= rng.randrange(entries) << (4 * j)
+        words.append(word)
+    return words
+
+
+def measured_pattern(rng, rows, entries):
+    """Random rows with a first word in which every lane and group differs."""
+    words = random_pattern(rng, rows, entries)
+    word = 0
+    for x in range(16):
+        group, lane = divmod(x, 4)
+        index = x if entries == 16 else group + 4 * (lane % 2)
+        word |= index << (4 * x)
+    words[0] = word
+    return words
+
+
+def box(x0, y0, x1, y1, color, priority=0, vx=0, vy=0):
+    return {"kind": 1, "p": (x0, y0, x1, y1), "color": color, "priority": priority,
+            "vx": vx, "vy": vy}
+
+
+def circle(cx, cy, radius, color, priority=0, vx=0, vy=0):
+    return {"kind": 2, "p": (cx, cy, radius, 0), "color": color, "priority": priority,
+            "vx": vx, "vy": vy}
+
+
+def sweep(nx, ny, c0, c1, color, priority=0, vx=0):
+    return {"kind": 3, "p": (nx, ny, c0, c1), "color": color, "priority": priority, "vx": vx}
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def case_workload():
+    """Four ports on equal timing, several frames with motion."""
+    case = Case("workload", 0, 1)
+    rng = case.random
+    h_active, v_active, hblank = 24, 8, 24
+    case.start()
+    for port in range(PORTS):
+        entries = 16 if port == 0 else 8
+        case.load_pattern(port, measured_pattern(rng, 16, entries), mask=0xF7F7F7F7)
+        case.load_curves(port, [CURVE_PQ, CURVE_HLG, CURVE_SDR][: 1 + port % 3])
+    objects = [
+        [box(16 * 40, 16 * 3, 16 * 70 + 5, 16 * 6 + 9, (60000, 20000, 5000), 2, vx=-37, vy=9),
+         circle(16 * 20, 16 * 5 + 3, 16 * 4 + 7, (5000, 50000, 30000), 1, vx=21, vy=-5),
+         sweep(2 ** 21, 3 * 2 ** 20, 256 * 30, 256 * 36, (30000, 30000, 60000), 3, vx=13)],
+        [circle(16 * 60, 16 * 4, 16 * 10, (65535, 65535, 65535), 0, vx=-50, vy=3),
+         box(-16 * 5, 16 * 2, 16 * 10, 16 * 7, (0, 40000, 0), 0, vx=28, vy=4),
+         box(16 * 30, 16 * 1 + 8, 16 * 35, 16 * 8, (20000, 0, 45000), 5, vx=5, vy=-7)],
+        [sweep(-2 ** 21, 2 ** 22 - 1, -256 * 40, -256 * 20, (45000, 45000, 0), 1, vx=-20),
+         circle(16 * 80, 16 * 6, 16 * 30, (10000, 10000, 10000), 2, vx=-11, vy=-3),
+         box(16 * 12 + 3, 16 * 2 + 11, 16 * 13 + 9, 16 * 7 + 2, (50000, 1000, 1000), 1)],
+        [box(16 * 50, 16 * 1, 16 * 96, 16 * 8, (2000, 60000, 60000), 0, vx=-64, vy=0),
+         sweep(3 * 2 ** 20, -2 ** 20, 256 * 10, 256 * 12 + 77, (60000, 0, 60000), 0, vx=31),
+         circle(16 * 300, 16 * 2, 16 * 255 + 15, (30000, 20000, 10000), 1, vx=-90, vy=17)],
+    ]
+    for port in range(PORTS):
+        entries = 16 if port == 0 else 8
+        case.configure(port, h_active, v_active, palette_colors(entries, 3 * port),
+                       objects[port], gamut=port % 3, curve=port % 3)
+    case.stream_join()
+    case.measure = [True] * PORTS
+    case.emit("count")
+    for _ in range(5):
+        case.frame(range(PORTS), v_active, hblank, h_active)
+    case.emit("figures")
+    return case
+
+
+def two_ports(case, rng, h_active=16, v_active=6, ports=(0, 1)):
+    for port in ports:
+        case.load_pattern(port, random_pattern(rng, 16, 8))
+    case.load_curves(0, [CURVE_SDR])
+    case.load_curves(1, [CURVE_PQ, CURVE_HLG])
+    case.load_curves(2, [CURVE_HLG])
+    case.load_curves(3, [CURVE_SDR])
+    objects = [box(16 * 3, 16 * 1, 16 * 9 + 8, 16 * 4, (50000, 2000, 9000), 1, vx=6, vy=2),
+               circle(16 * 40, 16 * 3, 16 * 6, (1000, 60000, 9000), 0, vx=-9, vy=1)]
+    for port in ports:
+        case.configure(port, h_active, v_active, palette_colors(8, port), objects)
+    case.stream_join()
+
+
+def case_collide():
+    """Strobes, ring accesses and stream writes that meet a load or a line."""
+    case = Case("collide", 3100, 2)
+    rng = case.random
+    h_active, v_active, hblank = 16, 6, 60
+    case.start()
+    two_ports(case, rng, h_active, v_active, ports=(0, 1, 2))
+
+    # Full loads; a line strobe and a frame strobe during them; a ring write
+    # of a palette entry and of COMMIT that arrive during or after the load.
+    new_color = 0xABCD1234
+    case.write(address(0, REG_PALETTE + 4), new_color, flags=NONBLOCK, apply=False,
+               limit=RING_LIMIT_LOAD)
+    case.write(address(0, REG_CONTROL), 1, flags=NONBLOCK, apply=False, limit=RING_LIMIT_LOAD)
+    case.strobe(frames=(0, 1, 2), expect={0: "full", 1: "full", 2: "full"})
+    case.read(address(2, REG_CONTROL), flags=NONBLOCK, limit=RING_LIMIT_LOAD)
+    case.wait(3)
+    case.strobe(lines=(0,), expect={0: "lost"})
+    case.wait(2)
+    case.strobe(frames=(1,), expect={1: "late"})
+    case.model.write(address(0, REG_PALETTE + 4), new_color)
+    case.model.write(address(0, REG_CONTROL), 1)
+    case.ring_join()
+    case.read(address(0, REG_CONTROL))
+    case.read(address(0, REG_STATUS))
+    case.read(address(1, REG_STATUS))
+    case.read(address(2, REG_STATUS))
+    case.wait(VBLANK)
+    for _ in range(v_active + 1):
+        case.strobe(lines=(0, 1, 2))
+        case.wait(h_active + hblank)
+    case.write(address(0, REG_STATUS), 1)
+    case.write(address(1, REG_STATUS), 3)
+    case.read(address(0, REG_STATUS))
+    case.read(address(1, REG_STATUS))
+
+    # Strobes during active lines, a stream packet for the busy pattern
+    # memory of port 0 and one for idle port 2 at full rate (review R2).
+    case.strobe(frames=(0, 1, 2), expect={0: "full", 1: "motion", 2: "motion"})
+    case.wait(VBLANK)
+    new_rows = random_pattern(rng, 4, 16)
+    for number in range(v_active):
+        case.strobe(lines=(0, 1), expect={0: "line", 1: "line"})
+        if number == 0:
+            case.wait(2)
+            case.stream(0, new_rows, apply=False)
+            case.stream(2, case.model.pattern[2][:8])
+            case.emit("sbegin")
+            case.wait(h_active - 2)
+            case.emit("scheck 0 2")
+            case.model.stream_packet(0, new_rows)
+            case.wait(hblank)
+        elif number == 2:
+            case.wait(2 + h_active // 2)
+            case.strobe(lines=(0,), frames=(1,), expect={0: "ignored", 1: "ignored"})
+            case.wait(h_active // 2 - 1 + hblank)
+        elif number == 3:
+            case.wait(2)
+            case.stream(2, [w for w in case.model.pattern[2][:40]])
+            case.emit("sbegin")
+            case.wait(h_active)
+            case.emit("scheck %d 40" % (h_active - 4))
+            case.wait(hblank)
+        else:
+            case.wait(h_active + hblank)
+    case.stream_join()
+    case.read(address(0, REG_STATUS))
+    case.read(address(1, REG_STATUS))
+    case.write(address(0, REG_STATUS), 3)
+    case.write(address(1, REG_STATUS), 3)
+
+    # A curve store write during the load of its port, behind back-pressure:
+    # curve 0, which the load reads, is rewritten with its own words and
+    # curve 1 gets new ones.
+    case.write(address(1, REG_CONTROL), 1)
+    curve_new = [CURVE_SDR[(j + 3) % 32] for j in range(32)]
+    case.strobe(frames=(1,), expect={1: "full"})
+    case.load_curves(1, [CURVE_PQ, curve_new], mask=0x55555555)
+    case.stream_join()
+
+    # Beats past the end of a pattern memory and of a curve store
+    extra = [0x9999999999999999, 0x8888888888888888, 0x7777777777777777]
+    case.stream(2, case.model.pattern[2][:16] + [0] * 240 + extra)
+    curve_beats = [CURVE_HLG[2 * n] | (CURVE_HLG[2 * n + 1] << 32) for n in range(16)]
+    case.stream(6, curve_beats + [0x1234567812345678] * 115)
+    case.stream_join()
+    case.wait(VBLANK)
+    for number in range(v_active):
+        case.strobe(lines=(1,), expect={1: "line"})
+        case.wait(h_active + hblank)
+
+    # Frame blanking shorter than a full load: the first line is lost
+    case.write(address(1, REG_CURVE), 1)
+    case.write(address(1, REG_CONTROL), 1)
+    case.write(address(2, REG_CONTROL), 1)
+    case.strobe(frames=(1, 2), expect={1: "full", 2: "full"})
+    case.wait(4)
+    case.strobe(lines=(1, 2), expect={1: "lost", 2: "lost"})
+    case.wait(60)
+    case.wait(FULL_LOAD_MAX)
+    for number in range(v_active - 1):
+        case.strobe(lines=(1, 2), expect={1: "line", 2: "line"})
+        case.wait(h_active + hblank)
+    case.read(address(1, REG_STATUS))
+    case.read(address(2, REG_STATUS))
+
+    # Motion load: a line strobe inside it is lost as well
+    case.strobe(frames=(1,), expect={1: "motion"})
+    case.wait(2)
+    case.strobe(lines=(1,), expect={1: "lost"})
+    case.wait(MOTION_LOAD_MAX + 4)
+    for number in range(v_active - 1):
+        case.strobe(lines=(1,), expect={1: "line"})
+        case.wait(h_active + hblank)
+    case.read(address(1, REG_STATUS))
+    return case
+
+
+def case_ring():
+    """Packets of the wrong length, for other nodes, and while busy."""
+    case = Case("ring", 5700, 3)
+    case.start()
+
+    # Registers that do not exist, and field masks
+    for addr in (0x0400, 0x3FF, 0x0006, 0x0130, 0x0248, 0x0070, 0xFFFF, 0x000F):
+        case.read(addr)
+        case.write(addr, 0x5A5A5A5A)
+    for offset in (REG_H_ACTIVE, REG_V_ACTIVE, REG_GAMUT, REG_CURVE, REG_PALETTE + 1,
+                   REG_PALETTE + 30, REG_OBJECT, REG_OBJECT + 0x22, REG_OBJECT + 0x17,
+                   REG_OBJECT + 0x15):
+        case.write(address(3, offset), 0xFFFFFFFF)
+        case.read(address(3, offset))
+    case.write(address(2, REG_CONTROL), 0xFFFFFFFE)
+    case.read(address(2, REG_CONTROL))
+    case.write(address(2, REG_STATUS), 0xFFFFFFFF)
+    case.read(address(2, REG_STATUS))
+    case.write(address(2, REG_CONTROL), 1)
+    case.read(address(2, REG_CONTROL))
+    case.write(address(2, REG_CONTROL), 0)
+    case.read(address(2, REG_CONTROL))
+
+    # Truncated and long packets are dropped
+    request = case.packet(1, address(1, REG_PALETTE), 0x11112222)
+    case.ring_raw(request[:5], [])
+    case.ring_raw(request[:7], [])
+    case.ring_raw(request + [0x00], [])
+    case.ring_raw(request + [0x00] * 4, [])
+    case.ring_raw(request[:1], [])
+    case.read(address(1, REG_PALETTE))
+
+    # Other nodes and operations are forwarded unchanged
+    for header in (0x42, 0x80, 0xC1, 0x01, 0x7F, 0xFF):
+        foreign = [header, 0x12, 0x34, 0x56, 0x78, 0x9A, 0xBC, 0xDE]
+        case.ring_raw(foreign, foreign)
+    case.read(address(1, REG_PALETTE))
+
+    # A packet that starts while the node is busy is dropped whole
+    first = case.packet(2, address(3, REG_H_ACTIVE), 0)
+    value, status = case.model.read(address(3, REG_H_ACTIVE))
+    for gap in (1, 3, 8):
+        second = case.packet(1, address(3, REG_H_ACTIVE), 0x00000005)
+        case.ring_raw(first, case.packet(3, address(3, REG_H_ACTIVE), value, status),
+                      flags=BUSY_PAIR, second=second, gap=gap)
+        case.read(address(3, REG_H_ACTIVE))
+    foreign = [0x43, 1, 2, 3, 4, 5, 6, 7]
+    case.ring_raw(foreign, foreign, flags=BUSY_PAIR, second=case.packet(1, 0x0302, 9), gap=1)
+    case.read(address(3, REG_H_ACTIVE))
+    return case
+
+
+def case_pixrst():
+    """Pixel resets in mid-traffic and the stream's recovery."""
+    case = Case("pixrst", 1300, 4)
+    rng = case.random
+    h_active, v_active, hblank = 16, 6, 30
+    case.start()
+    two_ports(case, rng, h_active, v_active, ports=(0, 1, 2))
+    old_rows = list(case.model.pattern[2][:64])
+
+    # Video on ports 0 and 1, a stream packet for port 2 and a ring write in
+    # flight when the reset comes. The packet repeats the memory's words up
+    # to beat 64, so the beats before the reset change nothing that is shown.
+    case.strobe(frames=(0, 1))
+    case.wait(VBLANK)
+    case.strobe(lines=(0, 1))
+    case.wait(h_active + hblank)
+    case.strobe(lines=(0, 1))
+    poison = [0xEEEE0000EEEE0000 + n for n in range(192)]
+    case.stream(2, old_rows + poison, apply=False)
+    case.write(address(1, REG_PALETTE + 6), 0x0BAD0BAD, flags=NONBLOCK | NOT_READY_OK,
+               apply=False)
+    case.wait(100)
+    case.strobe(lines=(0, 1))
+    case.wait(5)
+    case.pixel_reset(8)
+    case.model.stream_packet(2, poison)
+    fresh = random_pattern(rng, 2, 16)
+    case.stream(2, fresh)
+    case.ring_join()
+    case.wait(4)
+    case.read(address(1, REG_PALETTE + 6), flags=AFTER_HIT | ALT_DATA, value=0x0BAD0BAD, alt=0)
+    case.read(address(0, REG_H_ACTIVE))
+    case.stream_join()
+
+    # Registers and tables are clear; the memories kept their words
+    case.strobe(frames=(0, 2))
+    case.wait(VBLANK)
+    case.strobe(lines=(0, 2))
+    case.wait(h_active + hblank)
+    case.configure(2, h_active, v_active, palette_colors(16, 5))
+    case.configure(0, h_active, v_active, palette_colors(8, 0))
+    case.write(address(1, REG_PALETTE + 6), 0x0BAD0BAD)
+    case.read(address(1, REG_PALETTE + 6))
+    for _ in range(2):
+        case.frame((0, 2), v_active, hblank, h_active)
+
+    # Reset during a full load and during a line, each followed by an
+    # access in the first cycle allowed
+    case.write(address(0, REG_CONTROL), 1)
+    case.strobe(frames=(0, 2))
+    case.wait(20)
+    case.pixel_reset(8)
+    case.flush()
+    case.read(address(0, REG_CONTROL))
+    case.stream_join()
+    case.configure(0, h_active, v_active, palette_colors(8, 1))
+    case.frame((0,), 2, hblank, h_active)
+    case.strobe(lines=(0,))
+    case.wait(3)
+    case.pixel_reset(8)
+    case.flush()
+    case.stream(0, case.model.pattern[0][:8])
+    case.stream_join()
+    case.configure(0, h_active, v_active, palette_colors(8, 2))
+    case.frame((0,), v_active, hblank, h_active)
+    return case
+
+
+def sweep_offsets(dense_from, dense_to, dense_step, coarse_step, end):
+    offsets = list(range(0, dense_from, coarse_step))
+    offsets += list(range(dense_from, dense_to, dense_step))
+    offsets += list(range(dense_to, end, coarse_step))
+    return offsets
+
+
+def case_cdc(kind):
+    """Pixel reset in each cycle of a ring access (review R1)."""
+    phase = 2500 if kind == "write" else 8300
+    case = Case("cdc_" + kind, phase, 5 if kind == "write" else 6)
+    case.start()
+    target = address(2, REG_PALETTE + 8)
+    for number, offset in enumerate(sweep_offsets(60, 170, 1, 5, 260)):
+        value = 0x01000000 * (number % 200 + 1) + 0x5A5A + number
+        if kind == "write":
+            case.write(target, value, flags=NONBLOCK | NOT_READY_OK, apply=False)
+        else:
+            case.write(target, value)
+            case.read(target, flags=NONBLOCK | NOT_READY_OK | ALT_DATA, alt=0)
+        case.wait(offset)
+        case.pixel_reset(8)
+        case.flush()
+        case.ring_join()
+        case.wait(4)
+        if kind == "write":
+            case.read(target, flags=AFTER_HIT | ALT_DATA, value=value, alt=0)
+        else:
+            case.read(target)
+    case.stream_join()
+    return case
+
+
+def case_ringrst():
+    """Ring resets in each cycle of an access, with video running."""
+    case = Case("ringrst", 7700, 7)
+    rng = case.random
+    h_active, v_active, hblank = 16, 4, 20
+    case.start()
+    two_ports(case, rng, h_active, v_active, ports=(0,))
+    target = address(3, REG_PALETTE + 10)
+    previous = 0
+    case.strobe(frames=(0,))
+    case.wait(VBLANK)
+    lines = 0
+    for number, offset in enumerate(range(0, 270, 5)):
+        if lines == v_active:
+            case.strobe(frames=(0,))
+            case.wait(VBLANK)
+            lines = 0
+        case.strobe(lines=(0,), expect={0: "line"})
+        lines += 1
+        value = 0x00C0FFEE + 0x10000 * number
+        if number % 3 == 2:
+            case.stream(0, case.model.pattern[0][:24])
+        case.write(target, value, flags=NONBLOCK | OPTIONAL, apply=False)
+        case.wait(offset)
+        case.ring_reset(4)
+        case.ring_join()
+        case.read(target, flags=ALT_DATA, value=value, alt=previous)
+        case.model.write(target, value)
+        case.write(target, value)
+        previous = value
+    case.stream_join()
+    return case
+
+
+def case_bothrst():
+    """Both resets at their minimum lengths, together, across an access."""
+    case = Case("bothrst", 4400, 8)
+    rng = case.random
+    h_active, v_active, hblank = 16, 4, 20
+    case.start()
+    target = address(0, REG_PALETTE + 2)
+    for number, offset in enumerate(range(0, 260, 7)):
+        value = 0x0F0F0000 + number
+        case.write(target, value, flags=NONBLOCK | NOT_READY_OK | OPTIONAL, apply=False)
+        case.stream(3, [0x3333333333333333] * 40, apply=False)
+        case.wait(offset)
+        if number % 2:
+            case.both_reset(8, 4)
+        else:
+            case.pixel_reset(8)
+            case.ring_reset(4)
+        case.flush(3, 0x3333333333333333)
+        case.ring_join()
+        case.wait(4)
+        case.read(target, flags=ALT_DATA, value=value, alt=0)
+        case.model.write(target, 0)
+        case.write(target, 0)
+
+    # The block works after it
+    two_ports(case, rng, h_active, v_active, ports=(0, 1))
+    case.frame((0, 1), v_active, hblank, h_active)
+    case.both_reset(8, 4)
+    case.flush()
+    case.read(address(0, REG_H_ACTIVE))
+    case.stream_join()
+    return case
+
+
+def case_edges():
+    """Objects leaving by the left and top edges, and an uncommitted set."""
+    case = Case("edges", 6100, 9)
+    rng = case.random
+    h_active, v_active, hblank = 20, 10, 20
+    case.start()
+    case.load_pattern(0, random_pattern(rng, 16, 4))
+    case.load_curves(0, [CURVE_PQ, CURVE_SDR])
+    objects = [box(16 * 6, 16 * 3, 16 * 14 + 5, 16 * 7 + 3, (65000, 1000, 1000), 0,
+                   vx=-40, vy=-9),
+               circle(16 * 20, 16 * 2, 16 * 6 + 4, (1000, 65000, 1000), 1, vx=-30, vy=-21),
+               sweep(-2 ** 21, -2 ** 21, -256 * 8, 256 * 4, (1000, 1000, 65000), 2, vx=-60)]
+    case.configure(0, h_active, v_active, palette_colors(4, 7), objects, curve=1)
+    case.stream_join()
+    for _ in range(6):
+        case.frame((0,), v_active, hblank, h_active)
+
+    # A new set, half written and not committed: the tiles keep the old one
+    moved = [box(16 * 2, 16 * 1, 16 * 8, 16 * 9, (30000, 30000, 0), 2),
+             circle(16 * 50, 16 * 5, 16 * 3, (0, 30000, 30000), 0),
+             box(-16 * 3, -16 * 2, 16 * 4, 16 * 3, (30000, 0, 30000), 1)]
+    case.write_object(0, 0, moved[0], words=range(0, 5))
+    case.write_object(0, 1, moved[1], words=(3,))
+    for _ in range(2):
+        case.frame((0,), v_active, hblank, h_active)
+    case.read(address(0, REG_OBJECT + 0x13))
+    case.read(address(0, REG_OBJECT + 0x23))
+    for number, obj in enumerate(moved):
+        case.write_object(0, number, obj)
+    case.write(address(0, REG_CONTROL), 1)
+    for _ in range(3):
+        case.frame((0,), v_active, hblank, h_active)
+    case.read(address(0, REG_OBJECT + 0x03))
+    return case
+
+
+def case_raster():
+    """Ports on different timings, lines back to back, and long strobes."""
+    case = Case("raster", 9200, 10)
+    rng = case.random
+    h_active = [32, 8, 20, 13]
+    v_active = [12, 4, 7, 5]
+    pitch = [34, 48, 33, 20]
+    offset = [0, 5, 11, 2]
+    case.start()
+    for port in range(PORTS):
+        case.load_pattern(port, random_pattern(rng, 16, 16), mask=0xFFFF00FF)
+        case.load_curves(port, [CURVE_HLG, CURVE_PQ])
+    for port in range(PORTS):
+        objects = [circle(16 * (20 + 7 * port), 16 * 4, 16 * 5 + 9, (60000, 50000, 1000),
+                          vx=-23 + 9 * port, vy=5),
+                   box(16 * 3 + 5, 16 * 1 + 2, 16 * 60 + 11, 16 * 2 + 13, (1000, 9000, 64000),
+                       1, vx=17, vy=3)]
+        case.configure(port, h_active[port], v_active[port], palette_colors(16, port), objects,
+                       gamut=(port + 1) % 3, curve=port % 2)
+    case.stream_join()
+
+    # One line right after another: the next strobe comes in the first
+    # cycle after the last read of the line before it.
+    start = case.time + 10
+    events = []
+    for port in range(PORTS):
+        begin = start + offset[port]
+        for _ in range(3):
+            events.append((begin, port, "frame"))
+            first = begin + VBLANK
+            for line in range(v_active[port] + 1):
+                expect = "line" if line < v_active[port] else "none"
+                events.append((first + line * pitch[port], port, expect))
+            begin = first + (v_active[port] + 1) * pitch[port] + 40
+    events.sort()
+    position = 0
+    while position < len(events):
+        edge = events[position][0]
+        frames, lines, expect = [], [], {}
+        while position < len(events) and events[position][0] == edge:
+            _, port, kind = events[position]
+            if kind == "frame":
+                frames.append(port)
+            else:
+                lines.append(port)
+                expect[port] = kind
+            position += 1
+        case.wait(edge - case.time)
+        case.strobe(frames=frames, lines=lines, expect=expect)
+
+    # Strobes of three cycles act once
+    case.wait(100)
+    case.strobe(frames=(1,), width=3, expect={1: "motion"})
+    case.wait(VBLANK)
+    for _ in range(v_active[1]):
+        case.strobe(lines=(1,), width=3, expect={1: "line"})
+        case.wait(h_active[1] + 30)
+    return case
+
+
+BUILDERS = {
+    "workload": case_workload,
+    "collide": case_collide,
+    "ring": case_ring,
+    "pixrst": case_pixrst,
+    "cdc_write": lambda: case_cdc("write"),
+    "cdc_read": lambda: case_cdc("read"),
+    "ringrst": case_ringrst,
+    "bothrst": case_bothrst,
+    "edges": case_edges,
+    "raster": case_raster,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="cases to write (all by default)")
+    parser.add_argument("--out", default=str(CASES), help="output folder")
+    args = parser.parse_args()
+    for name in args.cases or BUILDERS:
+        case = BUILDERS[name]()
+        case.write_files(Path(args.out))
+        lines = sum(len(e) for e in case.expected)
+        print("%-10s %5d commands %4d lines %7d cycles at least"
+              % (name, len(case.commands), lines, case.time))
+
+
+if __name__ == "__main__":
+    main()
