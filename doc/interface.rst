@@ -162,7 +162,7 @@ shift::
 3 Tile Table Bus
 ================
 
-The tile's tables are written over the cfg_ bus. A write takes one cycle:
+The tile's tables are written over the ``cfg_`` bus. A write takes one cycle:
 ``cfg_write`` high with ``cfg_addr`` and ``cfg_data``. The tile registers the
 bus at its pins, so the word is stored one edge after the edge that samples
 it. A write to an address that is not in the table below is ignored, and bits
@@ -214,8 +214,21 @@ An accepted frame strobe sets the port's line count to 0 and starts the
 port's table load (section 6). An accepted line strobe whose line count is
 below ``V_ACTIVE`` starts an active line: the raster reads the pattern
 memory for groups 0 to ``H_ACTIVE - 1`` in consecutive cycles, the first at
-edge S + 2, and then adds one to the line count. A line strobe with the line
-count at ``V_ACTIVE`` or above starts nothing.
+edge S + 2, and then adds one to the line count. The raster takes
+``H_ACTIVE`` and ``V_ACTIVE`` when it accepts the line strobe, so a change of
+either takes effect at the next line. A line strobe with the line count at
+``V_ACTIVE`` or above starts nothing.
+
+The line started at edge S is active until its last read at edge
+S + 1 + ``H_ACTIVE``. A strobe sampled at an edge S' with
+S < S' <= S + ``H_ACTIVE`` - 1 falls during that line, so the next line
+strobe can follow the last group without a gap.
+
+A line strobe during a load (section 6.5) starts no line but still adds one
+to the line count, so that line is lost and the lines after it keep their
+positions. A frame whose line 0 is lost carries no frame mark. When a frame
+strobe and a line strobe are sampled at one edge, the frame strobe is acted
+on and the line falls during the load it starts.
 
 Group n of line y carries pixels x = 4n to 4n + 3; lane l carries x = 4n + l.
 The group whose read is issued at edge R (the edge at which the pattern memory
@@ -285,9 +298,10 @@ The node sends each packet as eight consecutive bytes with
 is busy from the first byte of a packet until the last byte of its response
 or forwarded copy has been sent; a packet whose first byte arrives while the
 node is busy is dropped whole. The controller therefore keeps one packet at a
-time on the ring. A response leaves the node within 16 ring cycles of the
+time on the ring. A response leaves the node within 8 ring cycles of the
 request's last byte, or within 48 when the access waits for a load of its
-port (section 8).
+port (section 8). The data of a NOT_READY or NO_REGISTER response is the
+data received for a write and 0 for a read.
 
 5.2 Register map
 ----------------
@@ -349,7 +363,9 @@ COMMIT and writes every table word. Otherwise it is a motion load: it moves
 each object by its velocity and writes each slot's P0 to P3.
 
 Motion acts on the port's working positions, which a full load sets from
-OBJ_P0 to OBJ_P3. Each motion load then adds the velocity, saturating:
+OBJ_P0 to OBJ_P3. A motion load uses the slot order, kinds and circle values
+of the last full load, and the velocities that OBJ_VELOCITY holds at the
+frame strobe. It adds the velocity to each position, saturating:
 
 ====== ===================================================================
 Kind   Motion
@@ -361,7 +377,8 @@ none   no change
 ====== ===================================================================
 
 An object that reaches the limit of its field stays there until software
-commits new positions. The registers OBJ_P0 to OBJ_P3 are never changed by
+commits new positions. A moved box or circle position is written to the tile
+with bits [23:20] equal to the sign of bits [19:0]. The registers OBJ_P0 to OBJ_P3 are never changed by
 motion.
 
 6.2 Slot order and circle values
@@ -401,10 +418,20 @@ of the port's curve store) into segments 0 to 31 of the port's tiles.
 6.5 Load length and blanking
 ----------------------------
 
-A full load ends at most 256 cycles, and a motion load at most 64 cycles,
-after the edge that accepts the frame strobe. The first line strobe of a
-frame must come later than that. The outcome of strobes during a load is
-given in section 8.
+A load lasts a fixed number of cycles L from the edge that accepts the frame
+strobe, whatever the strobe's phase or the other ports do. A strobe sampled
+at any of the L edges after the accepting edge falls during the load. The
+lengths are listed below.
+
+=========== ========================================== ===============
+Load        L                                          OBJECTS = 3
+=========== ========================================== ===============
+full        TILE_LATENCY + 6 + 4 * (16 + 2 * OBJECTS)  113
+motion      TILE_LATENCY + 3 + 4 * OBJECTS             34
+=========== ========================================== ===============
+
+The first line strobe of a frame must come later than that. The outcome of
+strobes during a load is given in section 8.
 
 
 7 Pattern Load Stream
@@ -452,9 +479,9 @@ same port                          until the load ends
 ring write of COMMIT during a      takes effect at the next frame strobe
 load
 ring write and motion              motion changes only working positions;
-                                   OBJ_ registers keep what software wrote
-line strobe during a load          starts no line; the line is lost and
-                                   STATUS.LOAD_LATE is set
+                                   the OBJ registers keep what software wrote
+line strobe during a load          starts no line; the line is lost but
+                                   counted, and STATUS.LOAD_LATE is set
 frame strobe during a load         no new load; the line count is set to 0
                                    and STATUS.LOAD_LATE is set
 line or frame strobe during an     ignored; STATUS.STROBE_ERROR is set
@@ -475,9 +502,10 @@ stream beat past the memory's end  accepted and dropped
 
 ``pix_rst_n`` passes a two-flop synchronizer. Counting edge 1 as the first
 edge of ``pix_clk`` that samples it low, the top's pixel logic is in reset
-after edge 3 and stays in reset until the third edge that samples it high.
-The tiles' ``rst`` follows two edges later, and their tables clear one edge after that. While the pixel logic is in
-reset:
+after edge 3 and stays in reset until the third edge that samples it high,
+which is the first edge at which the logic runs. The tiles' ``rst`` follows
+two edges later, and their tables clear one edge after that. While the pixel
+logic is in reset:
 
 - ``load_axis_tready`` is low, and no beat is accepted;
 - ``out{p}_valid``, ``out{p}_line`` and ``out{p}_frame`` are low and
@@ -502,7 +530,8 @@ NOT_READY while it lasts.
 
 ``ring_rst_n`` passes a two-flop synchronizer in the ring domain and another
 in the pixel domain. The ring logic is in reset after the third edge of
-``ring_clk`` that samples it low, and until the third that samples it high.
+``ring_clk`` that samples it low, and until the third that samples it high,
+which is the first edge at which the ring logic runs.
 While it is in reset, ``ring_out_valid`` is low and ring input is dropped.
 After it, the node takes no packet until it has seen ``ring_in_valid`` low
 for a cycle.
@@ -510,7 +539,9 @@ for a cycle.
 The pixel half of the register-access handshake is reset by the ring reset
 as the pixel domain sees it, and not by the pixel reset, so a pixel reset
 alone neither repeats nor loses a request. A request whose response has not
-been sent when the ring reset acts may or may not have been performed.
+been sent when the ring reset acts may or may not have been performed. In
+the ring cycles between the resets of the two halves, a response that the
+ring half sends carries NOT_READY.
 
 ``ring_rst_n`` must stay low for at least 4 cycles of ``ring_clk``, with
 both clocks running.
