@@ -385,8 +385,7 @@ class Working:
     """Per-slot state that motion loads act on, set by a full load."""
     kind: int = KIND_NONE
     params: list = field(default_factory=lambda: [0, 0, 0, 0])
-    velocity_x: int = 0
-    velocity_y: int = 0
+    number: int = 0
 
 
 class Renderer:
@@ -534,9 +533,9 @@ class Renderer:
         load and the cfg_ words (address, data) that the load writes into
         each of the port's four tiles, in address order.
 
-        A motion load moves each slot by the kind and velocity that the last
-        full load took, so register writes since then act only through
-        COMMIT.
+        A motion load moves each slot by the kind and slot order that the
+        last full load took and by the velocity that OBJ_VELOCITY holds at
+        the frame strobe.
         """
         if self.in_pixel_reset:
             raise RuntimeError("frame load while the pixel logic is in reset")
@@ -579,7 +578,6 @@ class Renderer:
             blue = values.get(object_register(number, 2), 0)
             params = [values.get(object_register(number, 3 + i), 0)
                       for i in range(4)]
-            velocity = values.get(object_register(number, 7), 0)
             scale = 0
             if kind == KIND_CIRCLE:
                 radius = params[2] & 0xFFF
@@ -588,20 +586,23 @@ class Renderer:
             color = gamut_convert((red_green >> 16, red_green & 0xFFFF, blue),
                                   gamut)
             tables.slots[slot_number] = Slot(kind, color, list(params), scale)
-            self.working[port][slot_number] = Working(
-                kind, list(params), signed(velocity, 16),
-                signed(velocity >> 16, 16))
+            self.working[port][slot_number] = Working(kind, list(params),
+                                                      number)
         return tables.words()
 
     def _motion_load(self, port):
         tables = self.tables[port]
         words = []
+        values = self.registers[port]
         for slot_number, state in enumerate(self.working[port]):
             params = state.params
+            velocity = values.get(object_register(state.number, 7), 0)
+            velocity_x = signed(velocity, 16)
+            velocity_y = signed(velocity >> 16, 16)
             if state.kind in (KIND_BOX, KIND_CIRCLE):
-                moves = ((0, state.velocity_x), (1, state.velocity_y))
+                moves = ((0, velocity_x), (1, velocity_y))
                 if state.kind == KIND_BOX:
-                    moves += ((2, state.velocity_x), (3, state.velocity_y))
+                    moves += ((2, velocity_x), (3, velocity_y))
                 for index, step in moves:
                     moved = saturate_signed(signed(params[index], 20) + step,
                                             20)
@@ -609,7 +610,7 @@ class Renderer:
             elif state.kind == KIND_SWEEP:
                 for index in (2, 3):
                     moved = saturate_signed(
-                        signed(params[index], 24) + 16 * state.velocity_x, 24)
+                        signed(params[index], 24) + 16 * velocity_x, 24)
                     params[index] = moved & 0xFFFFFF
             slot = tables.slots[slot_number]
             slot.params = list(params)
