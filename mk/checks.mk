@@ -2,7 +2,7 @@
 # checks.mk : continuous integration and sign-off check targets
 # =============================================================================
 
-include tools/eqcheck/eqcheck.mk
+include tools/equivalence/equivalence.mk
 
 CHECKS   := $(BUILD)/checks
 SIGNOFF  ?= signoff

@@ -1,0 +1,72 @@
+# =============================================================================
+# scan_swap.tcl : replace every flop by its SDFH scan twin
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+flow_load
+
+set db    [ord::get_db]
+set chip  [$db getChip]
+set top   [$chip getBlock]
+
+# =============================================================================
+# Scan enable net
+# =============================================================================
+
+set enable_port [$top findBTerm scan_en]
+set enable_net  [$enable_port getNet]
+if {$enable_net eq "NULL"} {
+  set enable_net [odb::dbNet_create $top scan_en]
+  $enable_port connect $enable_net
+}
+
+# =============================================================================
+# Swap
+# =============================================================================
+
+# The kit's scan flops have no reset pin, which is why the RTL resets
+# synchronously. The new cell takes the old one's name, threshold and drive.
+# SI stays open until the chains are stitched by location after placement.
+set swapped 0
+foreach inst [$top getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+
+  set inst_name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+
+  set scan_inst [odb::dbInst_create $top $scan_master $inst_name]
+  foreach {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $enable_net
+  incr swapped
+}
+
+# Any other flop would escape the chains.
+set left 0
+foreach inst [$top getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+    puts "flop without a scan twin: [$inst getName] ([$master getName])"
+    incr left
+  }
+}
+if {$left > 0} {
+  error "$left flops have no scan twin"
+}
+puts "SCAN_SWAP: $swapped flops swapped to SDFH"
+
+global_connect
+flow_report_thresholds
+flow_save
