@@ -11,4 +11,4 @@ equiv_ref_cmd = $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) --
 equiv_cmd = $(EQUIV_TOOL) --config $(1)
 
 # Job files of this folder
-EQUIV_JOBS := tools/eqcheck
+EQUIV_JOBS := tools/equivalence
