@@ -48,7 +48,7 @@ module tile_compositor
     product_t result;
 
     for (int channel = 0; channel < 3; channel++) begin
-      result[channel] = PRODUCT_BITS'(signed'(delta[channel])) * PRODUCT_BITS'(signed'({1'b0, coverage}));
+      result[channel] = PRODUCT_BITS'(signed'(delta[channel])) * signed'(PRODUCT_BITS'(coverage));
     end
     return result;
   endfunction
@@ -61,7 +61,7 @@ module tile_compositor
     logic signed [SUM_BITS-1:0] sum;
 
     for (int channel = 0; channel < 3; channel++) begin
-      sum = SUM_BITS'(signed'({1'b0, color[CHANNEL_BITS*channel +: CHANNEL_BITS]}))
+      sum = signed'(SUM_BITS'(color[CHANNEL_BITS*channel +: CHANNEL_BITS]))
           + SUM_BITS'((signed'(scaled[channel]) + PRODUCT_BITS'(128)) >>> 8);
       if (sum < 0) begin
         result[CHANNEL_BITS*channel +: CHANNEL_BITS] = '0;

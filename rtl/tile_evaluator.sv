@@ -205,7 +205,7 @@ module tile_evaluator
     input logic signed [MULTIPLICAND_BITS-1:0] multiplicand,
     input logic        [SLICE_BITS-1:0]        multiplier
   );
-    return PARTIAL_BITS'(multiplicand) * PARTIAL_BITS'(signed'({1'b0, multiplier}));
+    return PARTIAL_BITS'(multiplicand) * signed'(PARTIAL_BITS'(multiplier));
   endfunction
 
   logic signed [PARTIAL_BITS-1:0] partial_x_low_s04;
@@ -233,7 +233,7 @@ module tile_evaluator
 
   always_comb begin
     case (kind)
-      KIND_CIRCLE: addend = SUM_BITS'(signed'({1'b0, radius_sq}));
+      KIND_CIRCLE: addend = signed'(SUM_BITS'(radius_sq));
       KIND_SWEEP:  addend = SUM_BITS'(1) <<< 14;
       default:     addend = '0;
     endcase
@@ -313,7 +313,7 @@ module tile_evaluator
     input logic signed [ERROR_BITS-1:0]      value,
     input logic        [SCALE_HALF_BITS-1:0] factor
   );
-    return TERM_BITS'(value) * TERM_BITS'(signed'({1'b0, factor}));
+    return TERM_BITS'(value) * signed'(TERM_BITS'(factor));
   endfunction
 
   logic signed [TERM_BITS-1:0]      term_low_s07;
@@ -343,7 +343,7 @@ module tile_evaluator
     if (value < 0) begin
       return '0;
     end
-    if (value > TOTAL_BITS'(signed'({1'b0, FULL}))) begin
+    if (value > signed'(TOTAL_BITS'(FULL))) begin
       return FULL;
     end
     return value[COVERAGE_BITS-1:0];
