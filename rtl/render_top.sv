@@ -64,7 +64,7 @@ module render_top
   logic                                          pix_rst;
   logic                                          ring_rst;
   logic                                          ring_rst_pix;
-  logic [PORTS-1:0]                              tile_rst;
+  logic [TILES-1:0]                              tile_rst;
 
   logic [PORTS-1:0]                              frame_strobe;
   logic [PORTS-1:0]                              line_strobe;
@@ -88,6 +88,8 @@ module render_top
   logic [PORTS-1:0][OBJECTS-1:0][3:0][PARAM_BITS-1:0] object_param;
   logic [PORTS-1:0][OBJECTS-1:0][31:0]           object_velocity;
 
+  logic [PORTS-1:0]                              frame_accept;
+  logic [PORTS-1:0]                              access_blocked;
   logic [PORTS-1:0]                              load_start;
   logic [PORTS-1:0]                              load_busy;
   logic [PORTS-1:0]                              load_late;
@@ -193,7 +195,7 @@ module render_top
     .response_toggle  (response_toggle),
     .response_data    (response_data),
     .response_status  (response_status),
-    .load_busy        (load_busy),
+    .load_busy        (access_blocked),
     .access           (access),
     .access_write     (access_write),
     .access_offset    (access_offset),
@@ -244,6 +246,10 @@ module render_top
   // Ports
   // ==========================================================================
 
+  // An access waits from the cycle in which a frame strobe is accepted, so
+  // that the load takes the registers as they were at the strobe.
+  assign access_blocked = load_busy | frame_accept;
+
   assign frame_strobe = {link3_frame_strobe, link2_frame_strobe, link1_frame_strobe, link0_frame_strobe};
   assign line_strobe  = {link3_line_strobe, link2_line_strobe, link1_line_strobe, link0_line_strobe};
 
@@ -252,6 +258,7 @@ module render_top
     top_registers u_registers (
       .clk              (pix_clk),
       .rst              (pix_rst),
+      .scan_en          (scan_en),
       .access           (access[port]),
       .access_write     (access_write),
       .access_offset    (access_offset),
@@ -282,6 +289,7 @@ module render_top
       .h_active     (h_active[port]),
       .v_active     (v_active[port]),
       .load_busy    (load_busy[port]),
+      .frame_accept (frame_accept[port]),
       .load_start   (load_start[port]),
       .load_late    (load_late[port]),
       .strobe_error (strobe_error[port]),
@@ -388,7 +396,7 @@ module render_top
 
       render_tile u_tile (
         .pix_clk   (pix_clk),
-        .rst       (tile_rst[port]),
+        .rst       (tile_rst[TILE]),
         .in_x      (tile_x[TILE]),
         .in_y      (tile_y[TILE]),
         .in_index  (tile_index[TILE]),

@@ -20,6 +20,8 @@ module top_circle_terms
   localparam int REMAINDER_BITS = RADIUS_BITS + 1;
 
   logic [RADIUS_BITS-1:0]    radius_value;
+  logic [RADIUS_BITS-1:0]    multiplier;
+  logic [RADIUS_SQ_BITS-1:0] addend;
   logic                      saturate;
   logic [4:0]                step;
   logic                      running;
@@ -58,6 +60,8 @@ module top_circle_terms
       dividend      <= SCALE_BITS'(radius);
       quotient      <= '0;
       radius_square <= '0;
+      multiplier    <= radius;
+      addend        <= RADIUS_SQ_BITS'(radius);
     end
     else if (running) begin
       step     <= step + 1'b1;
@@ -70,8 +74,10 @@ module top_circle_terms
         remainder <= REMAINDER_BITS'(shifted);
         quotient  <= {quotient[SCALE_BITS-2:0], 1'b0};
       end
-      if (step < 5'(RADIUS_BITS) && radius_value[step[3:0]]) begin
-        radius_square <= radius_square + (RADIUS_SQ_BITS'(radius_value) << step);
+      multiplier <= multiplier >> 1;
+      addend     <= addend << 1;
+      if (multiplier[0]) begin
+        radius_square <= radius_square + addend;
       end
     end
   end

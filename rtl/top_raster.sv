@@ -12,6 +12,7 @@ module top_raster
   input  logic [GROUP_BITS-1:0] h_active,
   input  logic [Y_BITS-1:0]     v_active,
   input  logic                  load_busy,
+  output logic                  frame_accept,
   output logic                  load_start,
   output logic                  load_late,
   output logic                  strobe_error,
@@ -65,8 +66,9 @@ module top_raster
     v_active_copy <= v_active;
   end
 
-  assign frame_event = frame_sample && !frame_previous;
-  assign line_event  = line_sample && !line_previous;
+  assign frame_event  = frame_sample && !frame_previous;
+  assign line_event   = line_sample && !line_previous;
+  assign frame_accept = frame_event && !line_busy;
 
   // A line is busy while groups after the one now in the request register
   // remain to be read.
@@ -92,16 +94,17 @@ module top_raster
       strobe_error <= 1'b0;
     end
     else begin
-      load_start   <= frame_event && !line_busy && !load_busy;
-      load_late    <= (frame_event && !line_busy && load_busy)
+      load_start   <= frame_accept && !load_busy;
+      load_late    <= (frame_accept && load_busy)
                    || (line_event && !line_busy && (load_busy || frame_event));
       strobe_error <= (frame_event || line_event) && line_busy;
 
-      if (frame_event && !line_busy) begin
-        line_count <= '0;
+      // A line lost to a load still takes its place in the frame. With a
+      // frame strobe at the same edge it is the first line of the new frame.
+      if (frame_accept) begin
+        line_count <= (line_event && v_active_copy != '0) ? Y_BITS'(1) : '0;
       end
-      else if (line_event && !line_busy && !load_busy
-               && (line_count < v_active_copy)) begin
+      else if (line_event && !line_busy && (line_count < v_active_copy)) begin
         line_count <= line_count + 1'b1;
       end
     end

@@ -7,6 +7,7 @@ module top_registers
 (
   input  logic                                      clk,
   input  logic                                      rst,
+  input  logic                                      scan_en,
 
   // Ring access
   input  logic                                      access,
@@ -41,34 +42,28 @@ module top_registers
   localparam logic [7:0] OFFSET_V_ACTIVE = 8'h03;
   localparam logic [7:0] OFFSET_GAMUT    = 8'h04;
   localparam logic [7:0] OFFSET_CURVE    = 8'h05;
+  localparam logic [7:0] OFFSET_PALETTE  = 8'h10;
+  localparam logic [7:0] OFFSET_OBJECT   = 8'h40;
 
   logic [1:0]  status;
   logic        write;
-  logic        palette_hit;
-  logic [3:0]  palette_entry;
-  logic        object_hit;
-  logic [1:0]  object_number;
-  logic [2:0]  object_field;
+  logic [31:0] write_value;
+  logic [3:0]  gated_clk;
   logic [31:0] read_value;
   logic        read_present;
 
   // ==========================================================================
-  // Address decode
+  // Write data
   // ==========================================================================
 
-  // Palette words are at 0x10 to 0x2F, two words an entry. Objects are at
-  // 0x40 plus 0x10 an object, with eight words each.
-  assign write         = access && access_write;
-  assign palette_hit   = (access_offset[7:5] == 3'b000 && access_offset[4])
-                      || (access_offset[7:5] == 3'b001 && !access_offset[4]);
-  assign palette_entry = access_offset[4:1] ^ 4'b1000;
-  assign object_number = access_offset[5:4];
-  assign object_field  = access_offset[2:0];
-  assign object_hit    = access_offset[7:6] == 2'b01 && !access_offset[3]
-                      && (32'(object_number) < OBJECTS);
+  // Every software register below sits behind a clock gate that opens on a
+  // write hit or on reset, and takes this shared value. Reset therefore
+  // costs one gate per data bit for the whole file, not one per flop.
+  assign write       = access && access_write;
+  assign write_value = rst ? '0 : access_data;
 
   // ==========================================================================
-  // Control and timing registers
+  // Control and status
   // ==========================================================================
 
   // Software sets COMMIT and the load clears it; a set in the same cycle as
@@ -76,12 +71,8 @@ module top_registers
   // hardware in the cycle of a software clear also stay set.
   always_ff @(posedge clk) begin
     if (rst) begin
-      commit   <= 1'b0;
-      status   <= '0;
-      h_active <= '0;
-      v_active <= '0;
-      gamut    <= '0;
-      curve    <= '0;
+      commit <= 1'b0;
+      status <= '0;
     end
     else begin
       if (write && access_offset == OFFSET_CONTROL && access_data[0]) begin
@@ -99,20 +90,36 @@ module top_registers
           status[bit_index] <= 1'b0;
         end
       end
-
-      if (write && access_offset == OFFSET_H_ACTIVE) begin
-        h_active <= access_data[GROUP_BITS-1:0];
-      end
-      if (write && access_offset == OFFSET_V_ACTIVE) begin
-        v_active <= access_data[Y_BITS-1:0];
-      end
-      if (write && access_offset == OFFSET_GAMUT) begin
-        gamut <= access_data[1:0];
-      end
-      if (write && access_offset == OFFSET_CURVE) begin
-        curve <= access_data[$clog2(CURVES)-1:0];
-      end
     end
+  end
+
+  // ==========================================================================
+  // Timing, gamut and curve
+  // ==========================================================================
+
+  for (genvar word = 0; word < 4; word++) begin : g_setting
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || (write && access_offset == OFFSET_H_ACTIVE + 8'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk[word])
+    );
+  end
+
+  always_ff @(posedge gated_clk[0]) begin
+    h_active <= write_value[GROUP_BITS-1:0];
+  end
+
+  always_ff @(posedge gated_clk[1]) begin
+    v_active <= write_value[Y_BITS-1:0];
+  end
+
+  always_ff @(posedge gated_clk[2]) begin
+    gamut <= write_value[1:0];
+  end
+
+  always_ff @(posedge gated_clk[3]) begin
+    curve <= write_value[$clog2(CURVES)-1:0];
   end
 
   // ==========================================================================
@@ -120,19 +127,34 @@ module top_registers
   // ==========================================================================
 
   for (genvar entry = 0; entry < 16; entry++) begin : g_palette
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        palette[entry] <= '0;
-      end
-      else if (write && palette_hit && palette_entry == 4'(entry)) begin
-        if (!access_offset[0]) begin
-          palette[entry][47:16] <= access_data;
-        end
-        else begin
-          palette[entry][15:0]  <= access_data[15:0];
-        end
-      end
+    logic        rg_clk;
+    logic        b_clk;
+    logic [31:0] red_green;
+    logic [15:0] blue;
+
+    clock_gate u_rg_gate (
+      .clk         (clk),
+      .enable      (rst || (write && access_offset == OFFSET_PALETTE + 8'(2 * entry))),
+      .test_enable (scan_en),
+      .gated_clk   (rg_clk)
+    );
+
+    clock_gate u_b_gate (
+      .clk         (clk),
+      .enable      (rst || (write && access_offset == OFFSET_PALETTE + 8'(2 * entry + 1))),
+      .test_enable (scan_en),
+      .gated_clk   (b_clk)
+    );
+
+    always_ff @(posedge rg_clk) begin
+      red_green <= write_value;
     end
+
+    always_ff @(posedge b_clk) begin
+      blue <= write_value[15:0];
+    end
+
+    assign palette[entry] = {red_green, blue};
   end
 
   // ==========================================================================
@@ -140,69 +162,100 @@ module top_registers
   // ==========================================================================
 
   for (genvar object = 0; object < OBJECTS; object++) begin : g_object
-    logic object_write;
+    logic [7:0]                  word_clk;
+    logic [1:0]                  kind;
+    logic [7:0]                  rank;
+    logic [31:0]                 red_green;
+    logic [15:0]                 blue;
+    logic [3:0][PARAM_BITS-1:0]  param;
+    logic [31:0]                 velocity;
 
-    assign object_write = write && object_hit && object_number == 2'(object);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        object_kind[object]     <= '0;
-        object_priority[object] <= '0;
-        object_color[object]    <= '0;
-        object_param[object]    <= '0;
-        object_velocity[object] <= '0;
-      end
-      else if (object_write) begin
-        unique case (object_field)
-          3'd0: begin
-            object_kind[object]     <= access_data[1:0];
-            object_priority[object] <= access_data[15:8];
-          end
-          3'd1: object_color[object][47:16]   <= access_data;
-          3'd2: object_color[object][15:0]    <= access_data[15:0];
-          3'd3: object_param[object][0]       <= access_data[PARAM_BITS-1:0];
-          3'd4: object_param[object][1]       <= access_data[PARAM_BITS-1:0];
-          3'd5: object_param[object][2]       <= access_data[PARAM_BITS-1:0];
-          3'd6: object_param[object][3]       <= access_data[PARAM_BITS-1:0];
-          default: object_velocity[object]    <= access_data;
-        endcase
-      end
+    for (genvar field = 0; field < 8; field++) begin : g_field
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rst || (write && access_offset == OFFSET_OBJECT + 8'(16 * object + field))),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk[field])
+      );
     end
+
+    always_ff @(posedge word_clk[0]) begin
+      kind <= write_value[1:0];
+      rank <= write_value[15:8];
+    end
+
+    always_ff @(posedge word_clk[1]) begin
+      red_green <= write_value;
+    end
+
+    always_ff @(posedge word_clk[2]) begin
+      blue <= write_value[15:0];
+    end
+
+    for (genvar field = 0; field < 4; field++) begin : g_param
+      logic [PARAM_BITS-1:0] value;
+
+      always_ff @(posedge word_clk[3 + field]) begin
+        value <= write_value[PARAM_BITS-1:0];
+      end
+
+      assign param[field] = value;
+    end
+
+    always_ff @(posedge word_clk[7]) begin
+      velocity <= write_value;
+    end
+
+    assign object_kind[object]     = kind;
+    assign object_priority[object] = rank;
+    assign object_color[object]    = {red_green, blue};
+    assign object_param[object]    = param;
+    assign object_velocity[object] = velocity;
   end
 
   // ==========================================================================
   // Read data
   // ==========================================================================
 
+  // Objects are selected by comparing with each present object in turn, so
+  // that no read indexes past the last one.
   always_comb begin
     read_value   = '0;
     read_present = 1'b1;
-    if (palette_hit) begin
-      read_value = access_offset[0] ? {16'd0, palette[palette_entry][15:0]}
-                                    : palette[palette_entry][47:16];
+    unique case (access_offset)
+      OFFSET_CONTROL:  read_value = 32'(commit);
+      OFFSET_STATUS:   read_value = 32'(status);
+      OFFSET_H_ACTIVE: read_value = 32'(h_active);
+      OFFSET_V_ACTIVE: read_value = 32'(v_active);
+      OFFSET_GAMUT:    read_value = 32'(gamut);
+      OFFSET_CURVE:    read_value = 32'(curve);
+      default:         read_present = 1'b0;
+    endcase
+
+    if ((access_offset[7:5] == 3'b000 && access_offset[4])
+        || (access_offset[7:5] == 3'b001 && !access_offset[4])) begin
+      read_present = 1'b1;
+      for (int entry = 0; entry < 16; entry++) begin
+        if (access_offset[4:1] == 4'(entry + 8)) begin
+          read_value = access_offset[0] ? {16'd0, palette[entry][15:0]} : palette[entry][47:16];
+        end
+      end
     end
-    else if (object_hit) begin
-      unique case (object_field)
-        3'd0:    read_value = {16'd0, object_priority[object_number], 6'd0, object_kind[object_number]};
-        3'd1:    read_value = object_color[object_number][47:16];
-        3'd2:    read_value = {16'd0, object_color[object_number][15:0]};
-        3'd3:    read_value = 32'(object_param[object_number][0]);
-        3'd4:    read_value = 32'(object_param[object_number][1]);
-        3'd5:    read_value = 32'(object_param[object_number][2]);
-        3'd6:    read_value = 32'(object_param[object_number][3]);
-        default: read_value = object_velocity[object_number];
-      endcase
-    end
-    else begin
-      unique case (access_offset)
-        OFFSET_CONTROL:  read_value = 32'(commit);
-        OFFSET_STATUS:   read_value = 32'(status);
-        OFFSET_H_ACTIVE: read_value = 32'(h_active);
-        OFFSET_V_ACTIVE: read_value = 32'(v_active);
-        OFFSET_GAMUT:    read_value = 32'(gamut);
-        OFFSET_CURVE:    read_value = 32'(curve);
-        default:         read_present = 1'b0;
-      endcase
+
+    for (int object = 0; object < OBJECTS; object++) begin
+      if (access_offset[7:4] == 4'(4 + object) && !access_offset[3]) begin
+        read_present = 1'b1;
+        unique case (access_offset[2:0])
+          3'd0:    read_value = {16'd0, object_priority[object], 6'd0, object_kind[object]};
+          3'd1:    read_value = object_color[object][47:16];
+          3'd2:    read_value = {16'd0, object_color[object][15:0]};
+          3'd3:    read_value = 32'(object_param[object][0]);
+          3'd4:    read_value = 32'(object_param[object][1]);
+          3'd5:    read_value = 32'(object_param[object][2]);
+          3'd6:    read_value = 32'(object_param[object][3]);
+          default: read_value = object_velocity[object];
+        endcase
+      end
     end
   end
 

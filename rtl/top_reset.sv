@@ -12,13 +12,13 @@ module top_reset
   output logic             pix_rst,
   output logic             ring_rst,
   output logic             ring_rst_pix,
-  output logic [PORTS-1:0] tile_rst
+  output logic [TILES-1:0] tile_rst
 );
 
   logic pix_rst_n_sync;
   logic ring_rst_n_sync;
   logic ring_rst_n_pix_sync;
-  logic tile_rst_first;
+  logic [TILES-1:0] tile_rst_first;
 
   // ==========================================================================
   // Synchronizers
@@ -50,11 +50,11 @@ module top_reset
   // Tile reset pipeline
   // ==========================================================================
 
-  // The second stage has one copy per port because it drives four tiles
-  // spread over the whole width of the die.
+  // Both stages have one copy per tile, because the sixteen tiles spread
+  // over the whole width of the die.
   always_ff @(posedge pix_clk) begin
-    tile_rst_first <= pix_rst;
-    tile_rst       <= {PORTS{tile_rst_first}};
+    tile_rst_first <= {TILES{pix_rst}};
+    tile_rst       <= tile_rst_first;
   end
 
 endmodule

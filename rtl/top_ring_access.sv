@@ -88,13 +88,13 @@ module top_ring_access
 
         WAIT: begin
           if (pixel_in_reset) begin
-            response_data   <= access_write ? access_data : '0;
+            response_data   <= '0;
             response_status <= RING_NOT_READY;
             response_toggle <= !response_toggle;
             state           <= IDLE;
           end
           else if (!address_valid) begin
-            response_data   <= access_write ? access_data : '0;
+            response_data   <= '0;
             response_status <= RING_NO_REG;
             response_toggle <= !response_toggle;
             state           <= IDLE;
@@ -105,7 +105,7 @@ module top_ring_access
         end
 
         RESPOND: begin
-          response_data   <= access_write ? access_data : register_data[port];
+          response_data   <= register_data[port];
           response_status <= register_present[port] ? RING_OK : RING_NO_REG;
           response_toggle <= !response_toggle;
           state           <= IDLE;

@@ -143,11 +143,17 @@ module top_ring_node
     end
     else if (state == REQUEST && response_sync != response_seen) begin
       packet[0] <= {RING_RESPONSE, RING_NODE_ID};
-      packet[3] <= response_data[31:24];
-      packet[4] <= response_data[23:16];
-      packet[5] <= response_data[15:8];
-      packet[6] <= response_data[7:0];
       packet[7] <= response_status;
+
+      // A write's response echoes the data received, whatever its status,
+      // so the pixel half's data matters only for reads. This keeps the
+      // echo right for a response sent while only the pixel half is reset.
+      if (!request_write) begin
+        packet[3] <= response_data[31:24];
+        packet[4] <= response_data[23:16];
+        packet[5] <= response_data[15:8];
+        packet[6] <= response_data[7:0];
+      end
     end
   end
 

@@ -31,26 +31,33 @@ module top_stream_loader
   // Beat numbers saturate at 256, past the end of either memory
   localparam int BEAT_BITS = 9;
 
-  logic [1:0][63:0]          entry_data;
-  logic [1:0][2:0]           entry_dest;
-  logic [1:0][BEAT_BITS-1:0] entry_beat;
-  logic [1:0]                entry_valid;
-  logic                      head;
-  logic                      tail;
-  logic                      high_half;
-  logic [BEAT_BITS-1:0]      beat;
-  logic                      discard;
+  // Buffer entry: data, beat number and the memory it writes, one-hot
+  typedef struct packed {
+    logic [63:0]          data;
+    logic [7:0]           beat;
+    logic [PORTS-1:0]     pattern;
+    logic [PORTS-1:0]     curve;
+  } entry_t;
 
-  logic                      accept;
-  logic                      push;
-  logic                      pop;
-  logic                      head_curve;
-  logic                      head_pattern;
-  logic [1:0]                head_port;
-  logic                      head_free;
-  logic                      head_in_range;
-  logic                      head_writes;
-  logic                      full_next;
+  entry_t               incoming;
+  entry_t               second;
+  logic [1:0]           entry_valid;
+  logic [PORTS-1:0]     head_pattern;
+  logic [PORTS-1:0]     head_curve;
+  logic                 high_half;
+  logic [BEAT_BITS-1:0] beat;
+  logic                 discard;
+
+  logic                 accept;
+  logic                 push;
+  logic                 pop;
+  logic                 head_is_curve;
+  logic                 head_writes;
+  logic                 head_to_first;
+  logic                 head_load;
+  logic                 head_empty;
+  logic                 second_load;
+  logic [1:0]           count_next;
 
   // ==========================================================================
   // Stream input
@@ -75,57 +82,96 @@ module top_stream_loader
     end
   end
 
+  // A beat past the end of its memory enters the buffer with no memory
+  // selected and leaves it without a write.
+  always_comb begin
+    incoming.data    = tdata;
+    incoming.beat    = beat[7:0];
+    incoming.pattern = '0;
+    incoming.curve   = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (tdest[1:0] == 2'(port)) begin
+        incoming.pattern[port] = tdest[2] == DEST_PATTERN && !beat[BEAT_BITS-1];
+        incoming.curve[port]   = tdest[2] == DEST_CURVE && !beat[BEAT_BITS-1] && !beat[BEAT_BITS-2];
+      end
+    end
+  end
+
   // ==========================================================================
   // Two-entry buffer
   // ==========================================================================
 
-  assign head_curve    = entry_dest[head][2] == DEST_CURVE;
-  assign head_pattern  = entry_dest[head][2] == DEST_PATTERN;
-  assign head_port     = entry_dest[head][1:0];
-  assign head_free     = head_curve ? !curve_busy[head_port] : !pattern_busy[head_port];
-  assign head_in_range = head_curve ? !entry_beat[head][BEAT_BITS-1] && !entry_beat[head][BEAT_BITS-2]
-                                    : !entry_beat[head][BEAT_BITS-1];
-  assign head_writes   = entry_valid[head] && head_free;
+  // The oldest beat is always in the head registers, which drive the memory
+  // write ports directly. A curve beat leaves after its second word.
+  assign head_is_curve = head_curve != '0;
+  assign head_writes   = ((head_pattern & ~pattern_busy) != '0) || ((head_curve & ~curve_busy) != '0);
+  assign pop           = entry_valid[0] && (head_is_curve ? head_writes && high_half
+                                                          : head_writes || head_pattern == '0);
+  assign head_to_first = head_writes && head_is_curve && !high_half;
 
-  // A curve beat holds two words and leaves the buffer after its second
-  // write. A beat past the end of its memory leaves without a write.
-  assign pop = entry_valid[head] && (!head_in_range || (head_free && (!head_curve || high_half)));
-
-  // A push only comes with a free entry, so the buffer is full next cycle
-  // when it holds two beats and none leaves, or one and another arrives.
-  assign full_next = (entry_valid[0] && entry_valid[1] && !pop)
-                  || ((entry_valid[0] ^ entry_valid[1]) && push && !pop);
+  // A push only comes with a free entry, because tready is registered.
+  // tvalid arrives late in the cycle, so the data registers load the
+  // incoming beat whenever their entry is free next, valid or not, and only
+  // the flags below see tvalid.
+  assign count_next  = 2'(entry_valid[0]) + 2'(entry_valid[1]) - 2'(pop) + 2'(push);
+  assign head_load   = pop && entry_valid[1];
+  assign head_empty  = !entry_valid[0] || (pop && !entry_valid[1]);
+  assign second_load = !head_empty && !(entry_valid[1] && !pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= '0;
-      head        <= 1'b0;
-      tail        <= 1'b0;
-      high_half   <= 1'b0;
-      tready      <= 1'b0;
+      entry_valid  <= '0;
+      head_pattern <= '0;
+      head_curve   <= '0;
+      high_half    <= 1'b0;
+      tready       <= 1'b0;
     end
     else begin
-      if (push) begin
-        entry_valid[tail] <= 1'b1;
-        tail              <= !tail;
+      entry_valid <= {count_next == 2'd2, count_next != 2'd0};
+      tready      <= count_next != 2'd2;
+
+      if (head_load) begin
+        head_pattern <= second.pattern;
+        head_curve   <= second.curve;
       end
+      else if (head_empty) begin
+        head_pattern <= incoming.pattern & {PORTS{push}};
+        head_curve   <= incoming.curve & {PORTS{push}};
+      end
+
       if (pop) begin
-        entry_valid[head] <= 1'b0;
-        head              <= !head;
-        high_half         <= 1'b0;
+        high_half <= 1'b0;
       end
-      else if (head_writes && head_in_range && head_curve) begin
-        high_half         <= 1'b1;
+      else if (head_to_first) begin
+        high_half <= 1'b1;
       end
-      tready <= !full_next;
+    end
+  end
+
+  // The curve word is the head's low half until the first write, and then
+  // its high half, so that no mux sits before the curve stores.
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      pattern_data    <= second.data;
+      pattern_address <= second.beat;
+      curve_data      <= second.data[31:0];
+      curve_address   <= {second.beat[6:0], 1'b0};
+    end
+    else if (head_empty) begin
+      pattern_data    <= incoming.data;
+      pattern_address <= incoming.beat;
+      curve_data      <= incoming.data[31:0];
+      curve_address   <= {incoming.beat[6:0], 1'b0};
+    end
+    else if (head_to_first) begin
+      curve_data      <= pattern_data[63:32];
+      curve_address   <= {pattern_address[6:0], 1'b1};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[tail] <= tdata;
-      entry_dest[tail] <= tdest;
-      entry_beat[tail] <= beat;
+    if (second_load) begin
+      second <= incoming;
     end
   end
 
@@ -133,14 +179,7 @@ module top_stream_loader
   // Memory writes
   // ==========================================================================
 
-  for (genvar port = 0; port < PORTS; port++) begin : g_port
-    assign pattern_write[port] = head_writes && head_in_range && head_pattern && (head_port == 2'(port));
-    assign curve_write[port]   = head_writes && head_in_range && head_curve && (head_port == 2'(port));
-  end
-
-  assign pattern_address = entry_beat[head][7:0];
-  assign pattern_data    = entry_data[head];
-  assign curve_address   = {entry_beat[head][6:0], high_half};
-  assign curve_data      = high_half ? entry_data[head][63:32] : entry_data[head][31:0];
+  assign pattern_write = head_pattern & ~pattern_busy;
+  assign curve_write   = head_curve & ~curve_busy;
 
 endmodule

@@ -49,8 +49,8 @@ module top_table_loader
   // The first word may reach the tiles only after the last pixel of a line
   // that ended as the frame strobe arrived has left them. Both drains and
   // lengths count from the cycle in which start is high.
-  localparam int FULL_DRAIN    = TILE_LATENCY - 5;
-  localparam int MOTION_DRAIN  = TILE_LATENCY - 1;
+  localparam int FULL_DRAIN    = TILE_LATENCY - 6;
+  localparam int MOTION_DRAIN  = TILE_LATENCY - 2;
 
   // A full load runs in groups of four cycles, each starting in the port's
   // gamut slot: 16 palette groups, each with two curve words, then two
@@ -96,9 +96,46 @@ module top_table_loader
   logic signed [PARAM_BITS-1:0]         motion_delta;
   logic [PARAM_BITS-1:0]                motion_sum;
 
+  logic [3:0][1:0]                      slot_object_all;
+  logic [3:0][1:0]                      slot_kind_all;
+  logic [3:0][3:0][PARAM_BITS-1:0]      working_all;
+  logic [3:0][RADIUS_SQ_BITS-1:0]       square_all;
+  logic [3:0][SCALE_BITS-1:0]           scale_all;
+  logic [3:0][1:0]                      kind_all;
+  logic [3:0][3*CHANNEL_BITS-1:0]       color_all;
+  logic [3:0][3:0][PARAM_BITS-1:0]      param_all;
+  logic [3:0][31:0]                     velocity_all;
+
   logic                                 word_write;
   logic [CFG_ADDR_BITS-1:0]             word_addr;
   logic [CFG_DATA_BITS-1:0]             word_data;
+
+  // Slot and object numbers are two bits wide, so every array read below
+  // goes through a copy of four entries, the missing ones tied to zero.
+  for (genvar index = 0; index < 4; index++) begin : g_entry
+    if (index < OBJECTS) begin : g_present
+      assign slot_object_all[index] = slot_object[index];
+      assign slot_kind_all[index]   = slot_kind[index];
+      assign working_all[index]     = working[index];
+      assign square_all[index]      = slot_square[index];
+      assign scale_all[index]       = slot_scale[index];
+      assign kind_all[index]        = object_kind[index];
+      assign color_all[index]       = object_color[index];
+      assign param_all[index]       = object_param[index];
+      assign velocity_all[index]    = object_velocity[index];
+    end
+    else begin : g_absent
+      assign slot_object_all[index] = '0;
+      assign slot_kind_all[index]   = '0;
+      assign working_all[index]     = '0;
+      assign square_all[index]      = '0;
+      assign scale_all[index]       = '0;
+      assign kind_all[index]        = '0;
+      assign color_all[index]       = '0;
+      assign param_all[index]       = '0;
+      assign velocity_all[index]    = '0;
+    end
+  end
 
   assign busy         = start || counter != '0;
   assign commit_clear = start && commit;
@@ -181,7 +218,7 @@ module top_table_loader
     .clk           (clk),
     .rst           (rst),
     .start         (terms_start),
-    .radius        (object_param[slot_object[terms_done ? terms_slot + 1'b1 : terms_slot]][2][RADIUS_BITS-1:0]),
+    .radius        (param_all[slot_object_all[terms_done ? terms_slot + 1'b1 : terms_slot]][2][RADIUS_BITS-1:0]),
     .done          (terms_done),
     .radius_square (terms_square),
     .scale         (terms_scale)
@@ -216,7 +253,7 @@ module top_table_loader
         gamut_color <= palette[fetch_group[3:0]];
       end
       else begin
-        gamut_color <= object_color[slot_object[object_group[2:1]]];
+        gamut_color <= color_all[slot_object_all[object_group[2:1]]];
       end
     end
   end
@@ -247,7 +284,7 @@ module top_table_loader
 
   assign word_group  = group - 1'b1;
   assign word_slot   = 2'((word_group - 5'd16) >> 1);
-  assign word_object = slot_object[word_slot];
+  assign word_object = slot_object_all[word_slot];
 
   always_comb begin
     word_write = running && group != '0;
@@ -281,11 +318,11 @@ module top_table_loader
         end
         2'd2: begin
           word_addr = CFG_OBJECT_BASE + 8'({word_slot, SLOT_KIND});
-          word_data = 32'(object_kind[word_object]);
+          word_data = 32'(kind_all[word_object]);
         end
         default: begin
           word_addr = CFG_OBJECT_BASE + 8'({word_slot, SLOT_P0});
-          word_data = 32'(object_param[word_object][0]);
+          word_data = 32'(param_all[word_object][0]);
         end
       endcase
     end
@@ -293,20 +330,20 @@ module top_table_loader
       unique case (phase)
         2'd0: begin
           word_addr = CFG_OBJECT_BASE + 8'({word_slot, SLOT_P1});
-          word_data = 32'(object_param[word_object][1]);
+          word_data = 32'(param_all[word_object][1]);
         end
         2'd1: begin
           word_addr = CFG_OBJECT_BASE + 8'({word_slot, SLOT_P2});
-          word_data = 32'(object_param[word_object][2]);
+          word_data = 32'(param_all[word_object][2]);
         end
         2'd2: begin
           word_addr = CFG_OBJECT_BASE + 8'({word_slot, SLOT_P3});
-          word_data = (object_kind[word_object] == KIND_CIRCLE) ? 32'(slot_square[word_slot])
-                                                                : 32'(object_param[word_object][3]);
+          word_data = (kind_all[word_object] == KIND_CIRCLE) ? 32'(square_all[word_slot])
+                                                                : 32'(param_all[word_object][3]);
         end
         default: begin
           word_addr = CFG_OBJECT_BASE + 8'({word_slot, SLOT_SCALE});
-          word_data = (object_kind[word_object] == KIND_CIRCLE) ? 32'(slot_scale[word_slot]) : '0;
+          word_data = (kind_all[word_object] == KIND_CIRCLE) ? 32'(scale_all[word_slot]) : '0;
         end
       endcase
     end
@@ -332,8 +369,8 @@ module top_table_loader
 
     step_slot  = motion_step[3:2];
     step_field = motion_step[1:0];
-    step_kind  = slot_kind[step_slot];
-    velocity   = object_velocity[slot_object[step_slot]];
+    step_kind  = slot_kind_all[step_slot];
+    velocity   = velocity_all[slot_object_all[step_slot]];
     velocity_x = PARAM_BITS'(signed'(velocity[VELOCITY_BITS-1:0]));
     velocity_y = PARAM_BITS'(signed'(velocity[16 +: VELOCITY_BITS]));
 
@@ -346,7 +383,7 @@ module top_table_loader
     motion_slot   <= step_slot;
     motion_field  <= step_field;
     motion_narrow <= step_kind == KIND_BOX || (step_kind == KIND_CIRCLE && !step_field[1]);
-    motion_value  <= working[step_slot][step_field];
+    motion_value  <= working_all[step_slot][step_field];
     motion_delta  <= '0;
     unique case (step_kind)
       KIND_BOX:    motion_delta <= step_field[0] ? velocity_y : velocity_x;

@@ -30,6 +30,9 @@ module top_tile_feed
   logic [Y_BITS-1:0]             port_line;
   logic [LANES*INDEX_BITS-1:0]   port_index;
   logic [LANES-1:0][GROUP_BITS-1:0] tile_group;
+  logic [LANES-1:0]                 near_cfg_write;
+  logic [LANES-1:0][CFG_ADDR_BITS-1:0] near_cfg_addr;
+  logic [LANES-1:0][CFG_DATA_BITS-1:0] near_cfg_data;
 
   // ==========================================================================
   // Read and data registers
@@ -64,15 +67,21 @@ module top_tile_feed
       tile_index[lane] <= port_index[lane*INDEX_BITS +: INDEX_BITS];
     end
 
+    // The table bus crosses to every quarter of the die, so each tile has
+    // two registers of its own: one on the way and one beside the tile.
     always_ff @(posedge clk) begin
       if (rst) begin
+        near_cfg_write[lane] <= 1'b0;
         tile_cfg_write[lane] <= 1'b0;
       end
       else begin
-        tile_cfg_write[lane] <= cfg_write;
+        near_cfg_write[lane] <= cfg_write;
+        tile_cfg_write[lane] <= near_cfg_write[lane];
       end
-      tile_cfg_addr[lane] <= cfg_addr;
-      tile_cfg_data[lane] <= cfg_data;
+      near_cfg_addr[lane] <= cfg_addr;
+      near_cfg_data[lane] <= cfg_data;
+      tile_cfg_addr[lane] <= near_cfg_addr[lane];
+      tile_cfg_data[lane] <= near_cfg_data[lane];
     end
   end
 
