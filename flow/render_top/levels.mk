@@ -1,0 +1,129 @@
+# =============================================================================
+# levels.mk : render_top sources, macro views and rules
+# =============================================================================
+
+# =============================================================================
+# Sources
+# =============================================================================
+
+# The package comes first. The tiles enter as hardened macros, so the tile's
+# RTL is not synthesized here.
+render_top_RTL := rtl/render_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv \
+                  rtl/pattern_memory.sv rtl/curve_store.sv \
+                  $(sort $(wildcard rtl/top_*.sv)) rtl/render_top.sv
+render_top_SDC := constraints/render_top.sdc
+
+# =============================================================================
+# SRAMs
+# =============================================================================
+
+# The kit's memories have a typical view only, which serves both corners. The
+# platform holds no GDS for them.
+SRAM_MASTERS   := fakeram_256x64 fakeram7_256x32
+SRAM_LEFS      := $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+SRAM_LIBS      := $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+
+# =============================================================================
+# Tile views
+# =============================================================================
+
+# The tile's hand-off views once it has them. Until then (or with
+# TILE_VIEWS=standin) the top takes views written from the tile's placed
+# database, which make reads but does not rebuild.
+TILE_VIEWS_DIR    := $(BUILD)/render_tile/views
+TILE_STANDIN_DIR  := $(BUILD)/render_top/tile_standin
+TILE_STANDIN_DB   ?= $(BUILD)/render_tile/repair.odb
+TILE_VIEWS        ?= $(if $(wildcard $(TILE_VIEWS_DIR)/render_tile.lef),handoff,standin)
+
+ifeq ($(TILE_VIEWS),handoff)
+TILE_DIR          := $(TILE_VIEWS_DIR)
+render_top_GDS    := $(TILE_VIEWS_DIR)/render_tile.gds
+else
+TILE_DIR          := $(TILE_STANDIN_DIR)
+render_top_GDS    :=
+endif
+
+TILE_LEF          := $(TILE_DIR)/render_tile.lef
+TILE_LIB_SLOW     := $(TILE_DIR)/render_tile_slow.lib
+TILE_LIB_FAST     := $(TILE_DIR)/render_tile_fast.lib
+
+render_top_LEFS      := $(SRAM_LEFS) $(TILE_LEF)
+render_top_LIBS_SLOW := $(SRAM_LIBS) $(TILE_LIB_SLOW)
+render_top_LIBS_FAST := $(SRAM_LIBS) $(TILE_LIB_FAST)
+
+# Inputs that the layout reads besides its scripts: the macro views and the
+# pin-order file. Their digest joins every stage's settings.
+render_top_VIEWS     := $(render_top_LEFS) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(SRAM_LIBS)
+render_top_SETTINGS   = tile_views=$(TILE_VIEWS) \
+                        views=$(shell cat $(render_top_VIEWS) flow/render_top/pin_order.csv 2>/dev/null | sha256sum | cut -c1-16)
+
+$(TILE_STANDIN_DIR)/standin.sum: FORCE
+	$(call digest,$(TILE_STANDIN_DB) flow/render_top/tile_standin.tcl $(render_tile_SDC) flow/render_tile/setup.tcl,$(TOOL_VERSIONS) platform=$(PLATFORM_DIR))
+
+# $(1) view: lef, slow or fast; $(2) file
+define tile_standin_rule
+$(2): $(TILE_STANDIN_DIR)/standin.sum flow/render_top/tile_standin.tcl
+	@echo "render_top: tile stand-in view $(1)"
+	@FLOW_BLOCK=render_tile FLOW_STAGE=standin FLOW_BUILD=$(TILE_STANDIN_DIR) FLOW_PLATFORM=$(PLATFORM_DIR) \
+	FLOW_TECH_LEF="$(TECH_LEF)" FLOW_LEFS="$(CELL_LEFS)" FLOW_LIBS_SLOW="$(LIBS_SLOW)" FLOW_LIBS_FAST="$(LIBS_FAST)" \
+	FLOW_DONT_USE="$(LAYOUT_DONT_USE)" FLOW_SDC=$(render_tile_SDC) FLOW_INPUT=$(TILE_STANDIN_DB) \
+	FLOW_VIEW=$(1) FLOW_OUTPUT=$(2) \
+	$$(call pnr_cmd,flow/render_top/tile_standin.tcl,$(TILE_STANDIN_DIR)/standin_$(1).log) > /dev/null \
+	|| { tail -20 $(TILE_STANDIN_DIR)/standin_$(1).log; exit 1; }
+endef
+
+$(eval $(call tile_standin_rule,lef,$(TILE_STANDIN_DIR)/render_tile.lef))
+$(eval $(call tile_standin_rule,slow,$(TILE_STANDIN_DIR)/render_tile_slow.lib))
+$(eval $(call tile_standin_rule,fast,$(TILE_STANDIN_DIR)/render_tile_fast.lib))
+
+.PHONY: tile-standin
+tile-standin: $(TILE_STANDIN_DIR)/render_tile.lef $(TILE_STANDIN_DIR)/render_tile_slow.lib $(TILE_STANDIN_DIR)/render_tile_fast.lib
+
+# =============================================================================
+# Synthesis and layout
+# =============================================================================
+
+$(eval $(call synth_rules,render_top))
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,render_top,$(stage))))
+$(eval $(call finish_rules,render_top))
+
+# Synthesis reads the tile's slow view, and the floorplan every view.
+$(BUILD)/synth/render_top/render_top.sum: $(TILE_LIB_SLOW)
+$(BUILD)/render_top/floorplan.sum: $(render_top_VIEWS)
+
+# =============================================================================
+# Floorplan and scan check
+# =============================================================================
+
+# Holds the placed top to its floorplan, pins, layers and scan chains.
+$(BUILD)/render_top/floorplan_check.rpt: $(BUILD)/render_top/repair.odb scripts/check_floorplan.py \
+    flow/render_top/setup.tcl flow/render_top/pin_order.csv
+	python3 scripts/check_floorplan.py $(BUILD)/render_top/repair.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(render_top_LEFS)) > $@.tmp \
+	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv -f $@.tmp $@
+	@tail -1 $@
+
+.PHONY: check-floorplan-render_top
+check-floorplan-render_top: $(BUILD)/render_top/floorplan_check.rpt
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# One round of repair on the routed top, timed with the sign-off command's
+# extracted parasitics.
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/render_top/parasitics
+
+$(BUILD)/render_top/eco.odb: $(BUILD)/render_top/final.odb flow/render_top/eco.tcl $(LIB_SCRIPTS) $(render_top_SDC)
+	@mkdir -p $(BUILD)/render_top/logs $(BUILD)/render_top/reports
+	@echo "render_top: eco"
+	@$(call flow_env,render_top) FLOW_STAGE=eco FLOW_INPUT=$(BUILD)/render_top/final.odb \
+	FLOW_PARASITICS=$(SIGNOFF_PARASITICS) \
+	$(call pnr_cmd,flow/render_top/eco.tcl,$(BUILD)/render_top/logs/eco.log) > /dev/null \
+	|| { tail -30 $(BUILD)/render_top/logs/eco.log; exit 1; }
+
+.PHONY: eco-render_top
+eco-render_top: $(BUILD)/render_top/eco.odb
+
+top: views-render_top picture-render_top

@@ -1,0 +1,158 @@
+# ============================================================================
+# setup.tcl : render_top layout settings
+# ============================================================================
+
+# Plain Tcl only: the pin-order generator and the floorplan check read this
+# file with tclsh, outside the layout tool.
+
+proc snap {value grid} {
+  return [expr {round(floor($value / $grid + 1e-6) * $grid * 1000.0) / 1000.0}]
+}
+
+# ============================================================================
+# Grids
+# ============================================================================
+
+set site_width          0.054
+set row_height          0.270
+# Multiple of the site width and of the M5 pitch, so macro pins stay on track
+set macro_grid_x        0.432
+# Multiple of the row height and of the M4 pitch, for the SRAMs' M4 pins
+set macro_grid_y        2.160
+
+# ============================================================================
+# Tiles
+# ============================================================================
+
+# The tile's outline, from its floorplan. The floorplan stops if the tile's
+# LEF differs.
+set tile_master         render_tile
+set tile_width          72.306
+set tile_height         126.360
+set tile_columns        8
+set tile_rows           2
+# The first index in a tile's name is its port, the second its lane. The
+# netlist may escape the brackets.
+set tile_index_regexp   {\[(\d+)\\?\].*\[(\d+)\\?\]}
+
+# Channels are the specification's limit of 10 um, taken down so that the
+# column pitch stays on the macro grid and the row pitch on the rows
+set tile_channel_x      [expr {[snap [expr {$tile_width + 10.0}] $macro_grid_x] - $tile_width}]
+set tile_channel_y      [snap 10.0 $row_height]
+set tile_halo           1.0
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# The strip under the tiles holds the top's logic and the SRAMs (42 um tall),
+# and the band along the north edge buffers the scan ports. The strip's
+# height sets the outline to twice as wide as tall with side margins of 2 um.
+set strip_height        [snap 53.5 $row_height]
+set north_band          [snap 9.5 $row_height]
+
+set tile_array_width    [expr {$tile_columns * $tile_width + ($tile_columns - 1) * $tile_channel_x}]
+set die_height          [expr {$strip_height + $tile_rows * $tile_height + $tile_channel_y + $north_band}]
+
+# Width is twice the height, less the rounding of the side margins
+set side_margin         [snap [expr {($tile_array_width - 2.0 * $die_height) / -2.0}] $macro_grid_x]
+set die_width           [snap [expr {$tile_array_width + 2.0 * $side_margin}] $site_width]
+set die_area            [list 0 0 $die_width $die_height]
+set core_area           $die_area
+
+set aspect_target       2.0
+set aspect_tolerance    0.01
+
+# ============================================================================
+# Strip
+# ============================================================================
+
+set pattern_master      fakeram_256x64
+set curve_master        fakeram7_256x32
+set sram_port_regexp    {\[(\d+)\\?\]}
+set sram_halo           1.0
+# Gap between SRAM pairs, where the pins of two pairs face one logic channel
+set sram_pair_gap       [snap 15.0 $macro_grid_x]
+
+set ring_node_pattern   {u_ring*}
+set ring_region_width   40.0
+set output_band_height  [snap 5.4 $row_height]
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_order_file      flow/render_top/pin_order.csv
+set pin_layer_south     M5
+set pin_layer_north     M5
+set pin_layer_west      M4
+set pin_length          0.480
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set pdn_rail_width      0.018
+set pdn_m5_width        0.120
+set pdn_m5_pitch        10.8
+set pdn_m8_width        1.600
+set pdn_m8_pitch        25.0
+set pdn_m9_width        1.600
+set pdn_m9_pitch        25.0
+
+# The kit leaves M8 and M9 without resistance, in ohm per square
+set pdn_m8_resistance   8.4e-3
+set pdn_m9_resistance   8.9e-3
+
+# ============================================================================
+# Placement and routing
+# ============================================================================
+
+set min_route_layer     M2
+set max_route_layer     M7
+set clock_route_layer   M5
+# No top wire below M6 over a tile
+set tile_blocked_layers {M1 M2 M3 M4 M5}
+set tap_distance        25.0
+set place_density       0.60
+set max_utilization     0.70
+set setup_margin        0
+set hold_margin         10
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Chains 0 to 63 join two tile chains each, 64 to 70 hold the top's pixel
+# flops and 71 its ring flops.
+set scan_tile_chains    {0 63}
+set scan_pixel_chains   {64 70}
+set scan_ring_chains    {71 71}
+set scan_max_length     1500
+set tile_chain_length   625
+set sync_first_pattern  {*meta*}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# LVT buffers, so the tree adds no SLVT cells. The skew bound is the
+# specification's limit for registers on port paths.
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffer           BUFx4_ASAP7_75t_L
+set clock_cluster_size     24
+set clock_cluster_diameter 40
+set clock_max_skew         30
+
+# Scan enable tree: leaf bin in um and most loads of one buffer
+set scan_enable_bin           40.0
+set scan_enable_fanout        32
+set scan_enable_leaf_buffer   BUFx4_ASAP7_75t_L
+set scan_enable_middle_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_root_buffer   BUFx16f_ASAP7_75t_L
+
+# Hold at the SRAM pins: the specification's hold uncertainty, which the
+# margin there replaces, and the margin above it, in ps
+set hold_uncertainty       8
+set sram_hold_margin       50
