@@ -1,0 +1,20 @@
+.. ===========================================================================
+.. runs.rst : table of layout and sign-off runs
+.. ===========================================================================
+
+==================
+Runs of the Design
+==================
+
+Every layout or sign-off run that decided something is listed below, with a
+record of its own where it changed the design or the flow. Slack is at the
+slow corner (setup) and the worse of both corners (hold), in ps. Area is the
+standard-cell area without fill.
+
+=========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
+Run         Level       Commit      Stage reached  WNS    TNS    Hold  Overflow DRC   Area um2 Record
+=========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
+tile-p1     render_tile d3a85bc     final          +46.3  0      +0.5  0        0     5,029    tile_p1.rst
+tile-s1     render_tile d1c8ab0     sign-off       +25.3  0      +14.3 0        0     4,973    tile_s1.rst
+top-p1      render_top  76e773d     cts            -666.8 -3.3e6 +1.7  n/a      n/a   n/a      top_p1.rst
+=========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
