@@ -8,12 +8,14 @@ CHECKS   := $(BUILD)/checks
 SIGNOFF  ?= signoff
 PYTHON   ?= python3
 
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
 # =============================================================================
 # Function checks
 # =============================================================================
 
 # Mutants join a level's list once its bench passes.
-FUNCTION_render_tile := lock,design,bench
+FUNCTION_render_tile := lock,design,bench,mutants
 FUNCTION_render_top  := lock,design,bench
 
 CONFIG_render_tile := signoff/render_tile.toml
@@ -29,7 +31,7 @@ function-render_tile function-render_top: function-%:
 
 .PHONY: model-tests
 model-tests:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q tests
 
 # =============================================================================
 # Equivalence of the placed tile
@@ -52,26 +54,98 @@ equiv-render_tile: $(BUILD)/render_tile/checks.rpt
 	cd $$work && $(call equiv_cmd,job.yaml)
 
 # =============================================================================
+# Views of the placed tile
+# =============================================================================
+
+# CI places the tile but does not route it, so the top's early run takes
+# its timing from these views instead of the hand-off views.
+LIBS_TYPICAL      := $(call lib_files,TT)
+TILE_PLACED_VIEWS := $(BUILD)/render_tile/views_placed
+TILE_PLACED_FILES := $(addprefix $(TILE_PLACED_VIEWS)/render_tile,.lef _slow.lib _typical.lib _fast.lib)
+
+$(TILE_PLACED_VIEWS)/render_tile.lef: $(BUILD)/render_tile/repair.odb flow/lib/views.tcl
+	@mkdir -p $(@D) $(BUILD)/render_tile/logs
+	@$(call flow_env,render_tile) FLOW_STAGE=views_placed FLOW_INPUT=$(BUILD)/render_tile/repair.odb FLOW_VIEW=lef \
+	$(call pnr_cmd,flow/lib/views.tcl,$(BUILD)/render_tile/logs/views_placed_lef.log) > /dev/null \
+	|| { tail -20 $(BUILD)/render_tile/logs/views_placed_lef.log; exit 1; }
+
+$(TILE_PLACED_VIEWS)/render_tile_%.lib: $(BUILD)/render_tile/repair.odb flow/lib/views.tcl $(render_tile_SDC)
+	@mkdir -p $(@D) $(BUILD)/render_tile/logs
+	@$(call flow_env,render_tile) FLOW_LIBS_TYPICAL="$(LIBS_TYPICAL)" \
+	FLOW_STAGE=views_placed FLOW_INPUT=$(BUILD)/render_tile/repair.odb FLOW_VIEW=$* \
+	$(call pnr_cmd,flow/lib/views.tcl,$(BUILD)/render_tile/logs/views_placed_$*.log) > /dev/null \
+	|| { tail -20 $(BUILD)/render_tile/logs/views_placed_$*.log; exit 1; }
+
+.PHONY: views-placed-render_tile
+views-placed-render_tile: $(TILE_PLACED_FILES)
+
+# =============================================================================
 # Early constraint checks
 # =============================================================================
 
-# The tile on its placed DEF, the top on its synthesized netlist
-EARLY_render_tile := $(BUILD)/render_tile/repair.def
-EARLY_render_top  := $(BUILD)/synth/render_top/render_top.v
+# The tile on its placed DEF, the top on its synthesized netlist with the
+# placed tile's views
+EARLY_render_tile  := $(BUILD)/render_tile/repair.def
+EARLY_render_top   := $(BUILD)/synth/render_top/render_top.v
+DEFINES_render_top := -D tile_views=$(TILE_PLACED_VIEWS)
 
 .PHONY: early-render_tile early-render_top
 early-render_tile: $(BUILD)/render_tile/checks.rpt
-early-render_top: $(BUILD)/synth/render_top/render_top.v
+early-render_top: $(BUILD)/synth/render_top/render_top.v $(TILE_PLACED_FILES)
 early-render_tile early-render_top: early-%:
-	$(SIGNOFF) run $(CONFIG_$*) --early $(EARLY_$*) --out $(CHECKS)/$*.early
+	$(SIGNOFF) run $(CONFIG_$*) --early $(EARLY_$*) $(DEFINES_$*) --out $(CHECKS)/$*.early
 
 # =============================================================================
-# Floorplan and scan targets
+# Floorplan and scan targets of the tile
 # =============================================================================
 
-.PHONY: floorplan-check
-floorplan-check:
-	$(PYTHON) scripts/check_floorplan.py
+TILE_FLOORPLAN_BAD := tests/cases/tile_floorplan_bad
+
+.PHONY: floorplan-check floorplan-check-bad
+floorplan-check: $(BUILD)/render_tile/repair.odb
+	$(PYTHON) scripts/check_tile_floorplan.py $(BUILD)/render_tile/repair.def \
+	  --chains $(BUILD)/render_tile/scan_chains.txt $(addprefix --lef ,$(CELL_LEFS))
+
+# Every group of the check must name its fault in the bad case.
+floorplan-check-bad:
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON) scripts/check_tile_floorplan.py $(TILE_FLOORPLAN_BAD)/placed.def \
+	  --chains $(TILE_FLOORPLAN_BAD)/scan_chains.txt --setup $(TILE_FLOORPLAN_BAD)/setup.tcl \
+	  --floorplan $(TILE_FLOORPLAN_BAD)/floorplan.tcl --lef $(TILE_FLOORPLAN_BAD)/cells.lef \
+	  > $(CHECKS)/floorplan_bad.log 2>&1; then \
+	  cat $(CHECKS)/floorplan_bad.log; echo "floorplan-check-bad: the bad case passed"; exit 1; fi
+	@for group in utilization macros pins "routing layers" taps scan; do \
+	  grep -q "^FAIL $$group:" $(CHECKS)/floorplan_bad.log \
+	  || { cat $(CHECKS)/floorplan_bad.log; echo "floorplan-check-bad: no $$group failure"; exit 1; }; \
+	done
+	@echo "floorplan-check-bad: the bad case fails as expected ($$(grep -c '^FAIL' $(CHECKS)/floorplan_bad.log) failures)"
+
+# =============================================================================
+# Four-state reset simulation of the top
+# =============================================================================
+
+RESET_SIM       := $(CHECKS)/reset_sim
+RESET_SIM_FILES := $(DESIGN_FILES) $(sort $(wildcard tb/models/*.sv)) tb/reset_sim_tb.sv
+RESET_SIM_BAD   := tests/cases/reset_sim_early.args
+
+.PHONY: reset-sim reset-sim-bad
+reset-sim:
+	@mkdir -p $(RESET_SIM)
+	@$(call sim_cmd,$(RESET_SIM_FILES),reset_sim_tb,1,) > $(RESET_SIM)/reset_sim.log 2>&1 \
+	  || { tail -30 $(RESET_SIM)/reset_sim.log; exit 1; }
+	@grep -qx "RESET SIM PASS" $(RESET_SIM)/reset_sim.log || { tail -30 $(RESET_SIM)/reset_sim.log; exit 1; }
+	@grep "^reset_sim_tb:" $(RESET_SIM)/reset_sim.log | tail -1
+	@echo "reset-sim: pass"
+
+# The bad case checks one edge before the reset acts, which must fail.
+reset-sim-bad:
+	@mkdir -p $(RESET_SIM)
+	@if $(call sim_cmd,$(RESET_SIM_FILES),reset_sim_tb,1,$$(cat $(RESET_SIM_BAD))) > $(RESET_SIM)/reset_sim_bad.log 2>&1; then \
+	  tail -5 $(RESET_SIM)/reset_sim_bad.log; echo "reset-sim-bad: the bad case passed"; exit 1; fi
+	@grep -qx "RESET SIM FAIL" $(RESET_SIM)/reset_sim_bad.log \
+	  || { tail -30 $(RESET_SIM)/reset_sim_bad.log; echo "reset-sim-bad: failed without a verdict"; exit 1; }
+	@grep -m1 "unknown before" $(RESET_SIM)/reset_sim_bad.log
+	@echo "reset-sim-bad: the bad case fails as expected"
 
 # =============================================================================
 # CI
@@ -80,16 +154,47 @@ floorplan-check:
 .PHONY: ci
 
 # Every step runs, and any failure fails the whole. A step that cannot run
-# (a missing script, view or netlist) fails as well.
+# (a missing script, view or netlist) fails as well. The last line counts
+# the steps.
 CI_STEPS := function-render_tile function-render_top model-tests \
-            check-render_tile equiv-render_tile early-render_tile early-render_top \
-            floorplan-check
+            check-render_tile equiv-render_tile early-render_tile \
+            views-placed-render_tile early-render_top \
+            floorplan-check floorplan-check-bad reset-sim reset-sim-bad
 
 ci:
-	@failed=""; \
+	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    result=pass; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	  echo "=== $$step: $$result, $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The whole run of each level, tile first, and the checks that the command
+# leaves to the project. Outside CI.
+SIGNOFF_STEPS := reset-sim check-floorplan-render_top
+
+.PHONY: signoff signoff-render_tile signoff-render_top
+signoff-render_tile: views-render_tile gds-render_tile
+	$(SIGNOFF) run $(CONFIG_render_tile)
+signoff-render_top: signoff-render_tile views-render_top gds-render_top
+	$(SIGNOFF) run $(CONFIG_render_top)
+
+signoff:
+	@failed=""; \
+	for step in signoff-render_top $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
-	echo "CI passed: $(words $(CI_STEPS)) steps"
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -5,6 +5,11 @@
 include = "signoff/render_top.limits.toml"
 design = "design.json"
 
+# The tile's views. CI points tile_views at views of the placed tile
+# (-D tile_views=build/render_tile/views_placed), which have no GDS.
+[vars]
+tile_views = "build/render_tile/views"
+
 [files]
 synth = "build/synth/render_top/render_top.v"
 def   = "build/render_top/final.def"
@@ -39,13 +44,13 @@ model = ["tb/models/fakeram7_256x32.sv"]
 # The hardened tile, from its own hand-off views
 [[macro]]
 name = "render_tile"
-lef  = "build/render_tile/views/render_tile.lef"
+lef  = "$tile_views/render_tile.lef"
 gds  = "build/render_tile/views/render_tile.gds"
 
 [macro.lib]
-slow    = "build/render_tile/views/render_tile_slow.lib"
-typical = "build/render_tile/views/render_tile_typical.lib"
-fast    = "build/render_tile/views/render_tile_fast.lib"
+slow    = "$tile_views/render_tile_slow.lib"
+typical = "$tile_views/render_tile_typical.lib"
+fast    = "$tile_views/render_tile_fast.lib"
 
 # =============================================================================
 # Scan
