@@ -38,6 +38,8 @@
       "+test=overlap",
       "+test=curve",
       "+test=reset",
+      "+test=motion",
+      "+test=segments",
       "+test=workload"
     ]
   },

@@ -11,12 +11,14 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from curves import curve_words                                  # noqa: E402
-from render_model import (CFG_OBJECT_BASE, CFG_OBJECT_WORDS,    # noqa: E402
-                          KIND_BOX, KIND_CIRCLE, KIND_NONE, KIND_SWEEP,
-                          OBJECTS, ROOT, TILE_LATENCY, Slot, TileTables,
-                          circle_radius_sq, circle_scale, pack_pixel,
-                          segment_word, signed, sweep_position,
-                          tile_pixel)
+from render_model import (CFG_CURVE_BASE, CFG_OBJECT_BASE,      # noqa: E402
+                          CFG_OBJECT_WORDS, KIND_BOX, KIND_CIRCLE,
+                          KIND_NONE, KIND_SWEEP, OBJECTS, ROOT,
+                          SLOT_COLOR_B, SLOT_COLOR_RG, TILE_LATENCY, Slot,
+                          TileTables, blend, circle_radius_sq, circle_scale,
+                          coverage, curve_code, pack_pixel, round_shift,
+                          segment_fields, segment_of, segment_word, signed,
+                          sweep_position, tile_pixel)
 from curves import segment_span                                 # noqa: E402
 
 COMMAND = "python3 model/gen_tile_cases.py"
@@ -120,6 +122,8 @@ class Script:
         self.tables = TileTables()
         self.last_input = (0, 0, 0)
         self.busy = 0
+        self.epochs = []
+        self.changed = True
 
     def _word(self, op, high, low):
         self.words.append((op << 44) | (high << 32) | low)
@@ -158,10 +162,12 @@ class Script:
                 self._word(OP_RESET, *self._inputs(x, y, index))
         self.tables = TileTables()
         self.busy = 0
+        self.changed = True
 
     def write(self, addr, data):
         self._word(OP_WRITE, addr & 0xFF, data & 0xFFFFFFFF)
         self.tables.write(addr, data)
+        self.changed = True
 
     def load(self, tables, noise=False, stray=0):
         """Write every word of TABLES, then STRAY writes to addresses that
@@ -179,6 +185,10 @@ class Script:
     def pixel(self, x, y, index, probe=False):
         self._word(OP_PROBE if probe else OP_PIXEL, *self._inputs(x, y, index))
         self.expected.append(pack_pixel(tile_pixel(self.tables, x, y, index)))
+        if self.changed:
+            self.epochs.append((self.tables.copy(), set()))
+            self.changed = False
+        self.epochs[-1][1].add((x, y, index))
         self.last_input = (x, y, index)
         self.busy = TILE_LATENCY
 
@@ -314,6 +324,151 @@ def start(script, tables, **options):
                 script.probe(first, second)
                 return
     raise ValueError("%s: no pixel pair for the latency probe" % script.name)
+
+
+# ============================================================================
+# Table bit coverage
+# ============================================================================
+
+# A table bit counts as covered when inverting it, in the tables that a run
+# holds, changes some judged pixel. Curve bits count per channel, because
+# every channel has a curve of its own. The shifted curve term (offset times
+# slope, rounded and shifted) counts per channel and bit, stuck at 0 and at 1.
+
+TERM_BITS = 31
+
+
+def table_bits():
+    """(address, bit, channel) of every field bit; channel None for all."""
+    bits = []
+    for entry in range(16):
+        bits += [(2 * entry, bit, None) for bit in range(32)]
+        bits += [(2 * entry + 1, bit, None) for bit in range(16)]
+    for segment in range(32):
+        # Segments 0 to 3 hold one value each, whose offset is 0, so their
+        # slope and shift can't change a code.
+        used = range(32) if segment >= 4 else range(12)
+        bits += [(CFG_CURVE_BASE + segment, bit, channel)
+                 for bit in used for channel in range(3)]
+    for number in range(OBJECTS):
+        base = CFG_OBJECT_BASE + CFG_OBJECT_WORDS * number
+        for word in range(CFG_OBJECT_WORDS):
+            mask = field_mask(base + word)
+            bits += [(base + word, bit, None) for bit in range(32)
+                     if mask >> bit & 1]
+    return bits
+
+
+def term_faults():
+    """(channel, bit, stuck value) of the shifted curve term.
+
+    The term is below 2^30 (16383 * 65535 plus a rounding half), so bit 30
+    is only checked stuck at 1.
+    """
+    return [(channel, bit, value) for channel in range(3)
+            for bit in range(TERM_BITS) for value in (0, 1)
+            if not (bit == TERM_BITS - 1 and value == 0)]
+
+
+def term_code(curve, value, bit=None, stuck=0):
+    segment, offset = segment_of(value)
+    base, slope, shift = segment_fields(curve[segment])
+    term = round_shift(offset * slope, shift)
+    if bit is not None:
+        term = term | (1 << bit) if stuck else term & ~(1 << bit)
+    return min(base + term, 4095)
+
+
+def channel_value(background, slots, amounts, channel):
+    value = background
+    for slot, amount in zip(slots, amounts):
+        value = blend(value, slot.color[channel], amount)
+    return value
+
+
+def bit_coverage(scripts):
+    """Table bits and term faults that no judged pixel of SCRIPTS shows."""
+    open_bits = set(table_bits())
+    open_terms = set(term_faults())
+    for script in scripts:
+        for tables, points in script.epochs:
+            if not open_bits and not open_terms:
+                break
+            pixels = []
+            for x, y, index in sorted(points):
+                amounts = [coverage(slot, x, y) for slot in tables.slots]
+                linear = [channel_value(tables.palette[index][channel],
+                                        tables.slots, amounts, channel)
+                          for channel in range(3)]
+                codes = [curve_code(tables.curve, value) for value in linear]
+                pixels.append((x, y, index, amounts, linear, codes))
+
+            for channel, bit, stuck in list(open_terms):
+                for pixel in pixels:
+                    value = pixel[4][channel]
+                    if term_code(tables.curve, value, bit, stuck) != \
+                            pixel[5][channel]:
+                        open_terms.discard((channel, bit, stuck))
+                        break
+
+            words = dict(tables.words())
+            for fault in list(open_bits):
+                if fault_shows(tables, words, pixels, *fault):
+                    open_bits.discard(fault)
+    return sorted(open_bits), sorted(open_terms)
+
+
+def fault_shows(tables, words, pixels, addr, bit, channel):
+    """True when inverting BIT of table word ADDR changes a pixel."""
+    faulty = tables.copy()
+    faulty.write(addr, words[addr] ^ (1 << bit))
+
+    if addr < CFG_CURVE_BASE:
+        entry = addr >> 1
+        channel = 2 if addr & 1 else (0 if bit >= 16 else 1)
+        for x, y, index, amounts, linear, codes in pixels:
+            if index != entry:
+                continue
+            value = channel_value(faulty.palette[index][channel],
+                                  tables.slots, amounts, channel)
+            if curve_code(tables.curve, value) != codes[channel]:
+                return True
+        return False
+
+    if addr < CFG_OBJECT_BASE:
+        segment = addr - CFG_CURVE_BASE
+        for pixel in pixels:
+            value = pixel[4][channel]
+            if segment_of(value)[0] == segment and \
+                    curve_code(faulty.curve, value) != pixel[5][channel]:
+                return True
+        return False
+
+    number = (addr - CFG_OBJECT_BASE) // CFG_OBJECT_WORDS
+    word = (addr - CFG_OBJECT_BASE) % CFG_OBJECT_WORDS
+    slot = faulty.slots[number]
+    if word in (SLOT_COLOR_RG, SLOT_COLOR_B):
+        channel = 2 if word == SLOT_COLOR_B else (0 if bit >= 16 else 1)
+        for x, y, index, amounts, linear, codes in pixels:
+            if amounts[number] == 0:
+                continue
+            value = channel_value(tables.palette[index][channel],
+                                  faulty.slots, amounts, channel)
+            if curve_code(tables.curve, value) != codes[channel]:
+                return True
+        return False
+    for x, y, index, amounts, linear, codes in pixels:
+        amount = coverage(slot, x, y)
+        if amount == amounts[number]:
+            continue
+        changed = list(amounts)
+        changed[number] = amount
+        for channel in range(3):
+            value = channel_value(tables.palette[index][channel],
+                                  tables.slots, changed, channel)
+            if curve_code(tables.curve, value) != codes[channel]:
+                return True
+    return False
 
 
 # ============================================================================
@@ -667,16 +822,279 @@ def run_workload():
     return script
 
 
+def moved(slot, velocity_x, velocity_y):
+    """SLOT moved by a velocity in pixels, as a motion load writes it.
+
+    Box and circle positions keep bits [23:20] equal to their sign.
+    """
+    params = list(slot.params)
+
+    def step(index, pixels, bits, scale):
+        value = signed(params[index], bits) + round(pixels * scale)
+        limit = 1 << (bits - 1)
+        params[index] = max(-limit, min(limit - 1, value)) & 0xFFFFFF
+
+    if slot.kind in (KIND_BOX, KIND_CIRCLE):
+        step(0, velocity_x, 20, 16)
+        step(1, velocity_y, 20, 16)
+        if slot.kind == KIND_BOX:
+            step(2, velocity_x, 20, 16)
+            step(3, velocity_y, 20, 16)
+    elif slot.kind == KIND_SWEEP:
+        step(2, velocity_x, 24, 256)
+        step(3, velocity_x, 24, 256)
+    return Slot(slot.kind, slot.color, params, slot.scale)
+
+
+def slot_words(number, slot):
+    base = CFG_OBJECT_BASE + CFG_OBJECT_WORDS * number
+    red, green, blue = slot.color
+    data = [slot.kind, (red << 16) | green, blue] + list(slot.params) \
+        + [slot.scale]
+    return [(base + word, value) for word, value in enumerate(data)]
+
+
+def ring(rng, centre_x, centre_y, radius, count):
+    """Pixels within about a pixel of a circle's outline."""
+    points = []
+    for _ in range(count):
+        angle = rng.uniform(-math.pi, math.pi)
+        distance = radius + rng.uniform(-1.5, 1.5)
+        x = int(centre_x + distance * math.cos(angle))
+        y = int(centre_y + distance * math.sin(angle))
+        if 0 <= x < 8192 and 0 <= y < 8192:
+            points.append((x, y, rng.randrange(16)))
+    return points
+
+
+def outline_points(rng, slot, count):
+    """Pixels near the outline of SLOT, where a small change shows."""
+    params = slot.params
+    if slot.kind == KIND_CIRCLE:
+        return ring(rng, signed(params[0], 20) / 16,
+                    signed(params[1], 20) / 16, params[2] / 16, count)
+    points = []
+    for _ in range(count):
+        x, y = boundary_point(rng, slot)
+        x, y = int(x) + rng.randrange(-1, 2), int(y) + rng.randrange(-1, 2)
+        if 0 <= x < 8192 and 0 <= y < 8192:
+            points.append((x, y, rng.randrange(16)))
+    return points
+
+
+def run_motion():
+    script = Script("motion", 8)
+    rng = script.rng
+    palette = random_palette(rng)
+
+    def check(slots, count=60):
+        for slot in slots:
+            script.pixels(outline_points(rng, slot, count))
+
+    def motion(slots, velocities):
+        """Rewrite P0 to P3 of every slot, as a motion load does."""
+        slots = [moved(slot, *velocity)
+                 for slot, velocity in zip(slots, velocities)]
+        script.flush()
+        for number, slot in enumerate(slots):
+            for addr, data in slot_words(number, slot)[3:7]:
+                script.write(addr, data)
+        return slots
+
+    # circles in every slot, moved over three frames
+    slots = [circle((65535, 9000, 0), 300.0, 200.0, 20.0),
+             circle((0, 65535, 30000), 320.25, 210.5, 31.5),
+             circle((5000, 0, 65535), 280.5, 230.0, 12.25)][:OBJECTS]
+    start(script, make_tables(palette, CURVES["sdr"], slots))
+    check(slots)
+    velocities = [(3.5, -2.0), (-1.25, 4.0625), (0.0625, 0.0)]
+    for _ in range(3):
+        slots = motion(slots, velocities)
+        check(slots)
+
+    # slot 0 box whose bottom edge is near the top of the raster
+    slots = [box((65535, 65535, 0), 2.0, -5.0, 40.5, 3.6875),
+             sweep((0, 20000, 65535), 0.6, 0.8, 50.0, 58.25),
+             circle((40000, 0, 0), 70.0, 12.0, 9.5)][:OBJECTS]
+    script.load(make_tables(palette, CURVES["pq"], slots), noise=True)
+    script.pixels(window(rng, 0, 0, 44, 10))
+    velocities = [(0.5, 1.25), (-0.75, 0.0), (1.0, 1.0)]
+    for _ in range(2):
+        slots = motion(slots, velocities)
+        script.pixels(window(rng, 0, 0, 44, 10))
+        check(slots[1:], 30)
+
+    # slot 0 sweep whose far edge lies below 1024 pixels
+    slots = [sweep((0, 65535, 0), 1.0, 0.0, 100.0, 300.5),
+             box((65535, 0, 0), 280.0, 12.0, 312.0, 13.5),
+             circle((0, 0, 65535), 295.0, 30.0, 6.0)][:OBJECTS]
+    script.load(make_tables(palette, CURVES["hlg"], slots))
+    script.pixels(line(rng, 290, 340, 10) + line(rng, 90, 110, 11))
+    velocities = [(2.5, 0.0), (-1.0, 0.5), (0.0, -1.0)]
+    for _ in range(2):
+        slots = motion(slots, velocities)
+        script.pixels(line(rng, 290, 340, 10) + line(rng, 90, 110, 11))
+        check(slots[1:], 30)
+    slots = [sweep((0, 65535, 0), 0.0, -1.0, -1000.0, -600.25)] + slots[1:]
+    script.load(make_tables(palette, CURVES["offset"], slots))
+    script.pixels(line(rng, 400, 420, 598) + line(rng, 400, 420, 603))
+
+    # slot words in other orders: SCALE first, reversed and shuffled
+    orders = [[7, 0, 1, 2, 3, 4, 5, 6], [7, 6, 5, 4, 3, 2, 1, 0]]
+    for _ in range(2):
+        orders.append(rng.sample(range(CFG_OBJECT_WORDS), CFG_OBJECT_WORDS))
+    for number, order in enumerate(orders):
+        slots = [circle(random_color(rng), rng.uniform(500, 700),
+                        rng.uniform(500, 700), rng.uniform(4, 60))
+                 for _ in range(OBJECTS)]
+        if number == 2:
+            slots[0] = box(random_color(rng), 500.25, 498.0, 540.0, 520.5)
+        script.flush()
+        for slot_number, slot in enumerate(slots):
+            words = slot_words(slot_number, slot)
+            for word in order:
+                script.write(*words[word])
+        for slot in slots:
+            script.pixels(outline_points(rng, slot, 40))
+
+    # one word of a slot alone
+    slots = [circle(random_color(rng), 900.0 + 60 * number, 900.0, 25.0)
+             for number in range(OBJECTS)]
+    script.load(make_tables(palette, CURVES["sdr"], slots))
+    for number, slot in enumerate(slots):
+        script.flush()
+        words = slot_words(number, slot)
+        script.write(words[7][0], circle_scale(round(25.0 * 16)) // 2)
+        check(slots, 20)
+        script.flush()
+        script.write(*words[7])
+        script.write(words[6][0], circle_radius_sq(24 * 16))
+        check(slots, 20)
+        script.flush()
+        script.write(*words[6])
+    check(slots, 20)
+    return script
+
+
+def high_term(segment, bit):
+    """(offset, slope, shift) whose curve term is 2^BIT plus a little."""
+    width = segment_span(segment)[1]
+    for shift in range(16):
+        for offset in range(width - 1, 0, -1):
+            target = 1 << (bit + shift)
+            slope = -(-target // offset)
+            if slope > 0xFFFF:
+                break
+            term = round_shift(offset * slope, shift)
+            if (1 << bit) <= term < (1 << bit) + 1024:
+                return offset, slope, shift
+    raise ValueError("no curve term of bit %d in segment %d"
+                     % (bit, segment))
+
+
+def run_segments():
+    script = Script("segments", 9)
+    rng = script.rng
+    slots = [empty(random_color(rng)) for _ in range(OBJECTS)]
+
+    def check(curve, values):
+        """Every value on every channel, a different one on each."""
+        count = len(values)
+        entries = [tuple(values[(k + channel * count // 3) % count]
+                         for channel in range(3)) for k in range(count)]
+        entries += [(0, 0, 0)] * (-len(entries) % 16)
+        for first in range(0, len(entries), 16):
+            tables = make_tables(entries[first:first + 16], curve, slots)
+            script.flush()
+            for addr, data in tables.words()[:32]:
+                script.write(addr, data)
+            script.pixels([(rng.randrange(WIDTH), rng.randrange(HEIGHT),
+                            index) for index in range(16)])
+
+    # Segment b + 2 gives a term of 2^b plus a little, so a lost bit b
+    # leaves a code below 4095
+    curve = random_curve(rng)
+    values = []
+    for bit in range(12, 30):
+        segment = bit + 2
+        offset, slope, shift = high_term(segment, bit)
+        curve[segment] = segment_word(rng.randrange(3000), slope, shift)
+        first, width = segment_span(segment)
+        values += [first + offset, first + rng.randrange(width)]
+    start(script, make_tables(random_palette(rng), curve, slots))
+    check(curve, values)
+
+    # Small terms on the short segments, and codes that cross 4095 by
+    # one on the long ones
+    curve = random_curve(rng)
+    values = []
+    for segment in range(4, 19):
+        curve[segment] = segment_word(rng.randrange(400),
+                                      rng.randrange(300, 1500), 0)
+        first, width = segment_span(segment)
+        values += [first + 1, first + width - 1]
+    for segment in range(19, 32):
+        first, width = segment_span(segment)
+        shift = rng.randrange(8)
+        slope = rng.randrange(1, 0x10000)
+        reach = round_shift((width - 1) * slope, shift)
+        base = rng.randrange(max(0, 4096 - reach), 4096)
+        curve[segment] = segment_word(base, slope, shift)
+        limit = next((offset for offset in range(width)
+                      if base + round_shift(offset * slope, shift) >= 4095),
+                     width - 1)
+        values += [first + offset for offset in
+                   {max(0, limit - 1), limit, min(width - 1, limit + 1),
+                    rng.randrange(limit + 1), width - 1}]
+    script.load(make_tables([(0, 0, 0)] * 16, curve, slots))
+    check(curve, values)
+
+    # Every segment within range, so that no slope bit hides in saturation
+    curve = random_curve(rng)
+    values = []
+    for segment in range(4, 32):
+        first, width = segment_span(segment)
+        shift = rng.randrange(12)
+        while (2000 << shift) < width - 1:
+            shift += 1
+        slope = rng.randrange(1, min(0x10000, (2000 << shift) // (width - 1))
+                              + 1)
+        curve[segment] = segment_word(rng.randrange(2000), slope, shift)
+        values += [first + 1, first + rng.randrange(width), first + width - 1]
+    script.load(make_tables([(0, 0, 0)] * 16, curve, slots))
+    check(curve, values)
+    return script
+
+
 RUNS = {"edges": run_edges, "circle": run_circle, "sweep": run_sweep,
         "overlap": run_overlap, "curve": run_curve, "reset": run_reset,
+        "motion": run_motion, "segments": run_segments,
         "workload": run_workload}
 
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
+    scripts = []
     for name, build in RUNS.items():
-        words, pixels = build().save()
+        script = build()
+        words, pixels = script.save()
+        scripts.append(script)
         print("tile_%s: %d cycles, %d pixels" % (name, words, pixels))
+
+    open_bits, open_terms = bit_coverage(scripts)
+    for addr, bit, channel in open_bits:
+        print("table word 0x%02X bit %d%s shows in no pixel"
+              % (addr, bit, "" if channel is None
+                 else " of channel %d" % channel))
+    for channel, bit, stuck in open_terms:
+        print("curve term bit %d of channel %d stuck at %d shows in no pixel"
+              % (bit, channel, stuck))
+    print("table bits shown: %d of %d, curve term faults shown: %d of %d"
+          % (len(table_bits()) - len(open_bits), len(table_bits()),
+             len(term_faults()) - len(open_terms), len(term_faults())))
+    if open_bits or open_terms:
+        sys.exit("%d table bits and %d curve term faults uncovered"
+                 % (len(open_bits), len(open_terms)))
 
 
 if __name__ == "__main__":

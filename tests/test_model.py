@@ -62,6 +62,21 @@ def test_segment_arithmetic():
     assert curve_code(curve, 65535) == 4095
 
 
+def test_segment_saturation():
+    curve = [segment_word(0, 0, 0)] * 32
+
+    # value 257 is offset 1 of segment 16: a term of 2^14 + 5
+    curve[16] = segment_word(100, 16389, 0)
+    assert curve_code(curve, 257) == 4095
+    curve[16] = segment_word(100, 5, 0)
+    assert curve_code(curve, 257) == 105
+
+    # segment 19 starts at 768: 4000 + 94, + 95 and + 96
+    curve[19] = segment_word(4000, 1, 0)
+    assert [curve_code(curve, v) for v in (862, 863, 864)] == \
+        [4094, 4095, 4095]
+
+
 # Codes of the standard formulas, 4095 * F(v / 65535), rounded
 @pytest.mark.parametrize("name, codes", [
     ("pq", [0, 304, 400, 466, 4095]),     # ST 2084, 304.21 399.996 465.70
@@ -173,6 +188,15 @@ def test_table_writes():
     assert tables.palette[1] == (0x1111, 0x2222, 0)
     assert not tables.write(CFG_OBJECT_BASE + 8 * OBJECTS, 0xFFFFFFFF)
     assert tables.words() == TileTables.from_words(tables.words()).words()
+
+
+def test_table_write_order():
+    words = [(0x40 + 8 * (OBJECTS - 1) + word, 0x1234567 * (word + 1))
+             for word in range(8)]
+    forward = TileTables.from_words(words)
+    backward = TileTables.from_words(words[::-1])
+    assert forward.words() == backward.words()
+    assert forward.slots[OBJECTS - 1].scale == (0x1234567 * 8) & SCALE_MAX
 
 
 # ============================================================================
