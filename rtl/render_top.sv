@@ -96,7 +96,6 @@ module render_top
   logic [PORTS-1:0]                              strobe_error;
   logic [PORTS-1:0]                              commit_clear;
 
-  logic [1:0]                                    gamut_slot;
   logic [PORTS-1:0]                              gamut_request;
   logic [PORTS-1:0][3*CHANNEL_BITS-1:0]          gamut_color;
   logic                                          gamut_valid;
@@ -211,7 +210,6 @@ module render_top
   top_gamut u_gamut (
     .clk           (pix_clk),
     .rst           (pix_rst),
-    .slot          (gamut_slot),
     .request       (gamut_request),
     .request_color (gamut_color),
     .request_gamut (gamut),
@@ -308,7 +306,6 @@ module render_top
       .clk             (pix_clk),
       .rst             (pix_rst),
       .start           (load_start[port]),
-      .slot            (gamut_slot),
       .busy            (load_busy[port]),
       .commit_clear    (commit_clear[port]),
       .commit          (commit[port]),

@@ -7,7 +7,6 @@ module top_gamut
 (
   input  logic                                  clk,
   input  logic                                  rst,
-  output logic [1:0]                            slot,
   input  logic [PORTS-1:0]                      request,
   input  logic [PORTS-1:0][3*CHANNEL_BITS-1:0]  request_color,
   input  logic [PORTS-1:0][1:0]                 request_gamut,
@@ -16,20 +15,29 @@ module top_gamut
   output logic [3*CHANNEL_BITS-1:0]             result_color
 );
 
-  localparam int PRODUCT_BITS = CHANNEL_BITS + 17;
-  localparam int PARTIAL_BITS = CHANNEL_BITS + 9;
-  localparam int SUM_BITS     = PRODUCT_BITS + 2;
+  localparam int NIBBLES      = 4;
+  localparam int NIBBLE_BITS  = CHANNEL_BITS + 4;
+  localparam int TOP_BITS     = CHANNEL_BITS + 5;
+  localparam int LOW_BITS     = CHANNEL_BITS + 8;
+  localparam int HIGH_BITS    = CHANNEL_BITS + 9;
+  localparam int SUM_BITS     = CHANNEL_BITS + 19;
 
   typedef logic signed [15:0] coefficient_t;
 
-  logic                                   input_valid;
-  logic [1:0]                             input_port;
-  logic [2:0][2:0][15:0]                  input_coefficient;
-  logic [2:0][CHANNEL_BITS-1:0]           input_channel;
-  logic                                   product_valid;
-  logic [1:0]                             product_port;
-  logic [2:0][2:0][PARTIAL_BITS-1:0]      product_low;
-  logic [2:0][2:0][PARTIAL_BITS-1:0]      product_high;
+  logic [1:0]                                     slot;
+  logic [1:0]                                     select;
+  logic                                           input_valid;
+  logic [1:0]                                     input_port;
+  logic [2:0][2:0][1:0]                           input_gamut;
+  logic [2:0][2:0][CHANNEL_BITS-1:0]              input_channel;
+  logic                                           partial_valid;
+  logic [1:0]                                     partial_port;
+  logic [2:0][2:0][NIBBLES-2:0][NIBBLE_BITS-1:0]  partial_low;
+  logic [2:0][2:0][TOP_BITS-1:0]                  partial_top;
+  logic                                           product_valid;
+  logic [1:0]                                     product_port;
+  logic [2:0][2:0][LOW_BITS-1:0]                  product_low;
+  logic [2:0][2:0][HIGH_BITS-1:0]                 product_high;
 
   // ==========================================================================
   // Matrices, Q14, rows give R, G and B out
@@ -70,43 +78,77 @@ module top_gamut
   // Input register
   // ==========================================================================
 
+  // The input register takes the port whose slot starts at this edge, so
+  // a loader presents its colour in the cycle before that, two cycles before
+  // its own slot. This leaves room for the products' second stage without
+  // moving the result.
+  assign select = slot + 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       input_valid <= 1'b0;
     end
     else begin
-      input_valid <= request[slot];
+      input_valid <= request[select];
     end
-    input_port       <= slot;
+    input_port       <= select;
+    input_gamut      <= {9{request_gamut[select]}};
+    for (int row = 0; row < 3; row++) begin
+      input_channel[row][0] <= request_color[select][47:32];
+      input_channel[row][1] <= request_color[select][31:16];
+      input_channel[row][2] <= request_color[select][15:0];
+    end
+  end
+
+  // ==========================================================================
+  // Partial products
+  // ==========================================================================
+
+  // Each product is split at the coefficient's nibbles into four 16 x 4
+  // products. The top nibble carries the sign. The next stage joins them
+  // into the low and high byte's products, and the sum adds those. Each
+  // row has its own copy of the channels, and each product its own copy of
+  // the gamut select, to keep the fan-out of the input register low.
+  always_ff @(posedge clk) begin
+    coefficient_t coefficient;
+    if (rst) begin
+      partial_valid <= 1'b0;
+    end
+    else begin
+      partial_valid <= input_valid;
+    end
+    partial_port <= input_port;
     for (int row = 0; row < 3; row++) begin
       for (int column = 0; column < 3; column++) begin
-        input_coefficient[row][column] <= matrix(request_gamut[slot], row, column);
+        coefficient = matrix(input_gamut[row][column], row, column);
+        for (int nibble = 0; nibble < NIBBLES - 1; nibble++) begin
+          partial_low[row][column][nibble] <= NIBBLE_BITS'(input_channel[row][column])
+                                            * NIBBLE_BITS'(coefficient[4*nibble +: 4]);
+        end
+        partial_top[row][column] <= signed'(TOP_BITS'(input_channel[row][column]))
+                                  * TOP_BITS'(signed'(coefficient[15:12]));
       end
     end
-    input_channel[0] <= request_color[slot][47:32];
-    input_channel[1] <= request_color[slot][31:16];
-    input_channel[2] <= request_color[slot][15:0];
   end
 
   // ==========================================================================
   // Products
   // ==========================================================================
 
-  // Each product is split at the coefficient's low byte into two 16 x 8
-  // products, which fit the cycle where one 16 x 16 product does not.
   always_ff @(posedge clk) begin
     if (rst) begin
       product_valid <= 1'b0;
     end
     else begin
-      product_valid <= input_valid;
+      product_valid <= partial_valid;
     end
-    product_port <= input_port;
+    product_port <= partial_port;
     for (int row = 0; row < 3; row++) begin
       for (int column = 0; column < 3; column++) begin
-        product_low[row][column]  <= PARTIAL_BITS'(input_channel[column] * input_coefficient[row][column][7:0]);
-        product_high[row][column] <= PARTIAL_BITS'(signed'({1'b0, input_channel[column]}))
-                                   * PARTIAL_BITS'(signed'(input_coefficient[row][column][15:8]));
+        product_low[row][column]  <= LOW_BITS'(partial_low[row][column][0])
+                                   + (LOW_BITS'(partial_low[row][column][1]) << 4);
+        product_high[row][column] <= HIGH_BITS'(partial_low[row][column][2])
+                                   + (HIGH_BITS'(signed'(partial_top[row][column])) << 4);
       end
     end
   end

@@ -29,8 +29,6 @@ module top_raster
   logic                  frame_previous;
   logic                  line_sample;
   logic                  line_previous;
-  logic [GROUP_BITS-1:0] h_active_copy;
-  logic [Y_BITS-1:0]     v_active_copy;
   logic [Y_BITS-1:0]     line_count;
   logic [GROUP_BITS-1:0] remaining;
   logic                  last;
@@ -61,11 +59,6 @@ module top_raster
     end
   end
 
-  always_ff @(posedge clk) begin
-    h_active_copy <= h_active;
-    v_active_copy <= v_active;
-  end
-
   assign frame_event  = frame_sample && !frame_previous;
   assign line_event   = line_sample && !line_previous;
   assign frame_accept = frame_event && !line_busy;
@@ -77,8 +70,8 @@ module top_raster
   // A line strobe with a frame strobe in the same cycle meets the load that
   // the frame strobe starts.
   assign line_start  = line_event && !line_busy && !load_busy && !frame_event
-                    && (line_count < v_active_copy)
-                    && (h_active_copy != '0);
+                    && (line_count < v_active)
+                    && (h_active != '0);
   assign next_group  = read && !last;
   assign group_next  = next_group ? group + 1'b1 : '0;
 
@@ -102,9 +95,9 @@ module top_raster
       // A line lost to a load still takes its place in the frame. With a
       // frame strobe at the same edge it is the first line of the new frame.
       if (frame_accept) begin
-        line_count <= (line_event && v_active_copy != '0) ? Y_BITS'(1) : '0;
+        line_count <= (line_event && v_active != '0) ? Y_BITS'(1) : '0;
       end
-      else if (line_event && !line_busy && (line_count < v_active_copy)) begin
+      else if (line_event && !line_busy && (line_count < v_active)) begin
         line_count <= line_count + 1'b1;
       end
     end
@@ -124,7 +117,7 @@ module top_raster
     end
     else begin
       read       <= next_group || line_start;
-      last       <= next_group ? (remaining == GROUP_BITS'(1)) : (h_active_copy == GROUP_BITS'(1));
+      last       <= next_group ? (remaining == GROUP_BITS'(1)) : (h_active == GROUP_BITS'(1));
       mark_valid <= next_group || line_start;
       mark_line  <= line_start;
       mark_frame <= line_start && (line_count == '0);
@@ -136,7 +129,7 @@ module top_raster
       remaining <= remaining - 1'b1;
     end
     else begin
-      remaining <= h_active_copy - 1'b1;
+      remaining <= h_active - 1'b1;
       line      <= line_count;
     end
     group        <= group_next;

@@ -52,6 +52,35 @@ module top_registers
   logic [31:0] read_value;
   logic        read_present;
 
+  logic               setting_select;
+  logic [15:0]        palette_rg_select;
+  logic [15:0]        palette_b_select;
+  logic [OBJECTS-1:0] object_select;
+  logic [7:0]         field_select;
+  logic               known;
+
+  // ==========================================================================
+  // Word selects
+  // ==========================================================================
+
+  // The offset is decoded into registered one-hot selects, which both the
+  // write enables and the read mux use. The ring access holds the offset
+  // for a cycle before the access, so the selects are settled by then.
+  always_ff @(posedge clk) begin
+    setting_select <= access_offset[7:3] == '0;
+    for (int entry = 0; entry < 16; entry++) begin
+      palette_rg_select[entry] <= access_offset == OFFSET_PALETTE + 8'(2 * entry);
+      palette_b_select[entry]  <= access_offset == OFFSET_PALETTE + 8'(2 * entry + 1);
+    end
+    for (int object = 0; object < OBJECTS; object++) begin
+      object_select[object] <= access_offset[7:3] == OFFSET_OBJECT[7:3] + 5'(2 * object);
+    end
+    for (int field = 0; field < 8; field++) begin
+      field_select[field] <= access_offset[2:0] == 3'(field);
+    end
+    known <= read_present;
+  end
+
   // ==========================================================================
   // Write data
   // ==========================================================================
@@ -75,7 +104,7 @@ module top_registers
       status <= '0;
     end
     else begin
-      if (write && access_offset == OFFSET_CONTROL && access_data[0]) begin
+      if (write && setting_select && field_select[OFFSET_CONTROL[2:0]] && access_data[0]) begin
         commit <= 1'b1;
       end
       else if (commit_clear) begin
@@ -86,7 +115,7 @@ module top_registers
         if ((bit_index == 0 && load_late_set) || (bit_index == 1 && strobe_error_set)) begin
           status[bit_index] <= 1'b1;
         end
-        else if (write && access_offset == OFFSET_STATUS && access_data[bit_index]) begin
+        else if (write && setting_select && field_select[OFFSET_STATUS[2:0]] && access_data[bit_index]) begin
           status[bit_index] <= 1'b0;
         end
       end
@@ -100,7 +129,7 @@ module top_registers
   for (genvar word = 0; word < 4; word++) begin : g_setting
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst || (write && access_offset == OFFSET_H_ACTIVE + 8'(word))),
+      .enable      (rst || (write && setting_select && field_select[OFFSET_H_ACTIVE[2:0] + 3'(word)])),
       .test_enable (scan_en),
       .gated_clk   (gated_clk[word])
     );
@@ -134,14 +163,14 @@ module top_registers
 
     clock_gate u_rg_gate (
       .clk         (clk),
-      .enable      (rst || (write && access_offset == OFFSET_PALETTE + 8'(2 * entry))),
+      .enable      (rst || (write && palette_rg_select[entry])),
       .test_enable (scan_en),
       .gated_clk   (rg_clk)
     );
 
     clock_gate u_b_gate (
       .clk         (clk),
-      .enable      (rst || (write && access_offset == OFFSET_PALETTE + 8'(2 * entry + 1))),
+      .enable      (rst || (write && palette_b_select[entry])),
       .test_enable (scan_en),
       .gated_clk   (b_clk)
     );
@@ -173,7 +202,7 @@ module top_registers
     for (genvar field = 0; field < 8; field++) begin : g_field
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (rst || (write && access_offset == OFFSET_OBJECT + 8'(16 * object + field))),
+        .enable      (rst || (write && object_select[object] && field_select[field])),
         .test_enable (scan_en),
         .gated_clk   (word_clk[field])
       );
@@ -217,51 +246,60 @@ module top_registers
   // Read data
   // ==========================================================================
 
-  // Objects are selected by comparing with each present object in turn, so
-  // that no read indexes past the last one.
+  // The presence decode reads the offset, and the data mux only the
+  // registered selects.
   always_comb begin
-    read_value   = '0;
-    read_present = 1'b1;
-    unique case (access_offset)
-      OFFSET_CONTROL:  read_value = 32'(commit);
-      OFFSET_STATUS:   read_value = 32'(status);
-      OFFSET_H_ACTIVE: read_value = 32'(h_active);
-      OFFSET_V_ACTIVE: read_value = 32'(v_active);
-      OFFSET_GAMUT:    read_value = 32'(gamut);
-      OFFSET_CURVE:    read_value = 32'(curve);
-      default:         read_present = 1'b0;
-    endcase
-
+    read_present = 1'b0;
+    if (access_offset[7:3] == '0 && access_offset[2:0] <= OFFSET_CURVE[2:0]) begin
+      read_present = 1'b1;
+    end
     if ((access_offset[7:5] == 3'b000 && access_offset[4])
         || (access_offset[7:5] == 3'b001 && !access_offset[4])) begin
       read_present = 1'b1;
-      for (int entry = 0; entry < 16; entry++) begin
-        if (access_offset[4:1] == 4'(entry + 8)) begin
-          read_value = access_offset[0] ? {16'd0, palette[entry][15:0]} : palette[entry][47:16];
-        end
-      end
     end
-
     for (int object = 0; object < OBJECTS; object++) begin
       if (access_offset[7:4] == 4'(4 + object) && !access_offset[3]) begin
         read_present = 1'b1;
-        unique case (access_offset[2:0])
-          3'd0:    read_value = {16'd0, object_priority[object], 6'd0, object_kind[object]};
-          3'd1:    read_value = object_color[object][47:16];
-          3'd2:    read_value = {16'd0, object_color[object][15:0]};
-          3'd3:    read_value = 32'(object_param[object][0]);
-          3'd4:    read_value = 32'(object_param[object][1]);
-          3'd5:    read_value = 32'(object_param[object][2]);
-          3'd6:    read_value = 32'(object_param[object][3]);
-          default: read_value = object_velocity[object];
-        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    read_value = '0;
+    if (setting_select) begin
+      read_value = read_value
+                 | ({32{field_select[OFFSET_CONTROL[2:0]]}}  & 32'(commit))
+                 | ({32{field_select[OFFSET_STATUS[2:0]]}}   & 32'(status))
+                 | ({32{field_select[OFFSET_H_ACTIVE[2:0]]}} & 32'(h_active))
+                 | ({32{field_select[OFFSET_V_ACTIVE[2:0]]}} & 32'(v_active))
+                 | ({32{field_select[OFFSET_GAMUT[2:0]]}}    & 32'(gamut))
+                 | ({32{field_select[OFFSET_CURVE[2:0]]}}    & 32'(curve));
+    end
+
+    for (int entry = 0; entry < 16; entry++) begin
+      read_value = read_value
+                 | ({32{palette_rg_select[entry]}} & palette[entry][47:16])
+                 | ({32{palette_b_select[entry]}}  & {16'd0, palette[entry][15:0]});
+    end
+
+    for (int object = 0; object < OBJECTS; object++) begin
+      if (object_select[object]) begin
+        read_value = read_value
+                   | ({32{field_select[0]}} & {16'd0, object_priority[object], 6'd0, object_kind[object]})
+                   | ({32{field_select[1]}} & object_color[object][47:16])
+                   | ({32{field_select[2]}} & {16'd0, object_color[object][15:0]})
+                   | ({32{field_select[3]}} & 32'(object_param[object][0]))
+                   | ({32{field_select[4]}} & 32'(object_param[object][1]))
+                   | ({32{field_select[5]}} & 32'(object_param[object][2]))
+                   | ({32{field_select[6]}} & 32'(object_param[object][3]))
+                   | ({32{field_select[7]}} & object_velocity[object]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     read_data <= read_value;
-    present   <= read_present;
+    present   <= known;
   end
 
 endmodule

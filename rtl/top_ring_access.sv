@@ -30,6 +30,7 @@ module top_ring_access
 
   typedef enum logic [1:0] {
     IDLE,
+    DECODE,
     WAIT,
     RESPOND
   } state_t;
@@ -82,8 +83,13 @@ module top_ring_access
             access_write  <= request_write;
             access_offset <= request_address[7:0];
             access_data   <= request_data;
-            state         <= WAIT;
+            state         <= DECODE;
           end
+        end
+
+        // The register files decode the new offset into selects
+        DECODE: begin
+          state <= WAIT;
         end
 
         WAIT: begin

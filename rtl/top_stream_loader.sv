@@ -112,11 +112,13 @@ module top_stream_loader
   // A push only comes with a free entry, because tready is registered.
   // tvalid arrives late in the cycle, so the data registers load the
   // incoming beat whenever their entry is free next, valid or not, and only
-  // the flags below see tvalid.
+  // the flags below see tvalid. The second entry loads whenever it is
+  // empty: while it is full, tready is low and no beat can arrive, so its
+  // enable need not wait for the memory's busy flag.
   assign count_next  = 2'(entry_valid[0]) + 2'(entry_valid[1]) - 2'(pop) + 2'(push);
   assign head_load   = pop && entry_valid[1];
   assign head_empty  = !entry_valid[0] || (pop && !entry_valid[1]);
-  assign second_load = !head_empty && !(entry_valid[1] && !pop);
+  assign second_load = !entry_valid[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -10,7 +10,6 @@ module top_table_loader
   input  logic                                      clk,
   input  logic                                      rst,
   input  logic                                      start,
-  input  logic [1:0]                                slot,
   output logic                                      busy,
   output logic                                      commit_clear,
 
@@ -66,21 +65,26 @@ module top_table_loader
   logic [1:0]                           phase;
   logic [4:0]                           group;
   logic                                 fetch;
+  logic                                 color_fetch;
   logic [4:0]                           fetch_group;
+  logic [4:0]                           next_fetch_group;
+  logic [1:0]                           next_fetch_slot;
+  logic [1:0]                           fetch_object;
   logic [4:0]                           word_group;
-  logic [2:0]                           object_group;
+  logic [4:0]                           next_word_group;
+  logic [1:0]                           next_word_slot;
   logic [1:0]                           word_slot;
   logic [1:0]                           word_object;
-  logic [3*CHANNEL_BITS-1:0]            result;
 
   logic [OBJECTS-1:0][1:0]              sorted_object;
   logic [OBJECTS-1:0][1:0]              slot_object;
   logic [OBJECTS-1:0][1:0]              slot_kind;
   logic [OBJECTS-1:0][3:0][PARAM_BITS-1:0] working;
-  logic [OBJECTS-1:0][RADIUS_SQ_BITS-1:0] slot_square;
   logic [OBJECTS-1:0][SCALE_BITS-1:0]   slot_scale;
 
+  logic                                 terms_next;
   logic                                 terms_start;
+  logic [RADIUS_BITS-1:0]               terms_radius;
   logic [1:0]                           terms_slot;
   logic                                 terms_done;
   logic [RADIUS_SQ_BITS-1:0]            terms_square;
@@ -95,11 +99,14 @@ module top_table_loader
   logic signed [PARAM_BITS-1:0]         motion_value;
   logic signed [PARAM_BITS-1:0]         motion_delta;
   logic [PARAM_BITS-1:0]                motion_sum;
+  logic                                 moved_valid;
+  logic [1:0]                           moved_slot;
+  logic [1:0]                           moved_field;
+  logic [PARAM_BITS-1:0]                moved_value;
 
   logic [3:0][1:0]                      slot_object_all;
   logic [3:0][1:0]                      slot_kind_all;
   logic [3:0][3:0][PARAM_BITS-1:0]      working_all;
-  logic [3:0][RADIUS_SQ_BITS-1:0]       square_all;
   logic [3:0][SCALE_BITS-1:0]           scale_all;
   logic [3:0][1:0]                      kind_all;
   logic [3:0][3*CHANNEL_BITS-1:0]       color_all;
@@ -107,6 +114,9 @@ module top_table_loader
   logic [3:0][31:0]                     velocity_all;
 
   logic                                 word_write;
+  logic [1:0]                           bus_slot;
+  logic [2:0]                           bus_field;
+  logic                                 bus_hit;
   logic [CFG_ADDR_BITS-1:0]             word_addr;
   logic [CFG_DATA_BITS-1:0]             word_data;
 
@@ -117,7 +127,6 @@ module top_table_loader
       assign slot_object_all[index] = slot_object[index];
       assign slot_kind_all[index]   = slot_kind[index];
       assign working_all[index]     = working[index];
-      assign square_all[index]      = slot_square[index];
       assign scale_all[index]       = slot_scale[index];
       assign kind_all[index]        = object_kind[index];
       assign color_all[index]       = object_color[index];
@@ -128,7 +137,6 @@ module top_table_loader
       assign slot_object_all[index] = '0;
       assign slot_kind_all[index]   = '0;
       assign working_all[index]     = '0;
-      assign square_all[index]      = '0;
       assign scale_all[index]       = '0;
       assign kind_all[index]        = '0;
       assign color_all[index]       = '0;
@@ -139,7 +147,18 @@ module top_table_loader
 
   assign busy         = start || counter != '0;
   assign commit_clear = start && commit;
-  assign phase        = slot - 2'(PORT);
+
+  // The phase is the gamut unit's slot less the port number, kept here as
+  // a counter of its own with the same reset, so that the slot register
+  // does not fan out to every loader's word muxes.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 2'(0 - PORT);
+    end
+    else begin
+      phase <= phase + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,19 +225,30 @@ module top_table_loader
       terms_slot <= '0;
     end
     else if (terms_done) begin
-      slot_square[terms_slot] <= terms_square;
       slot_scale[terms_slot]  <= terms_scale;
       terms_slot              <= terms_slot + 1'b1;
     end
   end
 
-  assign terms_start = (full && counter == 8'd3) || (terms_done && terms_slot != 2'(OBJECTS - 1));
+  // Start and radius are registered, so that the slot's object lookup
+  // does not reach the unit's loading muxes.
+  assign terms_next = (full && counter == 8'd3) || (terms_done && terms_slot != 2'(OBJECTS - 1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      terms_start <= 1'b0;
+    end
+    else begin
+      terms_start <= terms_next;
+    end
+    terms_radius <= param_all[slot_object_all[terms_done ? terms_slot + 1'b1 : terms_slot]][2][RADIUS_BITS-1:0];
+  end
 
   top_circle_terms u_circle_terms (
     .clk           (clk),
     .rst           (rst),
     .start         (terms_start),
-    .radius        (param_all[slot_object_all[terms_done ? terms_slot + 1'b1 : terms_slot]][2][RADIUS_BITS-1:0]),
+    .radius        (terms_radius),
     .done          (terms_done),
     .radius_square (terms_square),
     .scale         (terms_scale)
@@ -228,39 +258,59 @@ module top_table_loader
   // Colour fetch for the gamut unit
   // ==========================================================================
 
-  // The colour of group g is fetched in the cycle before the port's slot,
-  // so that the gamut unit samples it at the start of the group.
+  // The colour of group g is fetched two cycles before the port's slot,
+  // because the gamut unit samples it one cycle ahead of the slot. The
+  // conditions are those of the schedule's fetch one cycle later.
   assign fetch        = full && phase == 2'd3
                      && (running ? group < 5'(GROUPS - 1) : counter >= 8'(FULL_DRAIN) && group == '0);
-  assign fetch_group  = running ? group + 1'b1 : '0;
-  assign object_group = 3'(fetch_group - 5'd16);
+  assign color_fetch  = full && phase == 2'd2
+                     && (running ? group < 5'(GROUPS - 1) : counter >= 8'(FULL_DRAIN - 1) && group == '0);
+
+  // The group to fetch, running ? group + 1 : 0, and its object follow the
+  // group counter in registers of their own, like the word selects.
+  assign next_fetch_group  = start ? (running ? 5'd1 : 5'd0)
+                           : !running ? 5'd1
+                           : (group == 5'(GROUPS)) ? 5'd0 : group + 5'd2;
+  assign next_fetch_slot   = 2'((next_fetch_group - 5'd16) >> 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_group  <= '0;
+      fetch_object <= '0;
+    end
+    else if (start || (fetch && !running) || (running && phase == 2'd3)) begin
+      fetch_group  <= next_fetch_group;
+      fetch_object <= slot_object_all[next_fetch_slot];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       gamut_request <= 1'b0;
     end
-    else if (fetch) begin
-      gamut_request <= fetch_group < 5'd16 || !object_group[0];
+    else if (color_fetch) begin
+      gamut_request <= fetch_group < 5'd16 || !fetch_group[0];
     end
-    else if (phase == 2'd0) begin
+    else if (phase == 2'd3) begin
       gamut_request <= 1'b0;
     end
   end
 
+  // One register holds the colour for the gamut unit and then its result.
+  // The unit samples the colour at the edge that brings the result, and
+  // the words that send the result go out before the next colour is
+  // fetched.
   always_ff @(posedge clk) begin
-    if (fetch) begin
+    if (color_fetch) begin
       if (fetch_group < 5'd16) begin
         gamut_color <= palette[fetch_group[3:0]];
       end
       else begin
-        gamut_color <= color_all[slot_object_all[object_group[2:1]]];
+        gamut_color <= color_all[fetch_object];
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (gamut_valid && gamut_port == 2'(PORT)) begin
-      result <= gamut_result;
+    else if (gamut_valid && gamut_port == 2'(PORT)) begin
+      gamut_color <= gamut_result;
     end
   end
 
@@ -282,9 +332,23 @@ module top_table_loader
   // Full load words
   // ==========================================================================
 
-  assign word_group  = group - 1'b1;
-  assign word_slot   = 2'((word_group - 5'd16) >> 1);
-  assign word_object = slot_object_all[word_slot];
+  // The word selects follow the group one cycle ahead of their use, so
+  // that the word muxes start from registers.
+  assign next_word_group = (start || !running) ? 5'h1f : group;
+  assign next_word_slot  = 2'((next_word_group - 5'd16) >> 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_group  <= 5'h1f;
+      word_slot   <= '0;
+      word_object <= '0;
+    end
+    else if (start || (fetch && !running) || (running && phase == 2'd3)) begin
+      word_group  <= next_word_group;
+      word_slot   <= next_word_slot;
+      word_object <= slot_object_all[next_word_slot];
+    end
+  end
 
   always_comb begin
     word_write = running && group != '0;
@@ -294,11 +358,11 @@ module top_table_loader
       unique case (phase)
         2'd0: begin
           word_addr = CFG_PALETTE_BASE + 8'({word_group[3:0], 1'b0});
-          word_data = result[47:16];
+          word_data = gamut_color[47:16];
         end
         2'd1: begin
           word_addr = CFG_PALETTE_BASE + 8'({word_group[3:0], 1'b1});
-          word_data = {16'd0, result[15:0]};
+          word_data = {16'd0, gamut_color[15:0]};
         end
         default: begin
           word_addr = CFG_CURVE_BASE + 8'({word_group[3:0], phase[0]});
@@ -310,11 +374,11 @@ module top_table_loader
       unique case (phase)
         2'd0: begin
           word_addr = CFG_OBJECT_BASE + 8'({word_slot, SLOT_COLOR_RG});
-          word_data = result[47:16];
+          word_data = gamut_color[47:16];
         end
         2'd1: begin
           word_addr = CFG_OBJECT_BASE + 8'({word_slot, SLOT_COLOR_B});
-          word_data = {16'd0, result[15:0]};
+          word_data = {16'd0, gamut_color[15:0]};
         end
         2'd2: begin
           word_addr = CFG_OBJECT_BASE + 8'({word_slot, SLOT_KIND});
@@ -338,7 +402,7 @@ module top_table_loader
         end
         2'd2: begin
           word_addr = CFG_OBJECT_BASE + 8'({word_slot, SLOT_P3});
-          word_data = (kind_all[word_object] == KIND_CIRCLE) ? 32'(square_all[word_slot])
+          word_data = (kind_all[word_object] == KIND_CIRCLE) ? 32'(working_all[word_slot][3])
                                                                 : 32'(param_all[word_object][3]);
         end
         default: begin
@@ -421,25 +485,28 @@ module top_table_loader
   // Working positions and slot kinds
   // ==========================================================================
 
+  // Both kinds of load keep the words that they send, so the working copy
+  // is written from the table bus register and not from the word muxes.
+  // A circle's r * r enters P3 when it is worked out, ahead of the slot's
+  // words, which then send it from here.
+  assign bus_slot  = 2'(cfg_addr[4:3]);
+  assign bus_field = cfg_addr[2:0];
+  assign bus_hit   = cfg_write && cfg_addr[7:5] == CFG_OBJECT_BASE[7:5] && int'(bus_slot) < OBJECTS;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       working   <= '0;
       slot_kind <= '0;
     end
-    else if (motion_valid) begin
-      working[motion_slot][motion_field] <= motion_sum;
-    end
-    else if (word_write && word_group >= 5'd16) begin
-      if (word_group[0]) begin
-        if (phase != 2'd3) begin
-          working[word_slot][phase + 2'd1] <= PARAM_BITS'(word_data);
-        end
+    else begin
+      if (terms_done) begin
+        working[terms_slot][3] <= terms_square;
       end
-      else if (phase == 2'd3) begin
-        working[word_slot][0] <= PARAM_BITS'(word_data);
+      if (bus_hit && bus_field >= SLOT_P0 && bus_field <= SLOT_P3) begin
+        working[bus_slot][bus_field - SLOT_P0] <= cfg_data[PARAM_BITS-1:0];
       end
-      else if (phase == 2'd2) begin
-        slot_kind[word_slot] <= word_data[1:0];
+      if (bus_hit && bus_field == SLOT_KIND) begin
+        slot_kind[bus_slot] <= cfg_data[1:0];
       end
     end
   end
@@ -448,16 +515,30 @@ module top_table_loader
   // Table bus register
   // ==========================================================================
 
+  // The moved value is registered before the table bus, because the
+  // saturating add and the bus mux do not fit one cycle together.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moved_valid <= 1'b0;
+    end
+    else begin
+      moved_valid <= motion_valid;
+    end
+    moved_slot  <= motion_slot;
+    moved_field <= motion_field;
+    moved_value <= motion_sum;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_write <= 1'b0;
     end
     else begin
-      cfg_write <= word_write || motion_valid;
+      cfg_write <= word_write || moved_valid;
     end
-    if (motion_valid) begin
-      cfg_addr <= CFG_OBJECT_BASE + 8'({motion_slot, SLOT_P0}) + 8'(motion_field);
-      cfg_data <= 32'(motion_sum);
+    if (moved_valid) begin
+      cfg_addr <= CFG_OBJECT_BASE + 8'({moved_slot, SLOT_P0}) + 8'(moved_field);
+      cfg_data <= 32'(moved_value);
     end
     else begin
       cfg_addr <= word_addr;

@@ -30,9 +30,9 @@ module top_tile_feed
   logic [Y_BITS-1:0]             port_line;
   logic [LANES*INDEX_BITS-1:0]   port_index;
   logic [LANES-1:0][GROUP_BITS-1:0] tile_group;
-  logic [LANES-1:0]                 near_cfg_write;
-  logic [LANES-1:0][CFG_ADDR_BITS-1:0] near_cfg_addr;
-  logic [LANES-1:0][CFG_DATA_BITS-1:0] near_cfg_data;
+  logic [LANES/2-1:0]                    near_cfg_write;
+  logic [LANES/2-1:0][CFG_ADDR_BITS-1:0] near_cfg_addr;
+  logic [LANES/2-1:0][CFG_DATA_BITS-1:0] near_cfg_data;
 
   // ==========================================================================
   // Read and data registers
@@ -66,22 +66,34 @@ module top_tile_feed
       tile_y[lane]     <= port_line;
       tile_index[lane] <= port_index[lane*INDEX_BITS +: INDEX_BITS];
     end
+  end
 
-    // The table bus crosses to every quarter of the die, so each tile has
-    // two registers of its own: one on the way and one beside the tile.
+  // The table bus crosses to every quarter of the die. One register on the
+  // way serves each pair of neighbouring tiles, and each tile has its own
+  // register beside it.
+  for (genvar pair = 0; pair < LANES / 2; pair++) begin : g_pair
     always_ff @(posedge clk) begin
       if (rst) begin
-        near_cfg_write[lane] <= 1'b0;
+        near_cfg_write[pair] <= 1'b0;
+      end
+      else begin
+        near_cfg_write[pair] <= cfg_write;
+      end
+      near_cfg_addr[pair] <= cfg_addr;
+      near_cfg_data[pair] <= cfg_data;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_tile_cfg
+    always_ff @(posedge clk) begin
+      if (rst) begin
         tile_cfg_write[lane] <= 1'b0;
       end
       else begin
-        near_cfg_write[lane] <= cfg_write;
-        tile_cfg_write[lane] <= near_cfg_write[lane];
+        tile_cfg_write[lane] <= near_cfg_write[lane / 2];
       end
-      near_cfg_addr[lane] <= cfg_addr;
-      near_cfg_data[lane] <= cfg_data;
-      tile_cfg_addr[lane] <= near_cfg_addr[lane];
-      tile_cfg_data[lane] <= near_cfg_data[lane];
+      tile_cfg_addr[lane] <= near_cfg_addr[lane / 2];
+      tile_cfg_data[lane] <= near_cfg_data[lane / 2];
     end
   end
 
