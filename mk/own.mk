@@ -1,0 +1,148 @@
+# =============================================================================
+# own.mk : scan shift simulation, stage table and target measurements
+# =============================================================================
+
+# These checks read the layout databases but do not rebuild them. A missing
+# database, report or log fails the check.
+
+HERE        := $(CURDIR)
+SCAN_SIM    := $(CHECKS)/scan_sim
+STAGE_TABLE := $(CHECKS)/stage_table
+MEASURE     := $(CHECKS)/measure_targets
+
+# =============================================================================
+# Scan shift simulation
+# =============================================================================
+
+# Models of every cell in the netlists, from the Liberty functions, because
+# the platform's models cover the RVT cells alone.
+SCAN_BENCH        := $(HERE)/tb/scan_shift_tb.sv
+SCAN_MEMORIES     := $(HERE)/tb/models/fakeram_256x64.sv $(HERE)/tb/models/fakeram7_256x32.sv
+TILE_NETLIST      := $(HERE)/$(BUILD)/render_tile/final.v
+TOP_NETLIST       := $(HERE)/$(BUILD)/render_top/final.v
+TILE_CHAINS       := $(BUILD)/render_tile/scan_chains.txt
+TOP_CHAINS        := $(BUILD)/render_top/scan_chains.txt
+
+scan_netlists_render_tile = $(1)
+scan_netlists_render_top  = $(TILE_NETLIST) $(1)
+scan_sources_render_top   = $(SCAN_MEMORIES) +define+SCAN_TOP
+scan_expect_render_tile   = --tile $(TILE_CHAINS)
+scan_expect_render_top    = --tile $(TILE_CHAINS) --top $(TOP_CHAINS)
+scan_netlist_render_tile  = $(TILE_NETLIST)
+scan_netlist_render_top   = $(TOP_NETLIST)
+scan_chains_render_tile   = $(TILE_CHAINS)
+scan_chains_render_top    = $(TOP_CHAINS)
+
+# $(1) level, $(2) run folder, $(3) netlist of the level
+define scan_run
+	@rm -rf $(2) && mkdir -p $(2)
+	@$(PYTHON) scripts/scan_sim.py expect $(scan_expect_$(1)) --out $(2)/chains.json \
+	  --cycles $(2)/cycles.args > $(2)/expect.log || { cat $(2)/expect.log; exit 1; }
+	@cat $(2)/expect.log
+	@$(PYTHON) scripts/cell_models.py $(call scan_netlists_$(1),$(3)) $(addprefix --lib ,$(LIBS_SLOW)) \
+	  --out $(2)/cells.v > $(2)/models.log || { cat $(2)/models.log; exit 1; }
+	@cd $(2) && $(call sim_cmd,cells.v $(call scan_netlists_$(1),$(3)) $(scan_sources_$(1)) $(SCAN_BENCH),\
+	  scan_shift_tb,1,+cycles=$$(cat cycles.args) +log=shift.log) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
+endef
+
+.PHONY: scan-sim-render_tile scan-sim-render_top scan-sim-render_tile-bad scan-sim-render_top-bad
+scan-sim-render_tile scan-sim-render_top: scan-sim-%:
+	$(call scan_run,$*,$(SCAN_SIM)/$*,$(scan_netlist_$*))
+	@$(PYTHON) scripts/scan_sim.py check --expect $(SCAN_SIM)/$*/chains.json --log $(SCAN_SIM)/$*/shift.log \
+	  > $(SCAN_SIM)/$*/verdict.log; status=$$?; grep -v '^pass' $(SCAN_SIM)/$*/verdict.log; exit $$status
+
+# The bad case takes one flop out of a chain of the real netlist, which
+# leaves that chain one flop short and inverted, and every other chain whole.
+scan-sim-render_tile-bad scan-sim-render_top-bad: scan-sim-%-bad:
+	@mkdir -p $(SCAN_SIM)
+	@$(PYTHON) scripts/scan_sim.py skip --netlist $(scan_netlist_$*) --report $(scan_chains_$*) \
+	  $$(cat tests/cases/scan_skip_$*.args) --out $(HERE)/$(SCAN_SIM)/$*-bad.v
+	$(call scan_run,$*,$(SCAN_SIM)/$*-bad,$(HERE)/$(SCAN_SIM)/$*-bad.v)
+	@if $(PYTHON) scripts/scan_sim.py check --expect $(SCAN_SIM)/$*-bad/chains.json \
+	  --log $(SCAN_SIM)/$*-bad/shift.log > $(SCAN_SIM)/$*-bad/verdict.log; then \
+	  echo "scan-sim-$*-bad: the bad case passed"; exit 1; fi
+	@grep -v '^pass' $(SCAN_SIM)/$*-bad/verdict.log
+	@chain=$$(sed 's/.*--chain \([0-9]*\).*/\1/' tests/cases/scan_skip_$*.args); \
+	test "$$(grep -c '^FAIL' $(SCAN_SIM)/$*-bad/verdict.log)" = 1 \
+	  && grep -q "^FAIL  chain *$$chain .*inverted after" $(SCAN_SIM)/$*-bad/verdict.log \
+	  || { echo "scan-sim-$*-bad: not one chain short and inverted"; exit 1; }
+	@echo "scan-sim-$*-bad: the bad case fails as expected"
+
+# =============================================================================
+# Stage table
+# =============================================================================
+
+# doc/stage_table.rst is written from the routed tile.
+.PHONY: stage-table stage-table-bad
+stage-table:
+	@mkdir -p $(STAGE_TABLE)
+	@$(call flow_env,render_tile) FLOW_INPUT=$(BUILD)/render_tile/final.odb \
+	STAGE_SPEF=$(BUILD)/render_tile/final.spef STAGE_ENDPOINTS=$(STAGE_TABLE)/endpoints.txt \
+	$(call pnr_cmd,scripts/stage_table.tcl,$(STAGE_TABLE)/timing.log) > /dev/null \
+	  || { tail -20 $(STAGE_TABLE)/timing.log; exit 1; }
+	@$(PYTHON) scripts/stage_table.py --endpoints $(STAGE_TABLE)/endpoints.txt \
+	  --synth $(BUILD)/synth/render_tile/render_tile.v --final $(BUILD)/render_tile/final.v \
+	  --database $(BUILD)/render_tile/final.odb --out doc/stage_table.rst
+
+# The bad case has a stage without endpoints, an endpoint without slack and
+# a cloned register, which must be listed with its fanouts.
+STAGE_TABLE_BAD := tests/cases/stage_table_bad
+
+stage-table-bad:
+	@mkdir -p $(STAGE_TABLE)
+	@if $(PYTHON) scripts/stage_table.py --endpoints $(STAGE_TABLE_BAD)/endpoints.txt \
+	  --synth $(STAGE_TABLE_BAD)/synth.v --final $(STAGE_TABLE_BAD)/final.v \
+	  --database $(STAGE_TABLE_BAD) --out $(STAGE_TABLE)/bad.rst > $(STAGE_TABLE)/bad.log 2>&1; then \
+	  cat $(STAGE_TABLE)/bad.log; echo "stage-table-bad: the bad case passed"; exit 1; fi
+	@for fault in "^FAIL stage 02 has no register endpoint" "^FAIL .*no setup slack" \
+	  "clone .*_clone of .*, fanout 4 before, 2 and 2 after"; do \
+	  grep -q "$$fault" $(STAGE_TABLE)/bad.log \
+	  || { cat $(STAGE_TABLE)/bad.log; echo "stage-table-bad: no line '$$fault'"; exit 1; }; \
+	done
+	@echo "stage-table-bad: the bad case fails as expected"
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+# The latency is read from the top bench's workload run of sign-off.
+LATENCY_LOG     ?= $(CHECKS)/render_top.function/bench/run.test=workload.log
+MEASURE_BAD     := tests/cases/measure_targets_bad
+MEASURE_CORNERS := slow fast
+MEASURE_LEVELS  := render_tile render_top
+
+# $(1) level, $(2) corner. A run that fails leaves no figures, so the table
+# then shows the level's figures as unread.
+define measure_run
+	@$(call flow_env,$(1)) MEASURE_CORNER=$(2) FLOW_INPUT=$(BUILD)/$(1)/final.odb \
+	MEASURE_SPEF=$(BUILD)/$(1)/final.spef MEASURE_FIGURES=$(MEASURE)/$(1).$(2) \
+	$(call pnr_cmd,scripts/measure_targets.tcl,$(MEASURE)/$(1).$(2).log) > /dev/null \
+	  || { tail -20 $(MEASURE)/$(1).$(2).log; rm -f $(MEASURE)/$(1).$(2); }
+
+endef
+
+.PHONY: measure-targets measure-targets-bad
+measure-targets:
+	@mkdir -p $(MEASURE)
+	@rm -f $(foreach level,$(MEASURE_LEVELS),$(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/$(level).$(corner)))
+	$(foreach level,$(MEASURE_LEVELS),$(foreach corner,$(MEASURE_CORNERS),$(call measure_run,$(level),$(corner))))
+	@$(PYTHON) scripts/measure_targets.py --tile $(MEASURE)/render_tile.slow $(MEASURE)/render_tile.fast \
+	  --top $(MEASURE)/render_top.slow $(MEASURE)/render_top.fast \
+	  --tile-netlist $(BUILD)/render_tile/final.v --top-netlist $(BUILD)/render_top/final.v \
+	  --latency-log '$(LATENCY_LOG)' --package rtl/render_pkg.sv
+
+# Every group of targets must fail in the bad case, and the missing fast
+# corner of the top must fail as unread.
+measure-targets-bad:
+	@mkdir -p $(MEASURE)
+	@if $(PYTHON) scripts/measure_targets.py --tile $(MEASURE_BAD)/render_tile.slow $(MEASURE_BAD)/render_tile.fast \
+	  --top $(MEASURE_BAD)/render_top.slow $(MEASURE_BAD)/render_top.fast \
+	  --tile-netlist $(MEASURE_BAD)/netlist.v --top-netlist $(MEASURE_BAD)/netlist.v \
+	  --latency-log $(MEASURE_BAD)/bench.log --package rtl/render_pkg.sv > $(MEASURE)/bad.log 2>&1; then \
+	  cat $(MEASURE)/bad.log; echo "measure-targets-bad: the bad case passed"; exit 1; fi
+	@for target in "^utilization" "^widest channel" "^outline aspect" "^long side south" \
+	  "^SLVT share.*render_tile" "^SLVT share.*render_top" "^clock tree, fast.*not read" "^latency"; do \
+	  grep "$$target" $(MEASURE)/bad.log | grep -q 'FAIL$$' \
+	  || { cat $(MEASURE)/bad.log; echo "measure-targets-bad: no failure of '$$target'"; exit 1; }; \
+	done
+	@echo "measure-targets-bad: the bad case fails as expected ($$(grep -c 'FAIL$$' $(MEASURE)/bad.log) failures)"

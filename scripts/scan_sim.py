@@ -1,0 +1,246 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_sim.py : expected chain lengths and the shift log verdict
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+
+# Cycles past the longest chain, so that every chain shows this many bits
+MARGIN = 256
+
+
+def fail(message):
+    sys.exit(f"scan_sim: {message}")
+
+
+# ============================================================================
+# Chain reports
+# ============================================================================
+
+# A chain header and its member lines, with the fields of the header
+def read_report(path):
+    chains = {}
+    current = None
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            if line.startswith("chain "):
+                fields = dict(re.findall(r"\b(clock|tile|top|length) (\S+)", line))
+                pair = re.search(r"\bchains (\d+) (\d+)", line)
+                if pair:
+                    fields["chains"] = (int(pair.group(1)), int(pair.group(2)))
+                if "clock" not in fields or "length" not in fields:
+                    fail(f"{path}:{number}: unparsed chain header")
+                current = int(line.split()[1])
+                chains[current] = {"fields": fields, "members": [], "header": line.strip()}
+            else:
+                member = re.match(r"\s+(\d+)\s+(\S+)\s+(same|inverted)$", line)
+                if current is None or not member:
+                    fail(f"{path}:{number}: unparsed line")
+                chains[current]["members"].append(member.group(2))
+    if not chains:
+        fail(f"{path} holds no chains")
+    return chains
+
+
+def tile_lengths(path):
+    lengths = {}
+    for chain, entry in read_report(path).items():
+        stated = int(entry["fields"]["length"])
+        if stated != len(entry["members"]):
+            fail(f"{path}: chain {chain} states {stated} flops and lists {len(entry['members'])}")
+        lengths[chain] = stated
+    return lengths
+
+
+# Top chains through a tile pass both of its chains, then the top flops.
+def top_lengths(path, tiles):
+    lengths, notes = {}, []
+    for chain, entry in read_report(path).items():
+        fields = entry["fields"]
+        own = len(entry["members"])
+        if "top" in fields and int(fields["top"]) != own:
+            fail(f"{path}: chain {chain} states {fields['top']} top flops and lists {own}")
+        length = own
+        if "tile" in fields:
+            if "chains" not in fields:
+                fail(f"{path}: chain {chain} names a tile but not its chains")
+            low, high = fields["chains"]
+            if low not in tiles or high not in tiles:
+                fail(f"{path}: chain {chain} passes tile chains {low} and {high}, which the tile lacks")
+            length += tiles[low] + tiles[high]
+        stated = int(fields["length"])
+        if stated != length:
+            notes.append(f"chain {chain}: the report states length {stated}, the flops add up to {length}")
+        lengths[chain] = length
+    return lengths, notes
+
+
+def expect(args):
+    tiles = tile_lengths(args.tile)
+    notes = []
+    if args.top:
+        lengths, notes = top_lengths(args.top, tiles)
+        clocks = {chain: entry["fields"]["clock"] for chain, entry in read_report(args.top).items()}
+    else:
+        lengths = tiles
+        clocks = {chain: entry["fields"]["clock"] for chain, entry in read_report(args.tile).items()}
+    if sorted(lengths) != list(range(len(lengths))):
+        fail(f"chains are not numbered 0 to {len(lengths) - 1}")
+    table = {"chains": [{"chain": chain, "clock": clocks[chain], "length": lengths[chain]}
+                        for chain in sorted(lengths)],
+             "cycles": max(lengths.values()) + MARGIN,
+             "notes": notes}
+    with open(args.out, "w") as out:
+        json.dump(table, out, indent=1)
+    with open(args.cycles, "w") as out:
+        out.write(f"{table['cycles']}\n")
+    for note in notes:
+        print(f"scan_sim: note: {note}")
+    print(f"scan_sim: {len(lengths)} chains, longest {max(lengths.values())}, "
+          f"{table['cycles']} shift cycles")
+
+
+# ============================================================================
+# Log verdict
+# ============================================================================
+
+def read_log(path, chains):
+    rows = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    with handle:
+        header = handle.readline().split()
+        if header[:1] != ["chains"] or int(header[1]) != chains:
+            fail(f"{path}: the log is not of {chains} chains")
+        finished = False
+        for number, line in enumerate(handle, 2):
+            if line.strip() == "done":
+                finished = True
+                break
+            words = line.split()
+            if len(words) != 3 or int(words[0]) != len(rows) or len(words[1]) != chains or len(words[2]) != chains:
+                fail(f"{path}:{number}: unparsed line")
+            rows.append((words[1][::-1], words[2][::-1]))
+    if not finished:
+        fail(f"{path}: the log ends before the last cycle")
+    return rows
+
+
+def matches(inputs, outputs, delay, invert):
+    flip = {"0": "1", "1": "0"}
+    for cycle in range(delay, len(outputs)):
+        want = flip.get(inputs[cycle - delay]) if invert else inputs[cycle - delay]
+        if outputs[cycle] != want:
+            return False
+    return True
+
+
+# The delay and polarity that the output follows, if any, over at least
+# MARGIN / 2 cycles
+def diagnose(inputs, outputs):
+    for delay in range(0, len(outputs) - MARGIN // 2):
+        for invert in (False, True):
+            if matches(inputs, outputs, delay, invert):
+                return delay, invert
+    return None
+
+
+def check(args):
+    table = json.load(open(args.expect))
+    chains = table["chains"]
+    rows = read_log(args.log, len(chains))
+    if len(rows) < table["cycles"]:
+        fail(f"{args.log}: {len(rows)} cycles logged, {table['cycles']} needed")
+
+    faults = 0
+    for entry in chains:
+        chain, length = entry["chain"], entry["length"]
+        inputs = "".join(row[0][chain] for row in rows)
+        outputs = "".join(row[1][chain] for row in rows)
+        if matches(inputs, outputs, length, False):
+            print(f"pass  chain {chain:2d}  {entry['clock']:8s}  length {length}")
+            continue
+        faults += 1
+        found = diagnose(inputs, outputs)
+        unknown = outputs[length:].count("x") + outputs[length:].count("z")
+        if found is None:
+            cause = f"follows no delay of its input ({unknown} unknown bits after cycle {length})"
+        elif found[1]:
+            cause = f"passes its input inverted after {found[0]} cycles"
+        else:
+            cause = f"passes its input after {found[0]} cycles"
+        print(f"FAIL  chain {chain:2d}  {entry['clock']:8s}  length {length}: {cause}")
+
+    verdict = "FAIL" if faults else "PASS"
+    print(f"SCAN SHIFT {verdict}: {len(chains) - faults} of {len(chains)} chains, {len(rows)} cycles")
+    sys.exit(1 if faults else 0)
+
+
+# ============================================================================
+# Bad netlist
+# ============================================================================
+
+# Skips one flop of a chain: the flop after it takes the skipped flop's scan
+# input. The chain is then one flop short and passes its input inverted.
+def skip(args):
+    entry = read_report(args.report)[args.chain]
+    if args.position + 1 >= len(entry["members"]):
+        fail(f"chain {args.chain} has no flop after position {args.position}")
+    skipped, next_flop = (name.replace("\\", "") for name in entry["members"][args.position:args.position + 2])
+    text = open(args.netlist).read()
+
+    def scan_input(name):
+        match = re.search(r"\s\\" + re.escape(name) + r"\s+\([^;]*?\.SI\(([^)]*)\)", text)
+        if not match:
+            fail(f"{args.netlist}: no flop {name} with a scan input")
+        return match
+
+    source = scan_input(skipped).group(1)
+    target = scan_input(next_flop)
+    text = text[:target.start(1)] + source + text[target.end(1):]
+    with open(args.out, "w") as out:
+        out.write(text)
+    print(f"scan_sim: chain {args.chain} skips {skipped} in {args.out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan shift simulation: expected lengths and verdict.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("expect", help="chain lengths from the stitching reports")
+    command.add_argument("--tile", required=True)
+    command.add_argument("--top")
+    command.add_argument("--out", required=True)
+    command.add_argument("--cycles", required=True, help="file for the shift cycle count")
+    command.set_defaults(run=expect)
+
+    command = commands.add_parser("check", help="compare the shift log with the lengths")
+    command.add_argument("--expect", required=True)
+    command.add_argument("--log", required=True)
+    command.set_defaults(run=check)
+
+    command = commands.add_parser("skip", help="write a netlist with one flop taken out of a chain")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--report", required=True)
+    command.add_argument("--chain", type=int, required=True)
+    command.add_argument("--position", type=int, required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=skip)
+
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()
