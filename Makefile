@@ -57,9 +57,14 @@ LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE)) SDFL*
 render_tile_RTL := rtl/render_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/render_tile.sv
 render_tile_SDC := constraints/render_tile.sdc
 
-# Files whose content decides a stage's result, besides the previous database
-LIB_SCRIPTS := $(sort $(wildcard flow/lib/*.tcl))
-flow_inputs  = $(LIB_SCRIPTS) $(sort $(wildcard flow/$(1)/*.tcl)) $($(1)_SDC) tools/tools.mk
+# Files whose content decides a stage's result, besides the previous
+# database: the stage's script and common.tcl, the level's settings and
+# margins, the constraints, and the level scripts that the stage sources.
+stage_scripts_floorplan   = $(wildcard $(addprefix flow/$(1)/,floorplan.tcl pins.tcl pdn.tcl))
+stage_scripts_scan_stitch = $(wildcard flow/$(1)/scan_stitch.tcl)
+stage_scripts_cts         = $(wildcard flow/$(1)/clock.tcl)
+flow_inputs  = flow/lib/common.tcl flow/lib/$(2).tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/margins.tcl) \
+               $(call stage_scripts_$(2),$(1)) $($(1)_SDC) tools/tools.mk
 flow_settings = $(TOOL_VERSIONS) threads=$(THREADS) platform=$(PLATFORM_DIR) dont_use=$(LAYOUT_DONT_USE) $($(1)_SETTINGS)
 
 # =============================================================================
@@ -82,7 +87,7 @@ endef
 # $(1) level
 define synth_rules
 $(BUILD)/synth/$(1)/$(1).sum: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$$(call digest,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(DONT_USE) $(LIBS_SLOW) threads=$(THREADS))
+	$$(call digest,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_LIBS_SLOW) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(DONT_USE) $(LIBS_SLOW) threads=$(THREADS))
 
 $(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/$(1).sum
 	rm -rf $(BUILD)/synth/$(1)/stages $(BUILD)/synth/$(1)/hints
@@ -123,8 +128,8 @@ flow_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM_DIR
 
 # $(1) level, $(2) stage
 define stage_rules
-$(BUILD)/$(1)/$(2).sum: $$(call stage_prev_$(2),$(1)) $$(call flow_inputs,$(1)) FORCE
-	$$(call digest,$$(call stage_prev_$(2),$(1)) $$(call flow_inputs,$(1)),$$(call flow_settings,$(1)))
+$(BUILD)/$(1)/$(2).sum: $$(call stage_prev_$(2),$(1)) $$(call flow_inputs,$(1),$(2)) FORCE
+	$$(call digest,$$(call stage_prev_$(2),$(1)) $$(call flow_inputs,$(1),$(2)),$$(call flow_settings,$(1)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -140,6 +145,13 @@ endef
 # =============================================================================
 # Checks, GDS, picture and views
 # =============================================================================
+
+# The picture is drawn by KLayout's Python module.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+render_tile_PICTURE       := tile
+render_tile_PICTURE_WIDTH := 240
+render_top_PICTURE        := top
+render_top_PICTURE_WIDTH  := 640
 
 # $(1) level
 define finish_rules
@@ -158,14 +170,15 @@ route-$(1): $(BUILD)/$(1)/detail_route.odb
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/lib/gds_merge.py
 	$$(call klayout_cmd,flow/lib/gds_merge.py,$(BUILD)/$(1)/logs/gds.log,\
 	  -rd def=$(BUILD)/$(1)/final.def -rd out=$$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$($(1)_LEFS)" -rd gds="$(CELL_GDS) $$($(1)_GDS)") \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$($(1)_LEFS)" -rd gds="$(CELL_GDS) $$($(1)_GDS)" -rd empty="$$($(1)_NO_GDS)") \
 	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 gds-$(1): $(BUILD)/$(1)/final.gds
 
-$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/final.odb scripts/picture.tcl
-	FLOW_DEF=$(BUILD)/$(1)/final.def FLOW_PICTURE=$$@ FLOW_TECH_LEF="$(TECH_LEF)" \
-	FLOW_LEFS="$(CELL_LEFS) $$($(1)_LEFS)" \
-	$$(call viewer_cmd,scripts/picture.tcl,$(BUILD)/$(1)/logs/picture.log) > /dev/null
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/final.odb scripts/picture.py
+	$(PICTURE_PYTHON) scripts/picture.py $(BUILD)/$(1)/final.def $$@ --level $($(1)_PICTURE) \
+	  --width $($(1)_PICTURE_WIDTH) $$(addprefix --memory ,$$($(1)_NO_GDS)) \
+	  $$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $$($(1)_LEFS)) > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 picture-$(1): $(BUILD)/$(1)/$(1).png
 
 # Hand-off views: LEF, Liberty per corner (one corner a session), GDS,
@@ -192,6 +205,20 @@ $(BUILD)/$(1)/views/$(1).sdc: $$($(1)_SDC)
 
 views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib .gds .v .spef .sdc)
 
+# One repair round on the routed level, timed with the sign-off command's
+# extracted parasitics
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/final.odb flow/$(1)/eco.tcl flow/lib/common.tcl flow/$(1)/setup.tcl \
+    $$(wildcard flow/$(1)/margins.tcl) $$($(1)_SDC)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1): eco"
+	@$$(call flow_env,$(1)) FLOW_STAGE=eco FLOW_INPUT=$(BUILD)/$(1)/final.odb \
+	FLOW_PARASITICS=$(BUILD)/signoff/$(1)/parasitics \
+	$$(call pnr_cmd,flow/$(1)/eco.tcl,$(BUILD)/$(1)/logs/eco.log) > /dev/null \
+	|| { tail -30 $(BUILD)/$(1)/logs/eco.log; exit 1; }
+
+.PHONY: eco-$(1)
+eco-$(1): $(BUILD)/$(1)/eco.odb
+
 .PHONY: clean-$(1)
 clean-$(1):
 	rm -rf $(BUILD)/$(1) $(BUILD)/synth/$(1)
@@ -210,6 +237,10 @@ include flow/render_top/levels.mk
 
 # CI runs check-render_tile, the tile through global placement and repair.
 include mk/checks.mk
+
+# The project's own checks of scan, stages, targets, flat timing and power
+include mk/own.mk
+include mk/own2.mk
 
 tile: views-render_tile picture-render_tile
 

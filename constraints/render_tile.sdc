@@ -110,3 +110,15 @@ set_input_delay  {*}$outside -max $scan_budget $scan_inputs
 set_input_delay  {*}$outside -min 0            $scan_inputs
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0            [get_ports scan_out*]
+
+# Layout mode only: the scan ports carry shift data alone, which the shift
+# mode times at 10 ns, and the func mode holds scan_en at 0. Because the
+# layout mode leaves scan_en free so that shift paths get hold repair, these
+# ports would otherwise be timed at 941 ps. They get the shift budget of ten
+# pixel periods for setup, and hold stays at the launch edge.
+if {$mode eq "layout"} {
+  set_multicycle_path 10 -setup -from $scan_inputs
+  set_multicycle_path 9  -hold  -from $scan_inputs
+  set_multicycle_path 10 -setup -to   [get_ports scan_out*]
+  set_multicycle_path 9  -hold  -to   [get_ports scan_out*]
+}

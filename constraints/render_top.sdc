@@ -153,14 +153,31 @@ set_input_delay  {*}$ring_outside -min 0                 $ring_scan_in
 set_output_delay {*}$ring_outside -max $ring_scan_budget $ring_scan_out
 set_output_delay {*}$ring_outside -min 0                 $ring_scan_out
 
+# Layout mode only: the pixel scan ports carry shift data alone, which the
+# shift mode times at 10 ns, and the func mode holds scan_en at 0. Because
+# the layout mode leaves scan_en free so that shift paths get hold repair,
+# these ports would otherwise be timed at 941 ps, and repair would rebuild
+# the 12,700-pin scan_en tree for that. They get the shift budget of ten
+# pixel periods for setup, and hold stays at the launch edge.
+if {$mode eq "layout"} {
+  set_multicycle_path 10 -setup -from $pix_scan_in
+  set_multicycle_path 9  -hold  -from $pix_scan_in
+  set_multicycle_path 10 -setup -to   $pix_scan_out
+  set_multicycle_path 9  -hold  -to   $pix_scan_out
+}
+
 # =============================================================================
 # Resets
 # =============================================================================
 
 # The raw resets are asynchronous and reach only their two-flop
 # synchronizers. Bound the wire to one pixel period and cut hold, which the
-# synchronizer makes meaningless.
+# synchronizer makes meaningless. The zero input delays only give the ports a
+# clock, without which the timer leaves the synchronizers' first stages
+# unconstrained and the bound unused.
 set raw_resets [get_ports {pix_rst_n ring_rst_n}]
+set_input_delay 0 -clock pix_clk  [get_ports pix_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 941 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
 

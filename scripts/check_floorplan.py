@@ -399,6 +399,7 @@ def trace_chains(design, settings, tiles, fail):
         if start is None:
             break
         length, domains, last_flop, net, seen = 0, set(), None, start, set()
+        tile_links = []
         ended = False
         while net and net not in seen:
             seen.add(net)
@@ -409,6 +410,7 @@ def trace_chains(design, settings, tiles, fail):
             if kind == "lost":
                 break
             if c in tiles:
+                tile_links.append((c, p))
                 length += int(settings["tile_chain_length"])
                 domains.add("pix_clk")
                 net = pin_net.get((c, p.replace("scan_in", "scan_out")))
@@ -417,7 +419,7 @@ def trace_chains(design, settings, tiles, fail):
                 domains.add(clock_domain(c))
                 last_flop = c
                 net = pin_net.get((c, "QN")) or pin_net.get((c, "Q"))
-        chains[index] = (length, domains, last_flop, ended)
+        chains[index] = (length, domains, last_flop, ended, tile_links)
 
     low, high = (int(v) for v in settings["scan_tile_chains"].split())
     pixel = [int(v) for v in settings["scan_pixel_chains"].split()]
@@ -428,9 +430,18 @@ def trace_chains(design, settings, tiles, fail):
     broken = [index for index, chain in chains.items() if not chain[3]]
     if broken:
         fail.add("scan", f"{len(broken)} chains do not reach their scan_out (unstitched or broken), first chain {broken[0]}")
-    for index, (length, domains, last_flop, ended) in sorted(chains.items()):
+    for index, (length, domains, last_flop, ended, tile_links) in sorted(chains.items()):
         if not ended:
             continue
+        # Chains of the tile range pass the two tile chains 2(c mod 4) and
+        # 2(c mod 4) + 1 of one tile before their top flops, the others none.
+        if low <= index <= high:
+            first = 2 * (index % 4)
+            wanted_links = [f"scan_in[{first}]", f"scan_in[{first + 1}]"]
+            if [p for _, p in tile_links] != wanted_links or len({c for c, _ in tile_links}) != 1:
+                fail.add("scan", f"chain {index} passes tile chains {tile_links}, expected {wanted_links} of one tile")
+        elif tile_links:
+            fail.add("scan", f"chain {index} passes tile chains, expected top flops only")
         if length == 0:
             fail.add("scan", f"chain {index} holds no flop")
         if length > int(settings["scan_max_length"]):
@@ -472,7 +483,9 @@ def main():
     if args.no_scan:
         print("check_floorplan: scan chains NOT checked (--no-scan)")
     else:
-        trace_chains(design, settings, tiles, fail)
+        chains = trace_chains(design, settings, tiles, fail)
+        lengths = [chain[0] for _, chain in sorted(chains.items())]
+        print("check_floorplan: chain lengths " + " ".join(str(length) for length in lengths))
 
     print(f"check_floorplan: die {design['die'][2]:.3f} x {design['die'][3]:.3f} um, aspect {ratio:.3f}, "
           f"widest channel {channel:.3f} um, utilization {utilization:.3f}")

@@ -21,7 +21,8 @@
 # It then sources flow/$FLOW_BLOCK/setup.tcl, which sets the level's values
 # below. A level's own scripts are floorplan.tcl (die, pins, macros, taps and
 # grid, called by the floorplan stage), clock.tcl (the tree, called by the cts
-# stage) and eco.tcl.
+# stage), eco.tcl, and optionally margins.tcl (layout-only timing margins)
+# and scan_stitch.tcl (chains in place of the stage's own).
 #
 #   scan_chains        chains of the level, by clock: {pix_clk 8}
 #   place_density      global placement target density
@@ -98,6 +99,16 @@ proc flow_load {{corners {slow fast}}} {
   read_db $::env(FLOW_INPUT)
   read_sdc $::env(FLOW_SDC)
   flow_wire_values
+  flow_margins
+}
+
+# Layout-only timing margins of the level, if it has any. They go on top of
+# the constraints, so they are applied again after every read_sdc.
+proc flow_margins {} {
+  set margins [file join $::block_dir margins.tcl]
+  if {[file exists $margins]} {
+    source $margins
+  }
 }
 
 # =============================================================================

@@ -51,6 +51,7 @@ puts "CTS: $short_nets short gated clocks buffered"
 # Constraints again, now against the built tree
 set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+flow_margins
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -13,6 +13,12 @@ flow_save_netlist
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 write_spef [file join $build_dir final.spef]
 
+# The extraction annotates one corner only. The kit has one set of rules, so
+# both corners read the same file.
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build_dir final.spef]
+}
+
 # =============================================================================
 # Reports
 # =============================================================================

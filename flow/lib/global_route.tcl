@@ -6,8 +6,13 @@ source [file join [file dirname [info script]] common.tcl]
 
 flow_load
 
+# The router writes the congestion report only where it finds congestion, so
+# an old report is removed before each route.
+set congestion_file [file join $report_dir global_route.congestion]
+file delete -force $congestion_file
+
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
-global_route -congestion_report_file [file join $report_dir global_route.congestion]
+global_route -congestion_report_file $congestion_file
 
 estimate_parasitics -global_routing
 repair_design
@@ -17,7 +22,8 @@ detailed_placement
 check_placement -verbose
 
 # Routes again over the repaired placement
-global_route -congestion_report_file [file join $report_dir global_route.congestion]
+file delete -force $congestion_file
+global_route -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
 flow_report 20
 flow_report_thresholds

@@ -53,11 +53,12 @@ foreach inst [$top getInsts] {
   incr swapped
 }
 
-# Any other flop would escape the chains.
+# Any other flop would escape the chains. Macros keep their own scan.
 set left 0
 foreach inst [$top getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+  if {[$master isSequential] && ![$master isBlock]
+      && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
     puts "flop without a scan twin: [$inst getName] ([$master getName])"
     incr left
   }

@@ -92,9 +92,11 @@ foreach clock_port {pix_clk ring_clk} {
 # SRAMs onto the register tree
 # =============================================================================
 
-# Each SRAM joins the nearest leaf net of its own clock's tree that clocks
-# registers without a gate between, so that it sees the latency of the flops
-# around it.
+# Each SRAM takes its clock from a copy of the nearest leaf buffer of its own
+# clock's tree that clocks registers without a gate between, so that it sees
+# the latency of the flops around it. An SRAM clock pin loads 25 fF, and hung
+# on the leaf net itself it slowed that leaf's registers by about 40 ps and
+# broke hold into them.
 set leaf_nets {}
 foreach net [$db_block getNets] {
   set driver [driver_of $net]
@@ -130,9 +132,19 @@ foreach sram $sram_clocks {
   if {$best eq ""} {
     error "clock: no leaf net of the $source tree for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts "clock: [[$pin getInst] getName] on [$best getName],\
-    [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+
+  set leaf_buffer [[driver_of $best] getInst]
+  set name "[[$pin getInst] getName]_clock"
+  set buffer [odb::dbInst_create $db_block [$leaf_buffer getMaster] $name]
+  set net [odb::dbNet_create $db_block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "clock: [[$pin getInst] getName] on a copy of [$leaf_buffer getName],\
+    [format %.1f [expr {$best_distance / 1000.0}]] um from it"
 }
 
 # =============================================================================
@@ -227,9 +239,3 @@ foreach iterm $root_inputs {
 }
 puts "clock: scan_en tree of [llength $leaf_inputs] leaf and [llength $middle_inputs] middle buffers\
   for [llength $enable_sinks] pins, in place of [llength $enable_buffers] repair buffers"
-
-# =============================================================================
-# SRAM hold margin
-# =============================================================================
-
-source [file join $block_dir margins.tcl]

@@ -3,7 +3,7 @@
 # =============================================================================
 
 # make passes the routed database as FLOW_INPUT and the folder of the sign-off
-# command's extracted parasitics (slow.spef, fast.spef) as FLOW_PARASITICS.
+# command's extracted parasitics (SS.spef, FF.spef) as FLOW_PARASITICS.
 
 source [file join [file dirname [info script]] .. lib common.tcl]
 
@@ -23,8 +23,8 @@ set db_block [ord::get_db_block]
 # The repair is timed on the sign-off extraction, not on the router's
 # estimate. Nets that the repair adds have no parasitics until they are
 # routed.
-foreach corner {slow fast} {
-  set spef [file join $::env(FLOW_PARASITICS) $corner.spef]
+foreach {corner extraction} {slow SS fast FF} {
+  set spef [file join $::env(FLOW_PARASITICS) $extraction.spef]
   if {![file exists $spef]} {
     error "eco: no parasitics at $spef"
   }

@@ -22,6 +22,7 @@ render_top_SDC := constraints/render_top.sdc
 SRAM_MASTERS   := fakeram_256x64 fakeram7_256x32
 SRAM_LEFS      := $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 SRAM_LIBS      := $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+render_top_NO_GDS := $(SRAM_MASTERS)
 
 # =============================================================================
 # Tile views
@@ -106,24 +107,5 @@ $(BUILD)/render_top/floorplan_check.rpt: $(BUILD)/render_top/repair.odb scripts/
 
 .PHONY: check-floorplan-render_top
 check-floorplan-render_top: $(BUILD)/render_top/floorplan_check.rpt
-
-# =============================================================================
-# ECO
-# =============================================================================
-
-# One round of repair on the routed top, timed with the sign-off command's
-# extracted parasitics.
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/render_top/parasitics
-
-$(BUILD)/render_top/eco.odb: $(BUILD)/render_top/final.odb flow/render_top/eco.tcl $(LIB_SCRIPTS) $(render_top_SDC)
-	@mkdir -p $(BUILD)/render_top/logs $(BUILD)/render_top/reports
-	@echo "render_top: eco"
-	@$(call flow_env,render_top) FLOW_STAGE=eco FLOW_INPUT=$(BUILD)/render_top/final.odb \
-	FLOW_PARASITICS=$(SIGNOFF_PARASITICS) \
-	$(call pnr_cmd,flow/render_top/eco.tcl,$(BUILD)/render_top/logs/eco.log) > /dev/null \
-	|| { tail -30 $(BUILD)/render_top/logs/eco.log; exit 1; }
-
-.PHONY: eco-render_top
-eco-render_top: $(BUILD)/render_top/eco.odb
 
 top: views-render_top picture-render_top

@@ -123,13 +123,14 @@ set hold_margin         10
 # Scan
 # ============================================================================
 
-# Chains 0 to 63 join two tile chains each, 64 to 70 hold the top's pixel
-# flops and 71 its ring flops.
+# Chains 0 to 63 pass two tile chains each and then top pixel flops, 64 to
+# 70 hold the rest of the top's pixel flops and 71 its ring flops. The tile
+# chain length is the tile's longest chain.
 set scan_tile_chains    {0 63}
 set scan_pixel_chains   {64 70}
 set scan_ring_chains    {71 71}
 set scan_max_length     1500
-set tile_chain_length   625
+set tile_chain_length   655
 set sync_first_pattern  {*meta*}
 
 # ============================================================================
