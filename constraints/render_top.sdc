@@ -166,6 +166,17 @@ if {$mode eq "layout"} {
   set_multicycle_path 9  -hold  -to   $pix_scan_out
 }
 
+# Func mode only: scan_en is held at 0, so no flop takes its scan input, and
+# scan_out carries the last flop of a chain, which only the shift mode reads.
+# The equivalence of the final netlist with the RTL, proved with scan_en at
+# 0, shows that no scan input reaches the next state of any register, and
+# the top bench drives random scan inputs through its workload to show the
+# same at the ports.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to   [get_ports scan_out*]
+}
+
 # =============================================================================
 # Resets
 # =============================================================================
@@ -196,8 +207,11 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pix_clk] -
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks ring_clk]
 
-# In shift mode scan_en also reaches the ring chain's scan muxes, a path
-# from a pix_clk budget to ring_clk. It switches once per scan load, so it
-# gets one ring period from its launch edge, as a ring_clk input would, in
-# place of the crossing bound.
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+# In the layout mode scan_en is free and also reaches the ring chain's scan
+# muxes, a path from a pix_clk budget to ring_clk. It switches once per scan
+# load, so it gets one ring period from its launch edge, as a ring_clk input
+# would, in place of the crossing bound. Both sign-off modes hold scan_en
+# constant, so the bound has no path there.
+if {$mode eq "layout"} {
+  set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+}

@@ -60,3 +60,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched into chains by the layout flow"
+
+# =============================================================================
+# Goals
+# =============================================================================
+
+# Pin-to-pin latency of the tile at OBJECTS = 3 (13 + 2 * OBJECTS registers)
+[[goal]]
+figure = "bench_tile_latency_cycles"
+min = 19.0
+max = 19.0

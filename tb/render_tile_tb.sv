@@ -49,6 +49,13 @@ module render_tile_tb;
   logic [PIXEL_BITS-1:0]    out_pixel;
   logic                     scan_en   = 1'b0;
   logic [TILE_SCAN_CHAINS-1:0] scan_in = '0;
+
+  // Scan inputs toggle at random in every run with scan_en low, so that a
+  // scan input reaching the function would show as a pixel mismatch
+  always @(negedge pix_clk) begin
+    scan_in <= TILE_SCAN_CHAINS'($urandom);
+  end
+
   logic [TILE_SCAN_CHAINS-1:0] scan_out;
 
   initial begin

@@ -83,7 +83,14 @@ module render_top_tb;
   logic                 ring_in_valid;
   logic [7:0]           ring_out_data;
   logic                 ring_out_valid;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in = '0;
   logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  // Scan inputs toggle at random in every run with scan_en low, so that a
+  // scan input reaching the function would show as a pixel or port mismatch
+  always @(negedge pix_clk) begin
+    scan_in <= TOP_SCAN_CHAINS'({$urandom, $urandom, $urandom});
+  end
 
   logic [PORT_DATA_BITS-1:0] out_data  [PORTS];
   logic [PORTS-1:0]          out_valid;
@@ -129,7 +136,7 @@ module render_top_tb;
     .ring_out_data        (ring_out_data),
     .ring_out_valid       (ring_out_valid),
     .scan_en              (1'b0),
-    .scan_in              ({TOP_SCAN_CHAINS{1'b0}}),
+    .scan_in              (scan_in),
     .scan_out             (scan_out)
   );
 

@@ -10,6 +10,10 @@ flow_load
 # Electrical repair
 # =============================================================================
 
+# Every switching port gets its own buffer, so that the block's pins see one
+# known cell whatever logic lies behind them
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
