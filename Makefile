@@ -34,6 +34,7 @@ lib_files   = $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nl
                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 LIBS_SLOW  := $(call lib_files,SS)
 LIBS_FAST  := $(call lib_files,FF)
+LIBS_TYPICAL := $(call lib_files,TT)
 TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS   := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -124,6 +125,7 @@ flow_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM_DIR
 	FLOW_SDC=$($(1)_SDC) FLOW_NETLIST=$(BUILD)/synth/$(1)/$(1).v \
 	FLOW_TECH_LEF="$(TECH_LEF)" FLOW_LEFS="$(CELL_LEFS) $($(1)_LEFS)" \
 	FLOW_LIBS_SLOW="$(LIBS_SLOW) $($(1)_LIBS_SLOW)" FLOW_LIBS_FAST="$(LIBS_FAST) $($(1)_LIBS_FAST)" \
+	FLOW_LIBS_TYPICAL="$(LIBS_TYPICAL) $($(1)_LIBS_TYPICAL)" \
 	FLOW_DONT_USE="$(LAYOUT_DONT_USE)"
 
 # $(1) level, $(2) stage
@@ -203,7 +205,7 @@ $(BUILD)/$(1)/views/$(1).sdc: $$($(1)_SDC)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib .gds .v .spef .sdc)
+views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib .gds .v .spef .sdc)
 
 # One repair round on the routed level, timed with the sign-off command's
 # extracted parasitics

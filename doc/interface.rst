@@ -58,10 +58,14 @@ and B in [11:0], each a 12-bit code. The pin-order file fixes the position of
 every pin. On the south edge it interleaves ``out{p}_data`` bit by bit across
 the four ports, so lane l of every port lies in quarter l of the edge.
 
-Scan chains 0 to 63 each pass through two chains of one tile, chains 64 to
-70 hold the top's own pixel-domain flops, and chain 71 holds the ring-domain
-flops, which ``ring_clk`` shifts. Every other chain is shifted by
-``pix_clk``.
+Scan chain c, for c from 0 to 63, runs from ``scan_in[c]`` through chain
+2(c mod 4) and then chain 2(c mod 4) + 1 of tile c div 4 (tile t is port
+t div 4, lane t mod 4), then through a share of the top's own pixel-domain
+flops, and leaves at ``scan_out[c]``. Chains 64 to 70 hold the rest of the
+top's pixel-domain flops, and chain 71 holds the ring-domain flops, which
+``ring_clk`` shifts. Every other chain is shifted by ``pix_clk``. Each chain
+passes its input to its output unchanged, no chain is longer than 1,500
+flops, and ``scan_out`` is defined only in shift mode (``scan_en`` high).
 
 1.2 Ports of render_tile
 ------------------------

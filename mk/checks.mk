@@ -59,7 +59,6 @@ equiv-render_tile: $(BUILD)/render_tile/checks.rpt
 
 # CI places the tile but does not route it, so the top's early run takes
 # its timing from these views instead of the hand-off views.
-LIBS_TYPICAL      := $(call lib_files,TT)
 TILE_PLACED_VIEWS := $(BUILD)/render_tile/views_placed
 TILE_PLACED_FILES := $(addprefix $(TILE_PLACED_VIEWS)/render_tile,.lef _slow.lib _typical.lib _fast.lib)
 

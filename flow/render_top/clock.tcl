@@ -134,8 +134,10 @@ foreach sram $sram_clocks {
   }
 
   set leaf_buffer [[driver_of $best] getInst]
+  # The buffer and its net need names of their own: a netlist reader refuses a
+  # cell and a net of one name
   set name "[[$pin getInst] getName]_clock"
-  set buffer [odb::dbInst_create $db_block [$leaf_buffer getMaster] $name]
+  set buffer [odb::dbInst_create $db_block [$leaf_buffer getMaster] ${name}_buffer]
   set net [odb::dbNet_create $db_block $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]

@@ -47,10 +47,12 @@ endif
 TILE_LEF          := $(TILE_DIR)/render_tile.lef
 TILE_LIB_SLOW     := $(TILE_DIR)/render_tile_slow.lib
 TILE_LIB_FAST     := $(TILE_DIR)/render_tile_fast.lib
+TILE_LIB_TYPICAL  := $(TILE_DIR)/render_tile_typical.lib
 
 render_top_LEFS      := $(SRAM_LEFS) $(TILE_LEF)
 render_top_LIBS_SLOW := $(SRAM_LIBS) $(TILE_LIB_SLOW)
 render_top_LIBS_FAST := $(SRAM_LIBS) $(TILE_LIB_FAST)
+render_top_LIBS_TYPICAL := $(SRAM_LIBS) $(TILE_LIB_TYPICAL)
 
 # Inputs that the layout reads besides its scripts: the macro views and the
 # pin-order file. Their digest joins every stage's settings.
