@@ -62,7 +62,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=collide",
+      "+test=ring",
+      "+test=pixrst",
+      "+test=cdc_write",
+      "+test=cdc_read",
+      "+test=ringrst",
+      "+test=bothrst",
+      "+test=edges",
+      "+test=raster"
     ]
   },
   "spec": "doc/spec.rst",

@@ -74,8 +74,8 @@ R10  medium   With scan_en held at 1 in the layout flow the  The layout flow lea
               shift-mode hold repair, and sign-off then
               finds the misses.
 S1   high     The top's IR run loaded only the memories (9.2 The top's run keeps sign-off's default,      Top sign-off IR run, and the
-              mW) and not the sixteen tiles (about 12 mW     which counts each hardened tile with its own tile power check (not built
-              each, an estimate), so its drop would pass at  run's power. A project check fails if any    yet).
+              mW) and not the sixteen tiles (about 12 mW     which counts each hardened tile with its own tile power check.
+              each, an estimate), so its drop would pass at  run's power. A project check fails if any
               less than a twentieth of the real current.     render_tile instance has zero power in the
                                                              top's run.
 S2   high     An object that moves past the left or top edge Positions are signed S15.4 through motion,   Top testbench: motion past the
@@ -99,7 +99,41 @@ S4   medium   Software rewrites an object over several ring  Writes go to regist
 2 Status
 ========
 
-Every fix above is part of the specification. None of the covering tests
-and runs has passed yet, and the tile power check of S1 is not built yet.
+Every fix above is part of the specification. The state of each covering
+test or run at this revision is listed below. A case of the top testbench
+counts as passed only where sign-off's bench check runs it, and that check
+runs the workload case alone.
+
+==== ======================================================== ===========================================
+ID   Covering test or run                                     State
+==== ======================================================== ===========================================
+R1   top testbench cases cdc_write and cdc_read               written, not yet run by sign-off
+R2   load_axis timing at 425 ps in the top's sign-off         open until the top's sign-off run
+     top testbench case collide                               written, not yet run by sign-off
+R3   latency on all 16 lanes and all four groups of a word    passed, 24 cycles (workload case,
+                                                              ``make function-render_top``)
+R4   four-state reset simulation                              passed (``make reset-sim``), and its bad
+                                                              case fails
+     top testbench cases pixrst, ringrst and bothrst          written, not yet run by sign-off
+R5   model test and the tile testbench's curve case           passed (``make model-tests``, run tile-s2)
+R6   cell count per evaluator at the first synthesis          about 5,900 cells a slot (run tile-p1)
+     tile testbench circle case                               passed (run tile-s2)
+R7   model test and the tile testbench's sweep case           passed (``make model-tests``, run tile-s2)
+R8   tile sign-off gate-level, coverage and mutant runs on    passed (run tile-s2)
+     the tile's own testbench
+R9   tile IR run fed at the top's stack landings              passed, 0.68% against 1% (run tile-s2),
+                                                              feed points from ``make tile-ir-sources``
+     top sign-off IR run                                      open until the top's sign-off run
+R10  hold in the shift mode at FF                             passed on the tile (run tile-s2), open on
+                                                              the top
+S1   top sign-off IR run and the tile power check             open until the top's sign-off run. The
+                                                              check is built, and its bad case fails
+                                                              (``make tile-power-check-bad``).
+S2   tile testbench edges case                                passed (run tile-s2)
+     top testbench case edges                                 written, not yet run by sign-off
+S3   top testbench case pixrst                                written, not yet run by sign-off
+S4   top testbench case edges                                 written, not yet run by sign-off
+==== ======================================================== ===========================================
+
 A later change to the architecture is reviewed in the same way, and its
 findings are added here.

@@ -10,10 +10,11 @@ HDR Renderer Integration Notes
 =======
 
 The renderer is delivered as one hard macro, ``render_top``, with its
-sixteen ``render_tile`` copies inside. Its outline is planned at
-592.3 x 296.2 um, twice as wide as tall, with the long side south against the
+sixteen ``render_tile`` copies inside. Its outline is 651.186 x 325.620 um
+(212,040 um2), twice as wide as tall, with the long side south against the
 link layer. It uses every metal layer up to M9 (signals on M1 to M7, power on
-M8 and M9), so no chip wiring can cross it. The ports and their behaviour
+M8 and M9), so no chip wiring can cross it. The outline is that of run
+top-p2, the first routed top, and it is not yet signed off. The ports and their behaviour
 are given in the HDR Renderer Interface Specification, and the design in the
 HDR Moving-Pattern Renderer Specification.
 
@@ -28,7 +29,7 @@ View            render_tile  render_top  Contents
 =============== ============ =========== ============================================================
 GDS             yes          yes         final layout, the top with the tiles merged in
 LEF             yes          yes         abstract with pins, obstructions and supply pins
-Liberty         yes          yes         timing views at SS and FF, written from the final layout
+Liberty         yes          yes         timing views at SS, TT and FF, written from the final layout
 netlist         yes          yes         final Verilog netlist with the scan chains stitched
 SPEF            yes          yes         parasitics extracted from the final layout, per corner
 SDC             yes          yes         constraints of the func and shift modes
@@ -40,7 +41,10 @@ stage table     yes                      worst routed setup slack per tile stage
 The Liberty views are written one corner to a session, because with
 several corners loaded every view gets the slow corner's clock-to-output.
 Their constraints leave out the port driving cells, which would otherwise be
-counted into every arc.
+counted into every arc. The typical (TT) view is needed by the top's
+sign-off, which reads a hardened block at that corner as well. The tile's
+views are those of run tile-s2. The top's views come from run top-p2 and
+have not been through sign-off.
 
 3 Pins
 ======
@@ -57,14 +61,15 @@ west   ring_clk, ring_rst_n, ring_in_data, ring_in_valid, ring_out_data,      20
        ring_out_valid
 north  scan_en, scan_in[71:0], scan_out[71:0]                                 145
 east   none                                                                   0
+total                                                                         833
 ====== ====================================================================== ======
 
 The south edge follows the link layer's pin order. The data pins interleave
 the four ports bit by bit, so lane l of every port lands in quarter l of the
-edge. Pins are on M5 on the south and north edges and on M4 on the west
-edge. The pin-order file gives the position of every south-edge pin, marks,
-strobes and stream included, and is the reference for the link layer's own
-pin placement. The stream pins are at the east end of the south edge and
+edge. The 668 south pins leave about 0.97 um a pin. Pins are on M5 on the
+south and north edges and on M4 on the west edge. The pin-order file gives
+the position of every pin, marks, strobes and stream included, and is the
+reference for the link layer's own pin placement. The stream pins are at the east end of the south edge and
 ``pix_clk`` and ``pix_rst_n`` at its centre. The ring pins are on the west
 edge beside the strip.
 
@@ -90,8 +95,10 @@ strobe to first group  26 cycles             edge S that accepts a line strobe t
                                              group 0 of the line, S + 2 + RENDER_LATENCY
 ====================== ===================== ============================================================
 
-Both figures change if timing closure adds a register stage, so the link
-layer takes them from the release that it integrates.
+The top testbench's workload run (``make function-render_top``) measures
+24 cycles on every lane. Both figures change if timing closure adds a
+register stage, so the link layer takes them from the release that it
+integrates.
 
 5 Timing at the Boundary
 ========================
@@ -126,15 +133,15 @@ The block has one supply, VDD, and one ground, VSS, taken in on its M9
 straps. Every tile's current flows through the top's grid, so the tiles
 are part of the top's load. The load is listed below.
 
-================ ====== ============ =============== ============================================
-Load             Count  Each         Total           Basis
-================ ====== ============ =============== ============================================
-render_tile      16     about 12 mW  about 192 mW    estimate, to be measured by the tile's run
-pattern memory   4      1.5 mW       6.0 mW          fixed value, abstract SRAM view
-curve store      4      0.8 mW       3.2 mW          fixed value, abstract SRAM view
-top's own cells                      to be measured  the top's run
-block                                to be measured  the top's run
-================ ====== ============ =============== ============================================
+================ ====== ========== =============== ============================================
+Load             Count  Each       Total           Basis
+================ ====== ========== =============== ============================================
+render_tile      16     8.48 mW    135.7 mW        tile sign-off run tile-s2, on its workload
+pattern memory   4      1.5 mW     6.0 mW          fixed value, abstract SRAM view
+curve store      4      0.8 mW     3.2 mW          fixed value, abstract SRAM view
+top's own cells                    not measured    the top's sign-off run, not yet made
+block                              not measured    the top's sign-off run, not yet made
+================ ====== ========== =============== ============================================
 
 Power is taken from the testbench workloads at full rate. The tile's figure
 comes from its own run, with every object slot in use, and the top's run
@@ -146,50 +153,79 @@ counts each of the sixteen copies with it.
 The specification allows 3% static drop per rail, shared between the levels
 as below.
 
-============================================== ==================== ==========================
+============================================== ==================== ================================
 Part of the path                               Share of the supply  Judged by
-============================================== ==================== ==========================
+============================================== ==================== ================================
 chip grid down to the top's M9 pins            not included         chip integration
-M9 pins to the tile landings, strip and SRAMs  2%                   the top's sign-off run
-landings to the tile's cells                   1%                   the tile's sign-off run
-============================================== ==================== ==========================
+M9 pins to the tile landings, strip and SRAMs  2%                   the top's sign-off run, not yet
+                                                                    made
+landings to the tile's cells                   1%                   run tile-s2, 0.68% (4.75 mV)
+============================================== ==================== ================================
 
-The top's run feeds each M9 strap along its whole length, so the chip's grid
-must meet every M9 strap of the block. Its own drop down to those straps is
-not part of the block's 3% and must be budgeted at chip level. The SRAMs
-count with the fixed values above, so the top's figure is an estimate until
-real memory views replace the abstract ones.
+The tile's run is fed at the points where the top's stacks from M8 land on
+its M5 straps, taken from the two layouts, so the tile's figure holds only
+for the top's grid of run top-p2 (M8 and M9 straps 1.6 um wide, 25 um apart
+for each net). A change to that grid needs a new tile run. The top's run
+feeds each M9 strap along its whole length, so the chip's grid must meet
+every M9 strap of the block. Its own drop down to those straps is not part
+of the block's 3% and must be budgeted at chip level. The SRAMs count with
+the fixed values above, so the top's figure will be an estimate until real
+memory views replace the abstract ones.
 
 7 Scan
 ======
 
 The block has 72 full-scan chains on ``scan_in[71:0]`` and
 ``scan_out[71:0]``, enabled by ``scan_en``. Each chain holds flops of one
-clock domain and is at most about 1,500 flops long. Sixty-four chains each
-pass through two tile chains, and eight hold the top's own flops. Every
-clock gate takes ``scan_en`` as its test enable. ``scan_en`` must be 0 in
-functional operation. The chain order is the one in the delivered netlist.
+clock domain. The chains are listed below.
+
+========== ============== ============== ====================================================
+Chains     Clock          Flops a chain  Content
+========== ============== ============== ====================================================
+0 to 63    pix_clk        at most 1,377  two chains of one tile (654 or 655 flops each), then
+                                         67 of the top's own flops
+64 to 70   pix_clk        1,371 or 1,372 the top's own flops
+71         ring_clk       86             the ring-domain flops
+========== ============== ============== ====================================================
+
+Chain c for c below 64 passes chains 2(c mod 4) and 2(c mod 4) + 1 of tile
+c div 4 (Interface Specification, section 1.1). Every clock gate takes
+``scan_en`` as its test enable. ``scan_en`` must be 0 in functional
+operation. The chain order is the one in the delivered netlist. A shift
+simulation of every chain passes on the netlists of both levels.
 
 8 What Is Not Signed Off
 ========================
 
-The block is not signed off at this revision. The items below lie outside
-sign-off or rest on estimates.
+The block is not signed off at this revision. The tile passed its sign-off
+in run tile-s2. The top reached a routed GDS in run top-p2 (setup slack
++7.4 ps and hold slack +1.7 ps by the flow's own extraction), and its
+sign-off run has not been completed. The items below lie outside sign-off,
+wait for the top's run or rest on estimates.
 
 ==================================== ================================================================
 Item                                 State
 ==================================== ================================================================
-sign-off                             no level has passed a full sign-off run yet, so the block is not
-                                     signed off
+top sign-off                         not yet signed off. Timing, IR drop, power, DRC and LVS of the
+                                     top are not judged.
 flat timing                          the top's sign-off times each tile through its Liberty view, so
                                      paths across a tile's boundary are checked with both levels'
-                                     parasitics only by the project's flat timing script
+                                     parasitics only by the project's flat timing check. Its first
+                                     run failed on the scan ports in the func mode, which that mode
+                                     now cuts. It has not been run again.
+tile power in the top's IR run       checked by the project's tile power check, which waits for the
+                                     top's sign-off run
+top testbench cases                  sign-off's bench check runs the workload case alone. The reset,
+                                     crossing, collision, ring, raster and edge cases are not part of
+                                     it yet.
 SRAM timing and power                the memories are abstract views with typical-only Liberty, so
                                      their timing at SS and FF and their power are estimates
 dynamic IR drop and current density  not judged. Only the static drop is.
 antennas                             the kit has no antenna rules, so none are checked
-DRC                                  the kit's flow deck only, with no class of error beyond a stock
-                                     block's
+DRC                                  the kit's flow deck only, on a sample of windows, with no class
+                                     of error beyond a stock block's
+RTL check of the tile                981 of 15,753 compare points rest on 20,000 random cycles
+                                     rather than a proof (run tile-s2)
 test patterns                        no ATPG has been run. The chains are checked by a shift
                                      simulation alone.
 clock skew to the link layer         outside the block, taken from the link layer's share

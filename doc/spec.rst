@@ -21,26 +21,39 @@ Interface Specification. This document gives how the block is built,
 floorplanned, clocked and signed off.
 
 The block has two levels, each also a sign-off configuration of the same
-name. Their contents and planned sizes are listed below.
+name. Their contents, the planned sizes and the sizes at synthesis are
+listed below.
 
-=========== ============================================================== ====================
-Level       Contents                                                       Cells (estimate)
-=========== ============================================================== ====================
-render_tile palette, OBJECTS object slots with one coverage evaluator      28,000
-            each, compositor, output curve, table registers
-render_top  sixteen render_tile instances, four raster units, four pattern 17,000 of its own,
-            memories, four curve stores, motion, gamut matrix, table       and 8 SRAM macros
-            loaders, ring node, register file, strip and output port
-            registers
-block       all of the above                                               about 465,000
-=========== ============================================================== ====================
+=========== ======================================== ================= ========================
+Level       Contents                                 Cells (estimate)  Cells at synthesis
+=========== ======================================== ================= ========================
+render_tile palette, OBJECTS object slots with one   28,000            30,243 first (run
+            coverage evaluator each, compositor,                       tile-p1), 31,172 latest
+            output curve, table registers                              (run tile-s2)
+render_top  sixteen render_tile instances, four      17,000 of its     39,490 of its own with
+            raster units, four pattern memories,     own, and 8 SRAM   13,972 registers (run
+            four curve stores, motion, gamut matrix, macros            top-p2), and 8 SRAM
+            table loaders, ring node, register file,                   macros
+            strip and output port registers
+block       all of the above                         about 465,000     about 538,000
+=========== ======================================== ================= ========================
+
+The block figure at synthesis is sixteen tiles of the latest synthesis plus
+the top's own cells.
 
 ``OBJECTS``, the number of object slots in a tile, is a constant of the
-common package (planned 3, accepted 2 to 4). The top reads the same
-constant, because a hardened tile is instantiated with no parameter
-override. It is set once, after the first synthesis, to the value that
-brings the tile nearest 28,000 cells. Throughput does not depend on it.
-Figures in this document are for ``OBJECTS = 3`` unless stated.
+common package (accepted 2 to 4). The top reads the same constant, because
+a hardened tile is instantiated with no parameter override. It was set once,
+after the first synthesis, to the value that brings the tile nearest 28,000
+cells. At ``OBJECTS = 3`` that synthesis gave 30,243 cells with 5,239
+registers. A slot costs about 5,900 cells, so 2 would give about 24,000,
+further from the estimate, and ``OBJECTS`` stays at 3. Throughput does not
+depend on it. Figures in this document are for ``OBJECTS = 3``.
+
+The top's own logic came out well over its estimate. Most of the excess is
+the register file and its staging set, which hold every table word of the
+four ports apart from the tiles' copies so that software writes reach the
+tiles only at a full load (Interface Specification, sections 5.2 and 6.1).
 
 
 2 Data Flow and Pipeline
@@ -100,7 +113,9 @@ OBJECTS  TILE_LATENCY  RENDER_LATENCY  Stages left under 31
 
 A stage added in closure is added to the package constant of its level in
 the same change, so that the testbench's expected latency stays equal to
-the built one.
+the built one. No stage has been added. The top testbench's workload run
+(``make function-render_top``) measures 24 cycles on all 16 lanes and all
+four pixel groups of a word.
 
 2.3 Stage timing
 ----------------
@@ -111,10 +126,13 @@ stages balance at that period, because the latency leaves no room for
 stages beyond the margin above.
 
 Tile pipeline registers carry their stage in their names as the suffix
-``_sNN``, with the tile input register as stage 01. The stage table
-delivered with the layout gives the worst routed setup slack of each stage,
-and lists each register cloned from placed timing with its fanout before
-and after.
+``_sNN``, with the tile input register as stage 01. The Tile Stage Table,
+written from the routed tile by ``make stage-table``, gives the worst routed
+setup slack of each stage and lists each register cloned from placed timing
+with its fanout before and after. No register has been cloned. Placement
+and its repairs met timing with buffers and sizing alone. The table in this
+revision was written from the routed tile that preceded run tile-s2, and it
+is written again from every new routed tile.
 
 
 3 Tile
@@ -176,8 +194,10 @@ the loader writing only outside active video, which the timer can't check.
 -------------
 
 The tile's ports are listed in the Interface Specification, section 1.2.
-All 126 signal pins sit on the tile's south edge on M5. The south edge is 64 um
-wide, about 1,300 M5 tracks.
+All 126 signal pins sit on the tile's south edge on M5. The inputs take the
+west half in the order in which their data is used, ``pix_clk`` is at the
+centre under the middle of the tree, and the pixel and scan outputs take the
+east half. The south edge is 72.3 um wide, about 1,500 M5 tracks.
 
 
 4 Top Units
@@ -306,8 +326,18 @@ the sixteen tile clock pins, the strip registers and the SRAMs. Every path
 that crosses a tile boundary runs between a tile pin and a strip register,
 so the top's tree balances the latency at the tile clock pins plus the
 tile's own insertion delay against the strip registers. The tile's insertion
-delay reaches the top through the tile's Liberty view. Skew and insertion
-delay are to be measured.
+delay reaches the top through the tile's Liberty view.
+
+The tile's tree, as measured by the project's target script on the routed
+tile of run tile-s2, is given below. The top's tree is not yet measured on
+a signed-off database.
+
+================== ================ ======================
+Figure             Value            Corner
+================== ================ ======================
+insertion delay    235 to 248 ps    SS, 0.63 V, 100 C
+skew               13 ps            SS, 0.63 V, 100 C
+================== ================ ======================
 
 5.4 Resets
 ----------
@@ -393,8 +423,8 @@ port 0 bit 1, and so on). Since pixel l of a port is in bits 36l to 36l + 35,
 lane l of all four ports lands in quarter l of the edge. The pin-order file
 fixes the whole south edge, marks, strobes and stream included, and the
 pin-placement script reads it. The top's pins are on M5 on the south and
-north edges and on M4 on the west edge. The 668 south pins on 592 um leave
-about 0.9 um a pin.
+north edges and on M4 on the west edge. The 668 south pins on 651.2 um
+leave about 0.97 um a pin.
 
 
 7 Floorplan
@@ -417,7 +447,7 @@ path.
     +------+------+------+------+------+------+------+------+   10 um channel
     | p0l0 | p1l0 | p0l1 | p1l1 | p0l2 | p1l2 | p0l3 | p1l3 |   south row
     +------+------+------+------+------+------+------+------+
-    | ring | loaders, gamut, | 8 SRAMs, | strip and output  |   strip, 50 um
+    | ring | loaders, gamut, | 8 SRAMs, | strip and output  |   strip, 53.5 um
     | node | motion, regs    | rasters  | port registers    |
     +-------------------------------------------------------+
     west: ring         south: outputs by quarter, strobes, clock, stream
@@ -425,56 +455,68 @@ path.
 7.2 Tile size
 -------------
 
-The tile's size follows from its cell estimate and the specification's
-utilization, counted as cells and taps over core area in the final layout.
-The first sizing is below. It is an estimate and will be replaced by the
-first synthesis.
+The tile's core was sized from the first synthesis (run tile-p1) for the
+specification's utilization of 58%, counted as cells and taps over core
+area in the final layout. The derivation is below.
 
-================= ============================== ============================
-Quantity          Value                          Source
-================= ============================== ============================
-scan flops        about 5,000                    estimate
-other cells       about 23,000                   estimate
-placed cell area  about 4,200 um2                estimate, 0.15 um2 a cell
-utilization       58%                            the specification's
-tile core         4,200 / 0.58, about 7,250 um2  derived
-tile outline      about 64 x 113 um              derived below
-================= ============================== ============================
+================================= ================== ===================================
+Quantity                          Value              Source
+================================= ================== ===================================
+synthesized cells                 4,200 um2          first synthesis, 30,243 cells
+scan swap of 4,837 flops          353 um2            the SDFH twins' extra area
+tree, buffers and repair          10%                allowance (estimate)
+taps                              34 um2             25 um tap spacing
+placed area                       5,042 um2          (4,200 + 353) x 1.1 + 34
+core for 58%                      8,690 um2          5,042 / 0.58
+core as built                     70.146 x 124.20 um 8,712 um2, whole sites and pairs
+                                                     of rows
+die as built                      72.306 x 126.36 um 1.08 um margin, 9,136.6 um2
+================================= ================== ===================================
+
+The core keeps the first sizing's proportion of 64 by 113. Run tile-s2
+measured 58.2% utilization with 5,032 um2 of cells.
 
 7.3 Die outline
 ---------------
 
-The die is to be twice as wide as tall with its long side south. Its height
-is the strip, two tile rows with one channel, and a band of about 9.5 um
-along the north edge for the scan port buffers. Its width is eight tile
-columns with seven 10 um channels and a margin of about 5.5 um at each side.
-With tile width w and height h, the outline gives
-8w + 70 + 11 = 2(50 + 2h + 10 + 9.5), and the tile area gives
-w h = 7,250 um2. So w is about 63.9 um and h about 113.4 um. Channels and
-margins are then snapped to the placement grids, and the die sums as below.
+The die is twice as wide as tall with its long side south. Its height is
+the strip, two tile rows with one channel, and a band along the north edge
+for the scan port buffers. Its width is eight tile columns with seven
+channels and a small margin at each side. Channels are the specification's
+10 um taken down to the grids, so that the column pitch stays on the 0.432
+um macro grid (82.08 um) and the row pitch on whole cell rows. The strip
+takes the height that the 2:1 outline leaves, snapped to whole rows. The
+die sums as below.
 
-========== ====================================== ===============
-Dimension  Sum (um)                               Value
-========== ====================================== ===============
-width      5.6 + 8 x 63.94 + 7 x 9.94 + 5.6       about 592.3 um
-height     49.95 + 113.4 + 9.99 + 113.4 + 9.45    about 296.2 um
-aspect     width / height                         2.0
-========== ====================================== ===============
+========== ================================================= ============
+Dimension  Sum (um)                                          Value
+========== ================================================= ============
+width      2.16 + 8 x 72.306 + 7 x 9.774 + 2.16              651.186 um
+height     53.46 + 126.36 + 9.99 + 126.36 + 9.45             325.620 um
+area       651.186 x 325.620                                 212,040 um2
+aspect     width / height                                    2.000
+========== ================================================= ============
 
-Utilization, channel width and aspect ratio are measured on the layout by
-the project's checks. The outline joins the locked limits at RTL freeze.
+The first sizing gave 592 x 296 um from a tile of about 64 x 113 um. The
+tile's own floorplan came out at 72.3 x 126.4 um, and the outline grew with
+it. Utilization, channel width and aspect ratio are measured on the layout
+by the project's checks. The outline joins the locked limits at RTL freeze.
 
 7.4 Strip
 ---------
 
-The strip's height is set by the SRAMs, not by the top's cells. Both SRAM
-types are 42.0 um tall (fakeram_256x64 is 16.72 um wide and fakeram7_256x32
-8.36 um). Upright SRAMs with 1 um halos, above a 5.4 um band of output
-port registers along the south edge, need about 50 um. The eight SRAMs stand upright in the centre of the strip, about
-100 um wide in all, mirrored in pairs so that their pins (M4, left edge)
-face the logic beside them. At the tile's average of 0.15 um2 a cell, the
-top's 17,000 cells need about 2,550 um2, about a tenth of the strip (an
-estimate). The rest carries the output path and its routing.
+The strip is 53.46 um tall. The SRAMs need less. Both SRAM types are
+42.0 um tall (fakeram_256x64 is 16.72 um wide and fakeram7_256x32 8.36 um),
+so upright SRAMs with 1 um halos above the 5.4 um band of output port
+registers need 49.4 um. The eight SRAMs stand upright in the centre of the
+strip, mirrored in pairs so that their pins (M4, left edge) face the logic
+beside them, with 15 um between pairs where the pins of two pairs share one
+logic channel. The ring node takes a 40 um region at the west end.
+
+The first sizing gave the top's 17,000 estimated cells about a tenth of the
+strip. At 39,490 cells after synthesis, and more after hold repair, the
+top's logic fills much more of it, and run top-p2 placed and routed it with
+no overflow.
 
 The per-port positions and indexes fan out from the centre of the strip to
 the four quarters through the two transport registers of the latency
@@ -488,9 +530,14 @@ Tiles route on M1 to M5. The top routes signals on M1 to M7 and crosses the
 tiles on M6 and M7, and M8 and M9 carry power. The 576 output bits meet the
 south edge in an order unrelated to tile placement, so the north row's
 outputs cross the south row on M7 to the strip. A north-row tile's 126 pins
-cross the tile below it on about 1,000 M7 tracks (64 um at 0.064 um).
+cross the tile below it on about 1,130 M7 tracks (72.3 um at 0.064 um). The
+top's M5 straps stand only in the strip and the channels, and M6 and M7
+carry no straps, so they stay free for these wires.
 
-SLVT cells are at most 35% of each level's cells.
+SLVT cells are at most 35% of each level's cells. The project's target
+script measures 8.7% on the routed tile of run tile-s2 and 6.4% on the
+routed top of run top-p2. No
+threshold limit is set in synthesis or layout.
 
 
 8 Power Grid
@@ -539,61 +586,88 @@ total        3%                                          per rail (VDD and VSS)
 
 The tile's run is fed only at the points where the top's via stacks land on
 its M5 straps, so the drop along the straps between landings counts in the
-tile's 1%. At about 12 mW over 7,250 um2 (2.6 uA/um2, an estimate), a
-0.216 um VDD strap every 5.4 um (2.1 ohm/um) fed every 25 um drops about
-2.3 mV at mid-span, 0.4% of the 0.63 V supply. The M1 and M2 rails between
-straps add under 0.2 mV. A feed pitch of 40 um would give about 0.95% by the
-same figures, too close to the tile's share, so the top's M8 straps are
-25 um apart for each net over the tiles.
+tile's 1%. The M8 pitch was chosen from the estimate below. At about 12 mW
+over 7,250 um2 (2.6 uA/um2), a 0.216 um VDD strap every 5.4 um (2.1 ohm/um)
+fed every 25 um drops about 2.3 mV at mid-span, 0.4% of the 0.63 V supply.
+The M1 and M2 rails between straps add under 0.2 mV. A feed pitch of 40 um
+would give about 0.95% by the same figures, too close to the tile's share,
+so the top's M8 straps are 25 um apart for each net over the tiles.
 
-The tile row pitch (123.4 um) is not a multiple of 25 um, so the landings
-on a north-row tile lie 1.6 um higher than on a south-row tile. The spans
-between landings are the same, and the tile's run uses the south-row
-points. The tile's sign-off run measures the drop.
+8.3 Tile feed points
+--------------------
 
-8.3 Top load
+The feed points of the tile's run are generated from the two layouts by
+``make tile-ir-sources``, which finds every stack from the top's M8 that
+lands on a tile's M5 straps and writes the points, in tile coordinates, into
+the tile's power settings in signoff/. The row pitch (136.35 um) is not a
+multiple of 25 um, so the landings differ from tile to tile. Every tile
+gets 65 landings a net, and the generator keeps the tile whose longest strap
+run to its nearest landing is greatest (port 0, lane 0, 23.57 um). The file
+is generated again whenever either grid changes.
+
+The tile's run with these points (run tile-s2) gives the figures below.
+
+================== ===================== ========================================
+Figure             Value                 Note
+================== ===================== ========================================
+tile power         8.48 mW               tile bench workload, every slot in use
+static IR drop     0.68% (4.75 mV)       as the sign-off command reports it
+share limit        1%                    4.75 mV is also 0.75% of 0.63 V
+================== ===================== ========================================
+
+8.4 Top load
 ------------
 
 The top's run counts each tile with the power of the tile's own sign-off
 run, which is sign-off's default for a hardened block. The tiles carry
 nearly all of the top's current, as the load below shows. A project check
-fails if any ``render_tile`` instance has zero power in the top's run.
+(``make tile-power-check``) fails if any ``render_tile`` instance has zero
+power in the top's run, or if the sixteen together carry less than 90% of
+sixteen times the tile's own figure.
 
-================ ====== ============ =============== ==============================
-Load             Count  Each         Total           Source
-================ ====== ============ =============== ==============================
-render_tile      16     about 12 mW  about 192 mW    estimate, then the tile's run
-pattern memory   4      1.5 mW       6.0 mW          the specification's
-curve store      4      0.8 mW       3.2 mW          the specification's
-top's own cells                      to be measured  the top's run
-================ ====== ============ =============== ==============================
+================ ====== ========== =============== =====================================
+Load             Count  Each       Total           Source
+================ ====== ========== =============== =====================================
+render_tile      16     8.48 mW    135.7 mW        run tile-s2
+pattern memory   4      1.5 mW     6.0 mW          the specification's
+curve store      4      0.8 mW     3.2 mW          the specification's
+top's own cells                    not measured    the top's sign-off run
+================ ====== ========== =============== =====================================
 
 The SRAM figures are fixed values because the memories are abstract views
-with typical-only Liberty. The tile's figure rests on its own bench's
-workload, which must render at full rate with every slot in use.
+with typical-only Liberty, so the top's drop will be an estimate. The top
+is not yet signed off, and its drop and the tile power check wait for its
+run.
 
 
 9 Scan
 ======
 
-Scan is full, with chains stitched by location within one clock domain and
-the scan ports on the north edge. The chains of each level are listed
-below.
+Scan is full, with chains stitched by location within one clock domain
+after global placement and the top's scan ports on the north edge. The
+chains as built are listed below.
 
-============ ======= ======================= ==================================================
-Level        Chains  Flops a chain           Made of
-============ ======= ======================= ==================================================
-render_tile  8       about 625 (estimate)    the tile's flops, balanced, stitched by location
-render_top   64      about 1,250 (estimate)  two neighbouring tile chains each
-render_top   8       to be measured          the top's own flops, with the ring-domain flops on
-                                             a chain of their own
-============ ======= ======================= ==================================================
+============ ========= ================ ====================================================
+Level        Chains    Flops a chain    Made of
+============ ========= ================ ====================================================
+render_tile  0 to 7    654 or 655       the tile's 5,239 flops, balanced
+render_top   0 to 63   at most 1,377    chains 2(c mod 4) and 2(c mod 4) + 1 of tile c div
+                                        4, then 67 of the top's own pixel-domain flops
+render_top   64 to 70  1,371 or 1,372   the rest of the top's pixel-domain flops
+render_top   71        86               the ring-domain flops, shifted by ``ring_clk``
+============ ========= ================ ====================================================
 
-In the shift mode both clocks run at 100 MHz. No top-level chain is longer
-than about 1,500 flops. The tile's chains enter and leave on its south edge
-(``scan_in[7:0]``, ``scan_out[7:0]``), and the top joins each pair of
-neighbouring tile chains with a short wire from one tile's output to the
-next tile's input.
+The plan kept the top's own flops on eight chains of their own. The first
+placement of the top (run top-p1) had 12,691 of them, more than seven pixel
+chains of 1,500 can hold, so a share of them now follows the tile chains on
+every one of the 64 tile-fed chains. The 13,972 top flops of the present
+netlist fill the chains as listed. The tile's chains enter and leave on its
+south edge (``scan_in[7:0]``, ``scan_out[7:0]``). In the shift mode both
+clocks run at 100 MHz.
+
+The scan shift simulation (``make scan-sim-render_tile`` and
+``make scan-sim-render_top``) shifts a pattern through every chain of the
+final netlist of each level and passes on both.
 
 
 10 Verification
@@ -604,9 +678,9 @@ next tile's input.
 
 A Python reference model comes before the RTL. It is bit-exact to the
 Interface Specification, sections 2 and 6, and gives the expected pixels for
-both testbenches. Its own test covers the corner cases of the arithmetic,
-among them curve inputs 0, 1, 2, 3 and 65,535 and sweeps at the far corner
-with negative normals.
+both testbenches. Its own test (``make model-tests``) covers the corner
+cases of the arithmetic, among them curve inputs 0, 1, 2, 3 and 65,535 and
+sweeps at the far corner with negative normals.
 
 10.2 Tile testbench
 -------------------
@@ -614,19 +688,23 @@ with negative normals.
 The tile has a testbench of its own, so that its gate-level runs simulate
 one tile rather than sixteen. It loads the tables over ``cfg_``, drives
 positions and indexes, and checks ``out_pixel`` against the model. Its cases
-are listed below.
+are listed below. The tile's sign-off runs all of them.
 
-========= ==============================================================================
-Covers    Case
-========= ==============================================================================
-function  table load over ``cfg_``, then positions and indexes, checked against the
-          model
-R6        circle at full rate, one pixel each clock
-R7        sweep at the far corner of an 8K raster, negative normal components
-R5        curve inputs 0, 1, 2, 3 and 65,535 on every curve
-S2        box and circle at negative positions
-power     workload with every slot in use at full rate
-========= ==============================================================================
+========= ======== ============================================================================
+Case      Covers   Content
+========= ======== ============================================================================
+edges     S2       boxes, circles and sweeps over the corners of an 8K raster and off screen,
+                   at negative positions
+circle    R6       circles at full rate, one pixel each clock
+sweep     R7       sweeps at the far corner of an 8K raster, negative normal components
+overlap   function a box, a circle and a sweep over one another in each slot order
+curve     R5       curve inputs 0, 1, 2, 3 and 65,535 on every curve
+reset     function reset in mid-traffic, table writes during reset and in the first cycle
+                   after it
+motion    function positions rewritten between frames as a motion load writes them
+segments  function every segment of the curve, with terms near saturation
+workload  power    every slot in use at full rate, which gives the activity for power
+========= ======== ============================================================================
 
 10.3 Top testbench
 ------------------
@@ -638,57 +716,86 @@ timings, so that all its runs together stay under 40 seconds. It prints
 same on all 16 lanes) and ``FIGURE pixels_per_cycle`` (valid pixels of the
 four ports over one port's active cycles, with the four ports on equal
 timing, 16 being full rate). A lane whose latency differs from
-``RENDER_LATENCY`` fails the run. Its workload run gives the activity for
-the top's power. Its cases are listed below.
+``RENDER_LATENCY`` fails the run. Its cases are listed below.
 
-=========== ====================================================================================
-Covers      Case
-=========== ====================================================================================
-R3          latency on all 16 lanes and all four groups of a pattern word
-throughput  sustained workload with the four ports on equal timing, which also gives the
-            activity for power
-R1          pixel reset alone in each cycle of a ring write and of a ring read
-R4          each reset alone and together at its minimum length, from a random start state, in
-            mid-traffic, with a transfer in the first cycle after release
-R2          stream loads during other ports' active video, back-pressure, a beat for a busy
-            memory, beats past a memory's end
-S3          pixel reset in the middle of a stream packet
-S2          motion past the left and top edges over several frames
-S4          a half-written object set without COMMIT, then COMMIT
-outcomes    strobes during a load and during an active line, blanking shorter than the load
-            (Interface Specification, section 8)
-ring        packets of wrong length, for other nodes, for absent registers and while the node is
-            busy (section 5)
-=========== ====================================================================================
+=========== ========== ==========================================================================
+Case        Covers     Content
+=========== ========== ==========================================================================
+workload    R3,        four ports on equal timing over several frames with motion, latency on
+            throughput all 16 lanes and all four groups of a pattern word, activity for power
+raster      function   ports on different timings, lines back to back, long strobes
+collide     R2,        strobes, ring accesses and stream writes that meet a load or an active
+            outcomes   line, a beat for a busy memory, blanking shorter than the load
+ring        ring       packets of wrong length, for other nodes and while the node is busy
+cdc_write   R1         pixel reset alone in each cycle of a ring write
+cdc_read    R1         pixel reset alone in each cycle of a ring read
+pixrst      R4, S3     pixel resets in mid-traffic and in the middle of a stream packet
+ringrst     R4         ring resets in each cycle of an access, with video running
+bothrst     R4         both resets at their minimum lengths, together, across an access
+edges       S2, S4     objects leaving by the left and top edges, an uncommitted object set
+=========== ========== ==========================================================================
+
+The workload case measures 24 cycles on every lane and group and 16.00
+pixels per cycle in sign-off's bench check (``make function-render_top``),
+which runs that case alone. The other cases are not yet part of the top's
+sign-off configuration.
 
 10.4 Project checks
 -------------------
 
 Sign-off covers function, logic, layout, decks and timing at each level.
-The project's own scripts cover the rest, as listed below.
+The project's own scripts cover the rest. Each has a bad input among the
+test cases that must make it fail, and a check that can't run fails. They
+are listed below.
 
-============================ ====== ======================================================================
-Check                        Level  Fails when
-============================ ====== ======================================================================
-scan shift simulation        both   a pattern shifted through any chain comes out changed
-four-state reset simulation  top    any control output is unknown after reset
-flat timing                  top    setup or hold is negative across the tile boundary
-lane latency                 top    any lane's latency differs from RENDER_LATENCY
-tile power in the top's run  top    any render_tile instance has zero power
-floorplan and scan           both   utilization, keep-outs, pin sides, macro orientation, chains or
-                                    routing layers differ from this document
-outline and channels         top    the outline is not 2:1 with the long side south, or a channel is wider
-                                    than 10 um
-threshold mix                both   SLVT cells are more than 35% of the level's cells
-stage table                  tile   a tile stage has no routed worst setup slack, or a register cloned
-                                    from placed timing is listed without its fanout before and after
-============================ ====== ======================================================================
+========================= ================================ ===== ============================================
+Check                     Target                           Level Fails when
+========================= ================================ ===== ============================================
+four-state reset          ``reset-sim``                    top   a control output is unknown from the third
+simulation                                                       edge after reset
+scan shift simulation     ``scan-sim-LEVEL``               both  a pattern shifted through any chain comes
+                                                                 out changed
+stage table               ``stage-table``                  tile  a stage has no routed worst setup slack, or
+                                                                 a cloned register lacks its fanouts
+target measurements       ``measure-targets``              both  utilization, channels, outline, SLVT share,
+                                                                 clock tree or lane latency misses its target
+flat timing               ``flat-timing``                  top   setup or hold is negative across the tile
+                                                                 boundary in either mode or corner
+tile power                ``tile-power-check``             top   a render_tile instance has zero power in the
+                                                                 top's run, or the sixteen carry too little
+tile feed points          ``tile-ir-sources``              tile  a tile has no stack from M8 on its straps
+tile floorplan and scan   ``floorplan-check``              tile  utilization, keep-outs, pin sides, taps,
+                                                                 chains or routing layers differ from this
+                                                                 document
+top floorplan and scan    ``check-floorplan-render_top``   top   outline, pins, macro placement, layers or
+                                                                 chains differ from this document
+========================= ================================ ===== ============================================
 
-A check that can't run fails.
+Their state at this revision is given below.
+
+========================= ======================================================================
+Check                     State
+========================= ======================================================================
+reset simulation          passes, and its bad case fails as it must
+scan shift simulation     passes on both levels
+stage table               written, from the routed tile that preceded run tile-s2
+target measurements       run on the routed tile of run tile-s2 and the routed top of run
+                          top-p2 (section 7)
+flat timing               the first run failed only on the scan ports in the func mode. The func
+                          mode now cuts them, with the reason written in the constraints, and
+                          the top bench drives random scan inputs through its workload to show
+                          that they reach no register. The check is to be run again.
+tile power                built, waits for the top's sign-off run
+tile feed points          generated, and used by run tile-s2
+floorplan checks          pass on the placed tile and the placed top
+========================= ======================================================================
 
 
 11 Sign-off
 ===========
+
+11.1 Runs
+---------
 
 Sign-off is the installed command ``signoff``, with one configuration per
 level, each including the locked limits of the same name. The tile is
@@ -700,9 +807,11 @@ Run           Where                            Contents
 ============= ================================ ============================================================
 make ci       every landing, about 20 minutes  sign-off lock, design and bench on both levels (mutants from
                                                the first passing bench, coverage from RTL freeze), the
-                                               tile's flow through global placement, an equivalence proof
-                                               of that netlist against the RTL, the early sign-off run on
-                                               both levels, and the floorplan and scan check
+                                               model test, the tile's flow through global placement, an
+                                               equivalence proof of that netlist against the RTL, the
+                                               early sign-off run on both levels, the tile floorplan check
+                                               with its bad case, and the reset simulation with its bad
+                                               case
 make signoff  outside CI                       both levels rebuilt from a clean checkout to GDS, the full
                                                sign-off run of each level, and the project's checks
 ============= ================================ ============================================================
@@ -710,5 +819,39 @@ make signoff  outside CI                       both levels rebuilt from a clean 
 The design is signed off when one ``make signoff`` run gives SIGNOFF PASS at
 both levels and the project's checks pass. Until then each miss stands in
 the pending list with its figure. Figures that rest on the abstract SRAM
-views are estimates. No figure in this document has been measured yet, and
-each is to be measured by the run named for it above.
+views are estimates.
+
+11.2 Results
+------------
+
+The tile passed sign-off in run tile-s2, with 27 checks passed. The top
+reached a routed GDS in run top-p2 and is not yet signed off. Its figures
+below come from the flow's own extraction, not from sign-off. The results
+are listed below.
+
+======================== ======================= ======================= ==========
+Figure                   render_tile             render_top              Limit
+======================== ======================= ======================= ==========
+setup slack, SS          +24.4 ps (tile-s2)      +7.4 ps (top-p2, flow)  0 ps
+hold slack, SS and FF    +14.6 ps (tile-s2)      +1.7 ps (top-p2, flow)  0 ps
+static IR drop           0.68% (tile-s2)         not yet signed off      1% and 2%
+power, workload          8.48 mW (tile-s2)       not yet signed off
+cell area                5,032 um2 (tile-s2)     not yet signed off
+utilization              58.2% (tile-s2)                                 58%
+outline                  72.306 x 126.36 um      651.186 x 325.620 um    2:1
+                                                 (top-p2)
+SLVT share               8.7% (tile-s2)          6.4% (top-p2)           35%
+latency                  19 cycles (tile-s2)     24 cycles (top bench)   31
+throughput                                       16.00 pixels a cycle    16
+                                                 (top bench)
+======================== ======================= ======================= ==========
+
+In run tile-s2 the RTL check of sign-off rests 981 of its 15,753 compare
+points (the compositor's restructured products) on 20,000 random cycles
+rather than on a proof.
+
+11.3 RTL freeze
+---------------
+
+RTL freeze is not yet declared. From RTL freeze on, CI also measures
+coverage, and the outline joins the locked limits.
