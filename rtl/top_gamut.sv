@@ -109,8 +109,12 @@ module top_gamut
   // into the low and high byte's products, and the sum adds those. Each
   // row has its own copy of the channels, and each product its own copy of
   // the gamut select, to keep the fan-out of the input register low.
+  //
+  // The coefficient is held as plain bits, because one SystemVerilog reader
+  // sign-extends a part-select of a signed typedef variable, against the
+  // standard, and so turned the low nibbles negative.
   always_ff @(posedge clk) begin
-    coefficient_t coefficient;
+    logic [15:0] coefficient;
     if (rst) begin
       partial_valid <= 1'b0;
     end
