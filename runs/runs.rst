@@ -19,4 +19,5 @@ tile-s1     render_tile d1c8ab0     sign-off       +25.3  0      +14.3 0        
 top-p1      render_top  76e773d     cts            -666.8 -3.3e6 +1.7  n/a      n/a   n/a      top_p1.rst
 top-p2      render_top  8127567     final          +7.4   0      +1.7  0        0     n/a      top_p2.rst
 tile-s2     render_tile 27348cf     sign-off PASS  +24.4  0      +14.6 0        0     5,032    tile_s2.rst
+top-s1      render_top  27348cf     sign-off FAIL  n/a    n/a    n/a   0        596   10,515   top_s1.rst
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
