@@ -15,8 +15,8 @@ DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 # =============================================================================
 
 # Mutants join a level's list once its bench passes.
-FUNCTION_render_tile := lock,design,bench,mutants
-FUNCTION_render_top  := lock,design,bench
+FUNCTION_render_tile := lock,design,bench,mutants,coverage
+FUNCTION_render_top  := lock,design,bench,mutants,coverage
 
 CONFIG_render_tile := signoff/render_tile.toml
 CONFIG_render_top  := signoff/render_top.toml
