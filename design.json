@@ -71,7 +71,9 @@
       "+test=ringrst",
       "+test=bothrst",
       "+test=edges",
-      "+test=raster"
+      "+test=raster",
+      "+test=geometry",
+      "+test=loads"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,7 +11,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import curves  # noqa: E402
-from render_model import PORTS, RING_OK, Renderer, pack_pixel  # noqa: E402
+from render_model import GAMUT_MATRICES, PORTS, RING_OK, Renderer, box_coverage, \
+    pack_pixel, segment_word  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -427,6 +428,43 @@ def circle(cx, cy, radius, color, priority=0, vx=0, vy=0):
 
 def sweep(nx, ny, c0, c1, color, priority=0, vx=0):
     return {"kind": 3, "p": (nx, ny, c0, c1), "color": color, "priority": priority, "vx": vx}
+
+
+def test_curve(rng):
+    """Curve with every shift, and shift 8 on every third segment."""
+    words = []
+    for segment in range(32):
+        shift = 8 if segment % 3 == 0 else (7 * segment) % 16
+        lead = max(segment // 2, 1)
+        slope = max(1, min(0xFFFF, (rng.randrange(900, 2200) << shift) >> (lead - 1))) | 1
+        words.append(segment_word(rng.randrange(0, 1800), slope, shift))
+    return words
+
+
+def rounding_colors(rng, gamut, count):
+    """Colours whose conversion ends just below a rounding step.
+
+    Entry e puts row e mod 3 in the last 1/64 of a step, so that an error
+    of one count in a product shows in the code.
+    """
+    matrix = GAMUT_MATRICES[gamut]
+    colors = []
+    while len(colors) < count:
+        row = len(colors) % 3
+        color = tuple(int(2 ** rng.uniform(8, 16)) - 1 for _ in range(3))
+        sums = [sum(m * c for m, c in zip(line, color)) + (1 << 13) for line in matrix]
+        if sums[row] % (1 << 14) < (1 << 14) - 256:
+            continue
+        if not 0 < sums[row] >> 14 < 65535:
+            continue
+        colors.append(color)
+    return colors
+
+
+def odd_box(column, width, top, height, color, priority, fraction, vx, vy):
+    """Box whose edges lie an odd number of 1/16 pixel into their columns."""
+    return box(16 * column + fraction, 16 * top + 3, 16 * (column + width) + 16 - fraction,
+               16 * (top + height) + 13, color, priority, vx=vx, vy=vy)
 
 
 # ============================================================================
@@ -919,6 +957,104 @@ def case_raster():
     return case
 
 
+def case_geometry():
+    """Tall frames of odd-edged boxes, rounding colours and a test curve."""
+    case = Case("geometry", 3700, 11)
+    rng = case.random
+    h_active, v_active, hblank = 10, 40, 14
+    gamuts = [0, 1, 0, 1]
+    case.start()
+    curve = test_curve(rng)
+    for port in range(PORTS):
+        case.load_pattern(port, random_pattern(rng, 40, 16))
+        case.load_curves(port, [CURVE_SDR, curve])
+
+    # Boxes in every slot, moving by 1 1/8 pixel a frame, so that their
+    # edges pass through every lane with odd overlaps
+    blues = [(3000, 9000, 52000), (2500, 6000, 61000), (7000, 2000, 45000)]
+    for port in range(PORTS):
+        objects = []
+        for slot in range(3):
+            column = 2 + 4 * slot + port
+            objects.append(odd_box(column, 4 + slot, 2 + 12 * slot, 9, blues[slot], slot,
+                                   1 + 2 * ((port + slot) % 7), 18, 5 - 2 * slot))
+        palette = rounding_colors(rng, gamuts[port], 16)
+        case.configure(port, h_active, v_active, palette, objects, gamut=gamuts[port],
+                       curve=1)
+    case.stream_join()
+    for _ in range(4):
+        case.frame(range(PORTS), v_active, hblank, h_active)
+
+    # Every kind in every slot position, with the standard curve
+    kinds = [circle(16 * 14 + 5, 16 * 20 + 3, 16 * 9 + 7, (20000, 30000, 40000)),
+             sweep(3 * 2 ** 19, 2 ** 20, 256 * 14, 256 * 19 + 31, (50000, 9000, 30000)),
+             odd_box(3, 20, 26, 10, (40000, 60000, 9000), 0, 5, -9, -7)]
+    for port in range(PORTS):
+        for slot in range(3):
+            obj = dict(kinds[(slot + port) % 3])
+            obj["priority"] = slot
+            case.write_object(port, slot, obj)
+        case.write(address(port, REG_CURVE), port % 2)
+        case.write(address(port, REG_CONTROL), 1)
+    for _ in range(2):
+        case.frame(range(PORTS), v_active, hblank, h_active)
+    return case
+
+
+def case_loads():
+    """Strobes during loads on every port, and tables cleared by a reset."""
+    case = Case("loads", 6600, 12)
+    rng = case.random
+    h_active, v_active, hblank = 8, 4, 12
+    case.start()
+    for port in range(PORTS):
+        case.load_pattern(port, random_pattern(rng, 4, 8))
+        case.load_curves(port, [CURVE_HLG])
+    for port in range(PORTS):
+        objects = [box(16 * (2 + port), 16 * 1 + 5, 16 * (20 + port) + 9, 16 * 3 + 2,
+                       (50000, 3000, 40000), 0, vx=37, vy=11),
+                   circle(16 * (12 - port), 16 * 2, 16 * 5 + 3, (4000, 45000, 20000), 1,
+                          vx=-29, vy=6)]
+        case.configure(port, h_active, v_active, palette_colors(8, 5 + port), objects,
+                       gamut=2)
+    everyone = tuple(range(PORTS))
+
+    # Full load, then a line strobe and a frame strobe inside it
+    case.strobe(frames=everyone, expect={p: "full" for p in everyone})
+    case.wait(2)
+    case.strobe(lines=everyone, expect={p: "lost" for p in everyone})
+    case.wait(3)
+    case.strobe(frames=everyone, expect={p: "late" for p in everyone})
+    case.wait(FULL_LOAD_MAX)
+    for _ in range(v_active):
+        case.strobe(lines=everyone, expect={p: "line" for p in everyone})
+        case.wait(h_active + hblank)
+
+    # The same inside a motion load
+    for _ in range(2):
+        case.strobe(frames=everyone, expect={p: "motion" for p in everyone})
+        case.wait(4)
+        case.strobe(frames=everyone, expect={p: "late" for p in everyone})
+        case.wait(1)
+        case.strobe(lines=everyone, expect={p: "lost" for p in everyone})
+        case.wait(MOTION_LOAD_MAX)
+        for _ in range(v_active - 1):
+            case.strobe(lines=everyone, expect={p: "line" for p in everyone})
+            case.wait(h_active + hblank)
+    for port in everyone:
+        case.read(address(port, REG_STATUS))
+
+    # After a pixel reset a frame without COMMIT shows the cleared tables
+    case.pixel_reset(8)
+    case.flush()
+    for port in everyone:
+        case.write(address(port, REG_H_ACTIVE), h_active)
+        case.write(address(port, REG_V_ACTIVE), v_active)
+    case.stream_join()
+    case.frame(everyone, v_active, hblank, h_active)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "collide": case_collide,
@@ -930,6 +1066,8 @@ BUILDERS = {
     "bothrst": case_bothrst,
     "edges": case_edges,
     "raster": case_raster,
+    "geometry": case_geometry,
+    "loads": case_loads,
 }
 
 
