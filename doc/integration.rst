@@ -164,8 +164,10 @@ landings to the tile's cells                   1%                   run tile-s2,
 
 The tile's run is fed at the points where the top's stacks from M8 land on
 its M5 straps, taken from the two layouts, so the tile's figure holds only
-for the top's grid of run top-p2 (M8 and M9 straps 1.6 um wide, 25 um apart
-for each net). A change to that grid needs a new tile run. The top's run
+for the top's grid with M8 straps 25 um apart for each net at the centres
+of run top-p2. Run top-s2 narrowed the M8 straps to 0.6 um about the same
+centres, which leaves the landing points in place. A change of pitch or
+position needs a new tile run. The top's run
 feeds each M9 strap along its whole length, so the chip's grid must meet
 every M9 strap of the block. Its own drop down to those straps is not part
 of the block's 3% and must be budgeted at chip level. The SRAMs count with

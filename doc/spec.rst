@@ -557,13 +557,20 @@ render_tile  M5      vertical    straps 0.216 um wide, 5.4 um apart for each net
                                  tile's supply pins
 render_top   M1, M2  horizontal  cell rails in the strip
 render_top   M5      vertical    straps in the strip, 10.8 um apart
-render_top   M8      horizontal  straps 1.6 um wide, 25 um apart for each net, VDD and VSS 12.5
-                                 um apart
+render_top   M8      horizontal  straps 0.6 um wide, 25 um apart for each net, VDD and VSS 12.5
+                                 um apart, and over the strip a second set 12.5 um apart for
+                                 each net between them
 render_top   M9      vertical    straps 1.6 um wide, 25 um apart for each net, and the top's
                                  supply pins
 render_top   vias                stacks from M8 to the tiles' M5 straps, to the strip's M5
                                  straps and to the SRAMs' M4 pins
 ============ ======= =========== ==============================================================
+
+The M8 straps are narrower than the M9 straps because each stack from M8
+down to M5 leaves M6 and M7 pads as tall as the M8 strap, and the kit allows
+M6 no more than 0.64 um across its routing direction. The strip's M5 straps
+are only 0.12 um wide (3.9 ohm/um), so the second set of M8 straps keeps
+every strip row within 6.25 um of an M8 strap of each net.
 
 8.2 IR-drop budget
 ------------------

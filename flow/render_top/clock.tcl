@@ -83,8 +83,42 @@ foreach clock_port {pix_clk ring_clk} {
   }
   if {$sinks > 0} {
     insert_buffer -net [$net getName] -buffer_cell $clock_buffer \
-      -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+      -buffer_name ${clock_port}_root_buffer -net_name ${clock_port}_root
     puts "clock: $clock_port drove $sinks clock pins directly, buffered"
+  }
+}
+
+# =============================================================================
+# Short gated clocks
+# =============================================================================
+
+# A gated clock of ten registers or fewer gets its buffer here, named from the
+# gate's name without its brackets and dots. Names built from the escaped
+# instance name came out of extraction as SPEF that the timer can't read.
+foreach inst [$db_block getInsts] {
+  if {![string match ICG* [master_of $inst]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set flops 0
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match SDFH* [master_of [$iterm getInst]]]} {
+      incr flops
+    } else {
+      set buffered 1
+    }
+  }
+  if {$flops > 0 && $flops <= 10 && !$buffered} {
+    regsub -all {[^A-Za-z0-9]+} [$inst getName] _ base
+    insert_buffer -net [$net getName] -buffer_cell $clock_buffer \
+      -buffer_name ${base}_short_buffer -net_name ${base}_short_clock
   }
 }
 
@@ -204,7 +238,7 @@ proc enable_level {loads bin fanout master prefix} {
         incr sum_x $x
         incr sum_y $y
       }
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_buffer_$index]
       set net [odb::dbNet_create $block ${prefix}_$index]
       [$buffer findITerm Y] connect $net
       foreach iterm $chunk {

@@ -20,6 +20,12 @@ add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -pitch $pdn_m5_pitch -o
 add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -pitch $pdn_m8_pitch -offset [expr {$pdn_m8_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -pitch $pdn_m9_pitch -offset [expr {$pdn_m9_pitch / 4}]
 
+# The strip's thin M5 straps carried some rows up to 19 um to the nearest M8
+# strap of their net, for a drop of up to 6.5%. A second set of straps over
+# the strip alone brings every strip row within 6.25 um of each net.
+add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -pitch $pdn_strip_m8_pitch \
+  -offset [expr {$pdn_strip_m8_pitch / 4}] -starts_with POWER -number_of_straps $pdn_strip_m8_count
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Cut pitches keep the kit's V6 and V8 spacing rules

@@ -95,10 +95,17 @@ set pin_length          0.480
 set pdn_rail_width      0.018
 set pdn_m5_width        0.120
 set pdn_m5_pitch        10.8
-set pdn_m8_width        1.600
+# The stacks from M8 to M5 leave M6 and M7 pads as tall as the M8 strap, and
+# M6 may be at most 0.64 um wide across its direction. At 0.6 um the V6 and
+# V7 arrays also get the same rows, so M7 encloses every V7.
+set pdn_m8_width        0.600
 set pdn_m8_pitch        25.0
 set pdn_m9_width        1.600
 set pdn_m9_pitch        25.0
+
+# Second M8 set over the strip alone, counted in VDD and VSS pairs
+set pdn_strip_m8_pitch  12.5
+set pdn_strip_m8_count  [expr {int(($strip_height - $pdn_strip_m8_pitch / 4) / $pdn_strip_m8_pitch)}]
 
 # The kit leaves M8 and M9 without resistance, in ohm per square
 set pdn_m8_resistance   8.4e-3
