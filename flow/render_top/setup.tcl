@@ -93,8 +93,11 @@ set pin_length          0.480
 # ============================================================================
 
 set pdn_rail_width      0.018
-set pdn_m5_width        0.120
-set pdn_m5_pitch        10.8
+# The strip's M5 straps carry the strip's current up to 6 um to an M8 strap
+# of their net. At 0.12 um every 10.8 um they dropped 2.27% of VDD there, so
+# they take the tile's strap width and pitch.
+set pdn_m5_width        0.216
+set pdn_m5_pitch        5.4
 # The stacks from M8 to M5 leave M6 and M7 pads as tall as the M8 strap, and
 # M6 may be at most 0.64 um wide across its direction. At 0.6 um the V6 and
 # V7 arrays also get the same rows, so M7 encloses every V7.
