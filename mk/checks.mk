@@ -182,7 +182,9 @@ ci:
 
 # The whole run of each level, tile first, and the checks that the command
 # leaves to the project. Outside CI.
-SIGNOFF_STEPS := reset-sim check-floorplan-render_top
+SIGNOFF_STEPS := reset-sim check-floorplan-render_top check-floorplan-render_top-bad \
+                 scan-sim-render_tile scan-sim-render_top stage-table measure-targets \
+                 flat-timing tile-power-check
 
 .PHONY: signoff signoff-render_tile signoff-render_top
 signoff-render_tile: views-render_tile gds-render_tile

@@ -274,7 +274,8 @@ def check_utilization(design, settings, tiles, srams, sizes, fail):
     cell_area = 0.0
     missing = set()
     for name, component in design["components"].items():
-        if name in macro_names:
+        # Fill and decap cells stand in the space that utilization counts
+        if name in macro_names or re.match(r"(FILLER|DECAP)", component["master"]):
             continue
         if component["master"] not in sizes:
             missing.add(component["master"])

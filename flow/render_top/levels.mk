@@ -98,10 +98,10 @@ $(BUILD)/render_top/floorplan.sum: $(render_top_VIEWS)
 # Floorplan and scan check
 # =============================================================================
 
-# Holds the placed top to its floorplan, pins, layers and scan chains.
-$(BUILD)/render_top/floorplan_check.rpt: $(BUILD)/render_top/repair.odb scripts/check_floorplan.py \
+# Holds the routed top to its floorplan, pins, layers and scan chains.
+$(BUILD)/render_top/floorplan_check.rpt: $(BUILD)/render_top/final.odb scripts/check_floorplan.py \
     flow/render_top/setup.tcl flow/render_top/pin_order.csv
-	python3 scripts/check_floorplan.py $(BUILD)/render_top/repair.def \
+	python3 scripts/check_floorplan.py $(BUILD)/render_top/final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(render_top_LEFS)) > $@.tmp \
 	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv -f $@.tmp $@
@@ -111,3 +111,12 @@ $(BUILD)/render_top/floorplan_check.rpt: $(BUILD)/render_top/repair.odb scripts/
 check-floorplan-render_top: $(BUILD)/render_top/floorplan_check.rpt
 
 top: views-render_top picture-render_top
+
+# The committed bad floorplan must fail the same check.
+.PHONY: check-floorplan-render_top-bad
+check-floorplan-render_top-bad:
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/top_bad.def \
+	    --lef tests/cases/floorplan_bad/render_tile_size.lef --no-scan > $(BUILD)/render_top/floorplan_bad.rpt 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@grep -c '^FAIL' $(BUILD)/render_top/floorplan_bad.rpt | sed 's/$$/ faults found in the bad floorplan, as expected/'
