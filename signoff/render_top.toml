@@ -66,14 +66,16 @@ reason = "flops are swapped to scan flops and stitched into chains by the layout
 # Crossings
 # =============================================================================
 
-# Shift mode comes first: every scan flop then takes its scan input, and
-# chains never leave their clock domain, so no crossing carries data.
+# In the func mode scan_en is held at 0 and the constraints cut the scan
+# inputs, so they count as asynchronous. They reach only the tiles' scan
+# inputs, whose first flops take them as scan data alone, which the func
+# mode never selects.
 [[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["pix_rst_n", "ring_rst_n", "*request_toggle*", "*response_toggle*", "*u_ring_node*packet*",
-          "*u_ring_access*response_data*", "*u_ring_access*response_status*"]
-reason = "in shift mode every scan flop takes its scan input from its own clock domain"
+scheme = "static"
+modes  = ["func"]
+from   = ["scan_in"]
+to     = ["g_port[*].g_lane[*].u_tile.scan_in"]
+reason = "scan inputs reach only the tiles' scan chains, which scan_en held at 0 leaves unused in the func mode"
 
 [[crossing]]
 scheme = "reset"
