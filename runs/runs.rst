@@ -21,4 +21,5 @@ top-p2      render_top  8127567     final          +7.4   0      +1.7  0        
 tile-s2     render_tile 27348cf     sign-off PASS  +24.4  0      +14.6 0        0     5,032    tile_s2.rst
 top-s1      render_top  27348cf     sign-off FAIL  n/a    n/a    n/a   0        596   10,515   top_s1.rst
 top-s2      render_top  c84d54f     sign-off FAIL  +32.6  0      +4.3  0        n/a   n/a      top_s2.rst
+top-s3      render_top  8da4b14     sign-off, cut  n/a    0      n/a   0        n/a   n/a      top_s3.rst
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
