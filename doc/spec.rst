@@ -860,5 +860,16 @@ rather than on a proof.
 11.3 RTL freeze
 ---------------
 
-RTL freeze is not yet declared. From RTL freeze on, CI also measures
-coverage, and the outline joins the locked limits.
+The RTL is frozen at commit c84d54f, with ``OBJECTS = 3`` and a latency of
+24 cycles from the pattern-memory read to the output port register on every
+lane (``RENDER_LATENCY = 5 + TILE_LATENCY``). From the freeze on, CI measures
+the coverage of both levels, and an RTL change needs a reason from a report,
+a review or a failing test, named in its commit. The outline at the freeze
+is listed below, for the locked limits.
+
+=========== ====================== ============ ==================
+Level       Width x height         Die area     Basis
+=========== ====================== ============ ==================
+render_tile 72.306 x 126.360 um    9,136.6 um2  58% utilization
+render_top  651.186 x 325.620 um   212,040 um2  tiles by lane
+=========== ====================== ============ ==================
