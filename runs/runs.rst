@@ -22,4 +22,5 @@ tile-s2     render_tile 27348cf     sign-off PASS  +24.4  0      +14.6 0        
 top-s1      render_top  27348cf     sign-off FAIL  n/a    n/a    n/a   0        596   10,515   top_s1.rst
 top-s2      render_top  c84d54f     sign-off FAIL  +32.6  0      +4.3  0        n/a   n/a      top_s2.rst
 top-s3      render_top  8da4b14     sign-off, cut  n/a    0      n/a   0        n/a   n/a      top_s3.rst
+top-s4      render_top  bb8ba0c     sign-off PASS  +18.9  0      +1.3  0        0     10,525   top_s4.rst
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================

@@ -12,3 +12,18 @@ render_tile,setup_slack_ns,0.024365
 render_tile,synth_cells,31172
 render_tile,timed_endpoints,21054
 render_tile,wire_length_um,145047
+render_top,bench_latency_cycles,24
+render_top,bench_pixels_per_cycle,16
+render_top,cell_area_um2,10525.1
+render_top,core_area_um2,212039
+render_top,die_area_um2,212039
+render_top,excepted_endpoints,504
+render_top,exceptions,10
+render_top,hold_slack_ns,0.00128
+render_top,max_delays_ns,0.941
+render_top,period_ns,0.941
+render_top,power_mw,189.635
+render_top,setup_slack_ns,0.018897
+render_top,synth_cells,39797
+render_top,timed_endpoints,60930
+render_top,wire_length_um,1.00604e+06
