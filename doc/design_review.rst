@@ -100,21 +100,21 @@ S4   medium   Software rewrites an object over several ring  Writes go to regist
 ========
 
 Every fix above is part of the specification. The state of each covering
-test or run at this revision is listed below. A case of the top testbench
-counts as passed only where sign-off's bench check runs it, and that check
-runs the workload case alone.
+test or run at this revision is listed below. The top testbench's twelve
+cases all run in sign-off's bench check, and again at gate level on the
+synthesized and the final netlist.
 
 ==== ======================================================== ===========================================
 ID   Covering test or run                                     State
 ==== ======================================================== ===========================================
-R1   top testbench cases cdc_write and cdc_read               written, not yet run by sign-off
-R2   load_axis timing at 425 ps in the top's sign-off         open until the top's sign-off run
-     top testbench case collide                               written, not yet run by sign-off
-R3   latency on all 16 lanes and all four groups of a word    passed, 24 cycles (workload case,
-                                                              ``make function-render_top``)
+R1   top testbench cases cdc_write and cdc_read               passed (run top-s4)
+R2   load_axis timing at 425 ps in the top's sign-off         passed (run top-s4)
+     top testbench case collide                               passed (run top-s4)
+R3   latency on all 16 lanes and all four groups of a word    passed, 24 cycles (workload case, run
+                                                              top-s4)
 R4   four-state reset simulation                              passed (``make reset-sim``), and its bad
                                                               case fails
-     top testbench cases pixrst, ringrst and bothrst          written, not yet run by sign-off
+     top testbench cases pixrst, ringrst and bothrst          passed (run top-s4)
 R5   model test and the tile testbench's curve case           passed (``make model-tests``, run tile-s2)
 R6   cell count per evaluator at the first synthesis          about 5,900 cells a slot (run tile-p1)
      tile testbench circle case                               passed (run tile-s2)
@@ -123,16 +123,18 @@ R8   tile sign-off gate-level, coverage and mutant runs on    passed (run tile-s
      the tile's own testbench
 R9   tile IR run fed at the top's stack landings              passed, 0.68% against 1% (run tile-s2),
                                                               feed points from ``make tile-ir-sources``
-     top sign-off IR run                                      open until the top's sign-off run
-R10  hold in the shift mode at FF                             passed on the tile (run tile-s2), open on
-                                                              the top
-S1   top sign-off IR run and the tile power check             open until the top's sign-off run. The
-                                                              check is built, and its bad case fails
+     top sign-off IR run                                      passed, 1.36% against 2% (run top-s4)
+R10  hold in the shift mode at FF                             passed, +14.6 ps on the tile (run
+                                                              tile-s2) and +1.3 ps on the top (run
+                                                              top-s4)
+S1   top sign-off IR run and the tile power check             passed (run top-s4). The sixteen tiles
+                                                              carry 135.66 mW against 16 x 8.479 mW,
+                                                              and the check's bad case fails
                                                               (``make tile-power-check-bad``).
 S2   tile testbench edges case                                passed (run tile-s2)
-     top testbench case edges                                 written, not yet run by sign-off
-S3   top testbench case pixrst                                written, not yet run by sign-off
-S4   top testbench case edges                                 written, not yet run by sign-off
+     top testbench case edges                                 passed (run top-s4)
+S3   top testbench case pixrst                                passed (run top-s4)
+S4   top testbench case edges                                 passed (run top-s4)
 ==== ======================================================== ===========================================
 
 A later change to the architecture is reviewed in the same way, and its

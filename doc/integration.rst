@@ -14,9 +14,9 @@ sixteen ``render_tile`` copies inside. Its outline is 651.186 x 325.620 um
 (212,040 um2), twice as wide as tall, with the long side south against the
 link layer. It uses every metal layer up to M9 (signals on M1 to M7, power on
 M8 and M9), so no chip wiring can cross it. The outline is that of run
-top-p2, the first routed top, and it is not yet signed off. The ports and their behaviour
-are given in the HDR Renderer Interface Specification, and the design in the
-HDR Moving-Pattern Renderer Specification.
+top-s4, in which the top passed sign-off. The ports and their behaviour are
+given in the HDR Renderer Interface Specification, and the design in the HDR
+Moving-Pattern Renderer Specification.
 
 2 Hand-off Views
 ================
@@ -43,8 +43,8 @@ several corners loaded every view gets the slow corner's clock-to-output.
 Their constraints leave out the port driving cells, which would otherwise be
 counted into every arc. The typical (TT) view is needed by the top's
 sign-off, which reads a hardened block at that corner as well. The tile's
-views are those of run tile-s2. The top's views come from run top-p2 and
-have not been through sign-off.
+views are those of run tile-s2 and the top's those of run top-s4. The clean
+run that writes them all in one go has not yet been made (section 8).
 
 3 Pins
 ======
@@ -137,10 +137,10 @@ are part of the top's load. The load is listed below.
 Load             Count  Each       Total           Basis
 ================ ====== ========== =============== ============================================
 render_tile      16     8.48 mW    135.7 mW        tile sign-off run tile-s2, on its workload
-pattern memory   4      1.5 mW     6.0 mW          fixed value, abstract SRAM view
-curve store      4      0.8 mW     3.2 mW          fixed value, abstract SRAM view
-top's own cells                    not measured    the top's sign-off run, not yet made
-block                              not measured    the top's sign-off run, not yet made
+SRAMs            8                 33.1 mW         typical-only views and fixed values, an
+                                                   estimate (run top-s4)
+top's own cells                    20.9 mW         top sign-off run top-s4
+block                              189.6 mW        top sign-off run top-s4, TT
 ================ ====== ========== =============== ============================================
 
 Power is taken from the testbench workloads at full rate. The tile's figure
@@ -157,8 +157,7 @@ as below.
 Part of the path                               Share of the supply  Judged by
 ============================================== ==================== ================================
 chip grid down to the top's M9 pins            not included         chip integration
-M9 pins to the tile landings, strip and SRAMs  2%                   the top's sign-off run, not yet
-                                                                    made
+M9 pins to the tile landings, strip and SRAMs  2%                   run top-s4, 1.36% (9.54 mV)
 landings to the tile's cells                   1%                   run tile-s2, 0.68% (4.75 mV)
 ============================================== ==================== ================================
 
@@ -171,8 +170,8 @@ position needs a new tile run. The top's run
 feeds each M9 strap along its whole length, so the chip's grid must meet
 every M9 strap of the block. Its own drop down to those straps is not part
 of the block's 3% and must be budgeted at chip level. The SRAMs count with
-the fixed values above, so the top's figure will be an estimate until real
-memory views replace the abstract ones.
+the estimate above, so the top's figure is an estimate until real memory
+views replace the abstract ones.
 
 7 Scan
 ======
@@ -194,40 +193,34 @@ Chain c for c below 64 passes chains 2(c mod 4) and 2(c mod 4) + 1 of tile
 c div 4 (Interface Specification, section 1.1). Every clock gate takes
 ``scan_en`` as its test enable. ``scan_en`` must be 0 in functional
 operation. The chain order is the one in the delivered netlist. A shift
-simulation of every chain passes on the netlists of both levels.
+simulation passes on all 72 chains of the top and all 8 of the tile.
 
 8 What Is Not Signed Off
 ========================
 
-The block is not signed off at this revision. The tile passed its sign-off
-in run tile-s2. The top reached a routed GDS in run top-p2 (setup slack
-+7.4 ps and hold slack +1.7 ps by the flow's own extraction), and its
-sign-off run has not been completed. The items below lie outside sign-off,
-wait for the top's run or rest on estimates.
+Both levels have passed sign-off, the tile in run tile-s2 and the top in
+run top-s4 (setup slack +18.9 ps at SS, hold slack +1.3 ps at FF), and the
+project's own checks pass. The items below lie outside sign-off or rest on
+estimates and samples.
 
 ==================================== ================================================================
 Item                                 State
 ==================================== ================================================================
-top sign-off                         not yet signed off. Timing, IR drop, power, DRC and LVS of the
-                                     top are not judged.
-flat timing                          the top's sign-off times each tile through its Liberty view, so
-                                     paths across a tile's boundary are checked with both levels'
-                                     parasitics only by the project's flat timing check. Its first
-                                     run failed on the scan ports in the func mode, which that mode
-                                     now cuts. It has not been run again.
-tile power in the top's IR run       checked by the project's tile power check, which waits for the
-                                     top's sign-off run
-top testbench cases                  sign-off's bench check runs the workload case alone. The reset,
-                                     crossing, collision, ring, raster and edge cases are not part of
-                                     it yet.
+clean rebuild                        no ``make signoff`` run has rebuilt both levels from a fresh
+                                     checkout in one go. Runs tile-s2 and top-s4 were made on builds
+                                     brought up stage by stage from committed files.
 SRAM timing and power                the memories are abstract views with typical-only Liberty, so
-                                     their timing at SS and FF and their power are estimates
+                                     their timing at SS and FF and their power are estimates. The
+                                     worst setup path of run top-s4 starts at a curve store's read
+                                     data, and the top's IR drop counts the SRAMs' estimated power.
+DRC                                  the kit's flow deck only, on a sample of windows: 436 of 2,178
+                                     at the top (run top-s4) and 36 of 104 at the tile (run
+                                     tile-s2). No class of error beyond a stock block's was found.
+RTL check                            some compare points rest on 20,000 random cycles rather than a
+                                     proof: 981 of 15,753 in the tile (run tile-s2) and 48 of 44,298
+                                     in the top (run top-s4)
 dynamic IR drop and current density  not judged. Only the static drop is.
 antennas                             the kit has no antenna rules, so none are checked
-DRC                                  the kit's flow deck only, on a sample of windows, with no class
-                                     of error beyond a stock block's
-RTL check of the tile                981 of 15,753 compare points rest on 20,000 random cycles
-                                     rather than a proof (run tile-s2)
 test patterns                        no ATPG has been run. The chains are checked by a shift
                                      simulation alone.
 clock skew to the link layer         outside the block, taken from the link layer's share

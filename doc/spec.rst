@@ -131,8 +131,8 @@ written from the routed tile by ``make stage-table``, gives the worst routed
 setup slack of each stage and lists each register cloned from placed timing
 with its fanout before and after. No register has been cloned. Placement
 and its repairs met timing with buffers and sizing alone. The table in this
-revision was written from the routed tile that preceded run tile-s2, and it
-is written again from every new routed tile.
+revision was written from the routed tile of run tile-s2, and it is written
+again from every new routed tile.
 
 
 3 Tile
@@ -328,16 +328,21 @@ so the top's tree balances the latency at the tile clock pins plus the
 tile's own insertion delay against the strip registers. The tile's insertion
 delay reaches the top through the tile's Liberty view.
 
-The tile's tree, as measured by the project's target script on the routed
-tile of run tile-s2, is given below. The top's tree is not yet measured on
-a signed-off database.
+The trees as measured by the project's target script on the routed tile of
+run tile-s2 and the routed top of run top-s4 are given below. The top's
+figures run from the pin to every register, memory and tile register, with
+the tile's own insertion delay added at each tile pin.
 
-================== ================ ======================
-Figure             Value            Corner
-================== ================ ======================
-insertion delay    235 to 248 ps    SS, 0.63 V, 100 C
-skew               13 ps            SS, 0.63 V, 100 C
-================== ================ ======================
+=========== ========= ====== ================== ========
+Level       Clock     Corner Insertion delay    Skew
+=========== ========= ====== ================== ========
+render_tile pix_clk   SS     229.7 to 242.9 ps  13.2 ps
+render_tile pix_clk   FF     130.6 to 139.9 ps  9.3 ps
+render_top  pix_clk   SS     465.4 to 593.9 ps  128.5 ps
+render_top  pix_clk   FF     289.3 to 354.8 ps  65.5 ps
+render_top  ring_clk  SS     195.9 to 198.2 ps  2.3 ps
+render_top  ring_clk  FF     121.1 to 122.0 ps  0.9 ps
+=========== ========= ====== ================== ========
 
 5.4 Resets
 ----------
@@ -535,9 +540,8 @@ top's M5 straps stand only in the strip and the channels, and M6 and M7
 carry no straps, so they stay free for these wires.
 
 SLVT cells are at most 35% of each level's cells. The project's target
-script measures 8.7% on the routed tile of run tile-s2 and 6.4% on the
-routed top of run top-p2. No
-threshold limit is set in synthesis or layout.
+script measures 8.8% on the routed tile of run tile-s2 and 7.1% on the
+routed top of run top-s4. No threshold limit is set in synthesis or layout.
 
 
 8 Power Grid
@@ -626,25 +630,28 @@ share limit        1%                    4.75 mV is also 0.75% of 0.63 V
 ------------
 
 The top's run counts each tile with the power of the tile's own sign-off
-run, which is sign-off's default for a hardened block. The tiles carry
-nearly all of the top's current, as the load below shows. A project check
+run, which is sign-off's default for a hardened block. A project check
 (``make tile-power-check``) fails if any ``render_tile`` instance has zero
 power in the top's run, or if the sixteen together carry less than 90% of
-sixteen times the tile's own figure.
+sixteen times the tile's own figure. The load of run top-s4 is given below.
 
-================ ====== ========== =============== =====================================
+================ ====== ========== =============== =========================================
 Load             Count  Each       Total           Source
-================ ====== ========== =============== =====================================
-render_tile      16     8.48 mW    135.7 mW        run tile-s2
-pattern memory   4      1.5 mW     6.0 mW          the specification's
-curve store      4      0.8 mW     3.2 mW          the specification's
-top's own cells                    not measured    the top's sign-off run
-================ ====== ========== =============== =====================================
+================ ====== ========== =============== =========================================
+render_tile      16     8.479 mW   135.66 mW       run tile-s2, read back by the tile power
+                                                   check in run top-s4
+SRAMs            8                 33.1 mW         typical-only views and the locked figures
+                                                   of 1.5 mW (pattern memory) and 0.8 mW
+                                                   (curve store), an estimate
+top's own cells                    20.9 mW         run top-s4
+block                              189.6 mW        run top-s4, TT, on the top's workload
+================ ====== ========== =============== =========================================
 
-The SRAM figures are fixed values because the memories are abstract views
-with typical-only Liberty, so the top's drop will be an estimate. The top
-is not yet signed off, and its drop and the tile power check wait for its
-run.
+The tiles carry 72% of the block's power. The top's static drop in run
+top-s4 is 1.36% (9.54 mV) on VSS and 1.32% (9.27 mV) on VDD, both at tile
+sites, against its 2% share. With the tile's 0.68% the path from the top's
+M9 pins to a tile cell stays under 2.1% of the 3% limit. The SRAMs' share of
+the load rests on their abstract views, so the top's drop is an estimate.
 
 
 9 Scan
@@ -740,12 +747,18 @@ pixrst      R4, S3     pixel resets in mid-traffic and in the middle of a stream
 ringrst     R4         ring resets in each cycle of an access, with video running
 bothrst     R4         both resets at their minimum lengths, together, across an access
 edges       S2, S4     objects leaving by the left and top edges, an uncommitted object set
+geometry    function   40 lines on every port with palettes just below a rounding step of each
+                       gamut row, a test curve with every shift, boxes with odd 1/16 edges and
+                       non-zero blue in every slot moving across all lanes
+loads       function   line and frame strobes inside full and motion loads on all four ports,
+                       then a pixel reset that must leave every tile's tables at zero
 =========== ========== ==========================================================================
 
-The workload case measures 24 cycles on every lane and group and 16.00
-pixels per cycle in sign-off's bench check (``make function-render_top``),
-which runs that case alone. The other cases are not yet part of the top's
-sign-off configuration.
+Sign-off's bench check (``make function-render_top``) runs all twelve cases,
+and its gate-level check runs each of them on the synthesized and the final
+netlist. In run top-s4 all 12 bench runs and all 24 gate-level runs passed,
+and the workload case measured 24 cycles on every lane and group and 16.00
+pixels per cycle.
 
 10.4 Project checks
 -------------------
@@ -784,17 +797,18 @@ Their state at this revision is given below.
 Check                     State
 ========================= ======================================================================
 reset simulation          passes, and its bad case fails as it must
-scan shift simulation     passes on both levels
-stage table               written, from the routed tile that preceded run tile-s2
-target measurements       run on the routed tile of run tile-s2 and the routed top of run
-                          top-p2 (section 7)
-flat timing               the first run failed only on the scan ports in the func mode. The func
-                          mode now cuts them, with the reason written in the constraints, and
-                          the top bench drives random scan inputs through its workload to show
-                          that they reach no register. The check is to be run again.
-tile power                built, waits for the top's sign-off run
+scan shift simulation     passes on all 8 tile chains and all 72 top chains
+stage table               written from the routed tile of run tile-s2
+target measurements       19 of 19 pass on the routed tile of run tile-s2 and the routed top
+                          of run top-s4
+flat timing               passes on the parasitics of run top-s3 in both modes at both corners.
+                          The worst func setup is +19.0 ps at SS and the worst hold +1.3 ps at
+                          FF, both within the top.
+tile power                passes on run top-s4, 135.66 mW for the sixteen tiles against
+                          16 x 8.479 mW
 tile feed points          generated, and used by run tile-s2
-floorplan checks          pass on the placed tile and the placed top
+floorplan checks          pass on the placed tile of run tile-s2 and the routed top of run
+                          top-s4
 ========================= ======================================================================
 
 
@@ -831,31 +845,63 @@ views are estimates.
 11.2 Results
 ------------
 
-The tile passed sign-off in run tile-s2, with 27 checks passed. The top
-reached a routed GDS in run top-p2 and is not yet signed off. Its figures
-below come from the flow's own extraction, not from sign-off. The results
-are listed below.
+Both levels have passed sign-off. The tile gave SIGNOFF PASS in run
+tile-s2 with 27 checks passed, and the top gave SIGNOFF PASS in run top-s4
+with 29 checks passed and the tile of run tile-s2 as a hardened block. The
+project's checks pass (section 10.4), and the pending list is empty. The
+step of section 11.1 that has not been taken is one ``make signoff`` run
+that rebuilds both levels from a clean checkout. Both runs were made on
+builds brought up stage by stage from committed files.
 
-======================== ======================= ======================= ==========
-Figure                   render_tile             render_top              Limit
-======================== ======================= ======================= ==========
-setup slack, SS          +24.4 ps (tile-s2)      +7.4 ps (top-p2, flow)  0 ps
-hold slack, SS and FF    +14.6 ps (tile-s2)      +1.7 ps (top-p2, flow)  0 ps
-static IR drop           0.68% (tile-s2)         not yet signed off      1% and 2%
-power, workload          8.48 mW (tile-s2)       not yet signed off
-cell area                5,032 um2 (tile-s2)     not yet signed off
-utilization              58.2% (tile-s2)                                 58%
+The results are listed below. Figures of the top are the sign-off
+command's own, and the top's timing takes each tile through its Liberty
+view.
+
+======================== ======================= ======================= ===============
+Figure                   render_tile (tile-s2)   render_top (top-s4)     Limit
+======================== ======================= ======================= ===============
+setup slack, SS          +24.4 ps                +18.9 ps                0 ps
+hold slack, worst corner +14.6 ps (FF)           +1.3 ps (FF)            0 ps
+port skew, pix_clk       4.8 ps                  35.1 ps                 47 ps
+clock slew, TT           27.6 ps                 32.3 ps                 60 ps
+static IR drop           0.68% (4.75 mV)         1.36% (9.54 mV)         1% and 2%
+power, workload          8.48 mW                 189.6 mW
+logic cells              31,164                  39,781                  84,000, 51,000
+cell area                5,032 um2               10,525 um2
+utilization              58.2%                                           58%
 outline                  72.306 x 126.36 um      651.186 x 325.620 um    2:1
-                                                 (top-p2)
-SLVT share               8.7% (tile-s2)          6.4% (top-p2)           35%
-latency                  19 cycles (tile-s2)     24 cycles (top bench)   31
+SLVT share               8.8%                    7.1%                    35%
+judged DRC markers       0                       0                       0
+line coverage            100%                    99.6%                   90%
+branch coverage          100%                    98.2%                   90%
+mutants caught           30 of 30                28 of 30                85%
+latency                  19 cycles               24 cycles               31
 throughput                                       16.00 pixels a cycle    16
-                                                 (top bench)
-======================== ======================= ======================= ==========
+======================== ======================= ======================= ===============
 
-In run tile-s2 the RTL check of sign-off rests 981 of its 15,753 compare
-points (the compositor's restructured products) on 20,000 random cycles
-rather than on a proof.
+The port skew limit is 5% of the pixel period. The block holds 538,405
+cells in run top-s4, the tiles' included. The project's flat timing, which
+links both levels with each tile's own extraction, gives +19.0 ps func setup
+at SS and +1.3 ps hold at FF on the parasitics of run top-s3, the layout
+that run top-s4 signed off. The two mutants that survive in run top-s4 lie
+inside the tile, in the compositor's rounding add and in an evaluator's sign
+test.
+
+Some figures rest on less than a full check. They are listed below.
+
+=================== ==================================================================
+Item                Basis
+=================== ==================================================================
+RTL check           the tile rests 981 of 15,753 compare points (the compositor's
+                    restructured products) on 20,000 random cycles (run tile-s2), and
+                    the top rests 48 of 44,298 (the gamut matrix's results) on the same
+                    (run top-s4)
+DRC                 the deck ran on 36 of the tile's 104 windows (run tile-s2) and on
+                    436 of the top's 2,178 windows (run top-s4)
+SRAMs               typical-only views, so paths through them and their power are
+                    estimates. The worst setup path of run top-s4 starts at a curve
+                    store's read data.
+=================== ==================================================================
 
 11.3 RTL freeze
 ---------------
