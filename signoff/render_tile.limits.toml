@@ -22,3 +22,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"            # 72.306 x 126.360 um outline at 58% utilization, frozen with the RTL
+max = 9137.0

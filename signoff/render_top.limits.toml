@@ -69,3 +69,7 @@ min = 16.0
 [[goal]]
 figure = "bench_latency_cycles"    # FIGURE latency_cycles, pattern read to output port register
 max = 31.0
+
+[[goal]]
+figure = "die_area_um2"            # 651.186 x 325.620 um outline, 2:1, tiles with 10 um channels
+max = 212040.0
