@@ -182,7 +182,8 @@ ci:
 
 # The whole run of each level, tile first, and the checks that the command
 # leaves to the project. Outside CI.
-SIGNOFF_STEPS := reset-sim check-floorplan-render_top check-floorplan-render_top-bad \
+SIGNOFF_STEPS := reset-sim floorplan-check floorplan-check-bad \
+                 check-floorplan-render_top check-floorplan-render_top-bad \
                  scan-sim-render_tile scan-sim-render_top stage-table measure-targets \
                  flat-timing tile-power-check
 
@@ -192,10 +193,14 @@ signoff-render_tile: views-render_tile gds-render_tile
 signoff-render_top: signoff-render_tile views-render_top gds-render_top
 	$(SIGNOFF) run $(CONFIG_render_top)
 
+# Each step prints its wall time.
 signoff:
 	@failed=""; \
 	for step in signoff-render_top $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; \
+	  else result=FAIL; failed="$$failed $$step"; fi; \
+	  echo "=== $$step: $$result, $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
