@@ -241,8 +241,11 @@ include flow/render_top/levels.mk
 include mk/checks.mk
 
 # The project's own checks of scan, stages, targets, flat timing and power
-include mk/own.mk
-include mk/own2.mk
+include mk/routed_checks.mk
+include mk/hierarchy_checks.mk
+
+# Hand-off views, view checks and the latency table
+include mk/handoff.mk
 
 tile: views-render_tile picture-render_tile
 

@@ -185,7 +185,7 @@ ci:
 SIGNOFF_STEPS := reset-sim floorplan-check floorplan-check-bad \
                  check-floorplan-render_top check-floorplan-render_top-bad \
                  scan-sim-render_tile scan-sim-render_top stage-table measure-targets \
-                 flat-timing tile-power-check
+                 flat-timing tile-power-check latency-table latency-table-bad check-views-bad
 
 .PHONY: signoff signoff-render_tile signoff-render_top
 signoff-render_tile: views-render_tile gds-render_tile

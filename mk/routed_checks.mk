@@ -1,5 +1,5 @@
 # =============================================================================
-# own.mk : scan shift simulation, stage table and target measurements
+# routed_checks.mk : scan shift, stage table and targets
 # =============================================================================
 
 # These checks read the layout databases but do not rebuild them. A missing
@@ -105,8 +105,11 @@ stage-table-bad:
 # Targets
 # =============================================================================
 
-# The latency is read from the top bench's workload run of sign-off.
-LATENCY_LOG     ?= $(CHECKS)/render_top.function/bench/run.test=workload.log
+# The latency is read from the top bench's workload run of the whole
+# sign-off run, or of the function checks where that has not run.
+LATENCY_RUN     := run.test=workload.log
+LATENCY_LOG     ?= $(firstword $(wildcard $(BUILD)/signoff/render_top/bench/$(LATENCY_RUN)) \
+                     $(CHECKS)/render_top.function/bench/$(LATENCY_RUN))
 MEASURE_BAD     := tests/cases/measure_targets_bad
 MEASURE_CORNERS := slow fast
 MEASURE_LEVELS  := render_tile render_top

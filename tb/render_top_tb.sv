@@ -408,6 +408,11 @@ module render_top_tb;
         equal = 1'b0;
       end
     end
+    for (int p = 0; p < PORTS; p++)
+      for (int l = 0; l < LANES; l++)
+        $display("LATENCY port %0d lane %0d tile %0d groups %0d %0d %0d %0d", p, l, p * LANES + l,
+                 measure_lat[p][0][l], measure_lat[p][1][l], measure_lat[p][2][l], measure_lat[p][3][l]);
+
     if (latency != RENDER_LATENCY)
       fail($sformatf("latency %0d differs from RENDER_LATENCY %0d", latency, RENDER_LATENCY));
     if (equal)

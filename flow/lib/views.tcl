@@ -1,5 +1,5 @@
 # =============================================================================
-# views.tcl : abstract LEF or one corner's timing model
+# views.tcl : abstract, timing model or mode constraints
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -20,6 +20,21 @@ if {$view eq "lef"} {
   flow_read_libraries slow
   read_db $::env(FLOW_INPUT)
   write_abstract_lef -bloat_occupied_layers [file join $view_dir $block.lef]
+
+} elseif {[string match "sdc_*" $view]} {
+
+  # ===========================================================================
+  # Constraints of one mode
+  # ===========================================================================
+
+  # The mode's constraints as the timer holds them after reading, with the
+  # clock propagated as on the routed level.
+  set mode [string range $view 4 end]
+  flow_read_libraries slow
+  read_db $::env(FLOW_INPUT)
+  set ::env(SDC_MODE) $mode
+  read_sdc $::env(FLOW_SDC)
+  write_sdc -no_timestamp [file join $view_dir ${block}_$mode.sdc]
 
 } else {
 
