@@ -44,18 +44,45 @@ def read_settings(path):
     return values
 
 
-def read_lef_sizes(paths):
-    sizes = {}
+def read_lef(paths):
+    sizes, pins = {}, {}
     for path in paths:
-        macro = None
+        macro, pin = None, None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    macro, pin = words[1], None
+                    pins[macro] = {}
+                elif not macro:
+                    continue
+                elif len(words) >= 4 and words[0] == "SIZE" and pin is None:
                     sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+                elif len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                    pins[macro][pin] = {"direction": None, "use": "SIGNAL"}
+                elif pin and len(words) >= 2 and words[0] in ("DIRECTION", "USE"):
+                    pins[macro][pin][words[0].lower()] = words[1]
+                elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                    pin = None
+                elif len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                    macro = None
+    return sizes, pins
+
+
+# Buffers and inverters are found as the cells with exactly one input and one
+# output besides supplies, because repair can size a chain inverter into
+# another family (CKINVDC) that no list of names would hold. Clock pins count
+# as inputs, so a flop or latch is never one.
+def repeaters(pins):
+    found = {}
+    for macro, macro_pins in pins.items():
+        signal = {name: pin["direction"] for name, pin in macro_pins.items() if pin["use"] not in ("POWER", "GROUND")}
+        inputs = [name for name, direction in signal.items() if direction == "INPUT"]
+        outputs = [name for name, direction in signal.items() if direction == "OUTPUT"]
+        if len(signal) == 2 and len(inputs) == 1 and len(outputs) == 1:
+            found[macro] = (inputs[0], outputs[0])
+    return found
 
 
 # ============================================================================
@@ -347,7 +374,7 @@ def is_flop(master):
     return re.match(r"(SDF|DFF|ASYNC_DFF)", master) is not None
 
 
-def trace_chains(design, settings, tiles, fail):
+def trace_chains(design, settings, tiles, repeater_pins, fail):
     components = design["components"]
     pin_net = {}
     for net, terms in design["nets"].items():
@@ -373,6 +400,8 @@ def trace_chains(design, settings, tiles, fail):
     # the buffers and inverters that repair put on it. A flop's output also
     # feeds its logic, so a link on the net itself comes first.
     def next_link(net, port):
+        if net not in design["nets"]:
+            return ("lost", None, None)
         frontier, visited = [net], {net}
         for _ in range(64):
             following = []
@@ -386,51 +415,71 @@ def trace_chains(design, settings, tiles, fail):
                         return ("link", c, p)
             for current in frontier:
                 for c, p in design["nets"][current]:
-                    if c in components and p == "A" and re.match(r"(BUF|INV|HB)", components[c]["master"]):
-                        after = pin_net.get((c, "Y"))
+                    through = repeater_pins.get(components[c]["master"]) if c in components else None
+                    if through and p == through[0]:
+                        after = pin_net.get((c, through[1]))
                         if after and after not in visited:
                             visited.add(after)
                             following.append(after)
             frontier = following
         return ("lost", None, None)
 
+    def describe_net(net):
+        terms = [f"port {p}" if c == "PIN" else f"{c} {components[c]['master']}/{p}" if c in components else f"{c}/{p}"
+                 for c, p in design["nets"].get(net, [])]
+        more = f" and {len(terms) - 8} more" if len(terms) > 8 else ""
+        return (", ".join(terms[:8]) + more) if terms else "nothing"
+
+    low, high = (int(v) for v in settings["scan_tile_chains"].split())
+    pixel = [int(v) for v in settings["scan_pixel_chains"].split()]
+    ring = [int(v) for v in settings["scan_ring_chains"].split()]
+    expected = ring[1] + 1
+    ports = [name for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name)]
+    if len(ports) != expected:
+        fail.add("scan", f"{len(ports)} scan_in ports, expected {expected}")
+
+    # Every chain that is not followed to its scan_out fails, with the net
+    # where the trace stopped and the cells on it
     chains = {}
-    for index in range(200):
+    for index in range(expected):
         start = pin_net.get(("PIN", f"scan_in[{index}]"))
-        if start is None:
-            break
         length, domains, last_flop, net, seen = 0, set(), None, start, set()
         tile_links = []
         ended = False
-        while net and net not in seen:
+        last_link = f"port scan_in[{index}]"
+        problem = None if start else f"starts at scan_in[{index}], which is on no net"
+        while net:
+            if net in seen:
+                problem = f"loops back to net {net} after {last_link}"
+                break
             seen.add(net)
             kind, c, p = next_link(net, f"scan_out[{index}]")
             if kind == "end":
                 ended = True
                 break
             if kind == "lost":
+                problem = (f"is lost after {last_link}: net {net} leads to no scan input or scan_out[{index}] "
+                           f"(on it {describe_net(net)})")
                 break
             if c in tiles:
                 tile_links.append((c, p))
                 length += int(settings["tile_chain_length"])
                 domains.add("pix_clk")
-                net = pin_net.get((c, p.replace("scan_in", "scan_out")))
+                exit_pin = p.replace("scan_in", "scan_out")
+                last_link = f"tile {c} {exit_pin}"
+                net = pin_net.get((c, exit_pin))
             else:
                 length += 1
                 domains.add(clock_domain(c))
                 last_flop = c
+                last_link = f"flop {c}"
                 net = pin_net.get((c, "QN")) or pin_net.get((c, "Q"))
+            if net is None:
+                problem = f"stops at {last_link}, which drives no net"
+        if not ended:
+            fail.add("scan", f"chain {index} {problem or 'is not traced'}")
         chains[index] = (length, domains, last_flop, ended, tile_links)
 
-    low, high = (int(v) for v in settings["scan_tile_chains"].split())
-    pixel = [int(v) for v in settings["scan_pixel_chains"].split()]
-    ring = [int(v) for v in settings["scan_ring_chains"].split()]
-    expected = ring[1] + 1
-    if len(chains) != expected:
-        fail.add("scan", f"{len(chains)} scan_in ports on nets, expected {expected}")
-    broken = [index for index, chain in chains.items() if not chain[3]]
-    if broken:
-        fail.add("scan", f"{len(broken)} chains do not reach their scan_out (unstitched or broken), first chain {broken[0]}")
     for index, (length, domains, last_flop, ended, tile_links) in sorted(chains.items()):
         if not ended:
             continue
@@ -470,7 +519,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.setup)
-    sizes = read_lef_sizes(args.lef)
+    sizes, lef_pins = read_lef(args.lef)
     design = read_def(args.def_file)
     fail = Failures()
 
@@ -484,9 +533,9 @@ def main():
     if args.no_scan:
         print("check_floorplan: scan chains NOT checked (--no-scan)")
     else:
-        chains = trace_chains(design, settings, tiles, fail)
-        lengths = [chain[0] for _, chain in sorted(chains.items())]
-        print("check_floorplan: chain lengths " + " ".join(str(length) for length in lengths))
+        chains = trace_chains(design, settings, tiles, repeaters(lef_pins), fail)
+        lengths = [str(chain[0]) if chain[3] else "lost" for _, chain in sorted(chains.items())]
+        print("check_floorplan: chain lengths " + " ".join(lengths))
 
     print(f"check_floorplan: die {design['die'][2]:.3f} x {design['die'][3]:.3f} um, aspect {ratio:.3f}, "
           f"widest channel {channel:.3f} um, utilization {utilization:.3f}")

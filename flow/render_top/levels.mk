@@ -112,7 +112,11 @@ check-floorplan-render_top: $(BUILD)/render_top/floorplan_check.rpt
 
 top: views-render_top picture-render_top
 
-# The committed bad floorplan must fail the same check.
+# The committed bad floorplan must fail the same check. In the bad scan case
+# chains 1 (a gate on the chain) and 2 (an open flop output) must fail, while
+# chains 0 and 3 must still trace through a clock inverter and port buffers.
+SCAN_BAD_RPT := $(BUILD)/render_top/floorplan_scan_bad.rpt
+
 .PHONY: check-floorplan-render_top-bad
 check-floorplan-render_top-bad:
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/top_bad.def \
@@ -120,3 +124,12 @@ check-floorplan-render_top-bad:
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
 	@grep -c '^FAIL' $(BUILD)/render_top/floorplan_bad.rpt | sed 's/$$/ faults found in the bad floorplan, as expected/'
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/scan_bad.def \
+	    --setup tests/cases/floorplan_bad/scan_setup.tcl $(addprefix --lef ,$(CELL_LEFS)) \
+	    --lef tests/cases/floorplan_bad/render_tile_size.lef > $(SCAN_BAD_RPT) 2>&1; then \
+	  echo "check_floorplan passed broken scan chains"; exit 1; \
+	fi
+	@grep -q '^FAIL scan: chain 1 ' $(SCAN_BAD_RPT) && grep -q '^FAIL scan: chain 2 ' $(SCAN_BAD_RPT) \
+	  && ! grep -q '^FAIL scan: chain [03] ' $(SCAN_BAD_RPT) \
+	  || { grep '^FAIL scan' $(SCAN_BAD_RPT); echo "check_floorplan: the bad scan case must fail on chains 1 and 2 alone"; exit 1; }
+	@grep '^FAIL scan' $(SCAN_BAD_RPT)
