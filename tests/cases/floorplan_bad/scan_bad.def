@@ -1,3 +1,4 @@
+# Bad case for the top floorplan check: chain 1 passes a gate and chain 2 ends on an open flop output.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
