@@ -18,6 +18,9 @@ SDC_HELPER_DIR ?= /opt/signoff
 # part of every digest, because the placer's result depends on it.
 THREADS      ?= 4
 
+# The run that a build belongs to, as the generated tables name it
+RUN          ?= a local build
+
 .PHONY: all tile top FORCE
 all: tile
 

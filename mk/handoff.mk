@@ -5,7 +5,7 @@
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_LEVELS := render_tile render_top
 HANDOFF_MODES  := func shift
-HANDOFF_RUN    ?= a local run
+HANDOFF_RUN    ?= $(RUN)
 HANDOFF_COMMIT := $(shell git rev-parse --short=7 HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo -modified)
 
 # =============================================================================

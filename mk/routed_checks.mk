@@ -72,33 +72,62 @@ scan-sim-render_tile-bad scan-sim-render_top-bad: scan-sim-%-bad:
 # Stage table
 # =============================================================================
 
-# doc/stage_table.rst is written from the routed tile.
+# doc/stage_table.rst is written from the routed tile. It is timed on the
+# tile's sign-off parasitics, with the layout that sign-off exported with
+# them, when sign-off read the current routed DEF, and otherwise on the
+# flow's own extraction. STAGE_SOURCE=flow forces the latter, and STAGE_RUN
+# names the run that routed the tile.
+STAGE_SIGNOFF := $(BUILD)/signoff/render_tile
+STAGE_RUN     ?= $(RUN)
+stage_fresh    = $(shell $(PYTHON) scripts/signoff_read.py $(STAGE_SIGNOFF)/report.json \
+                   $(BUILD)/render_tile/final.def 2>/dev/null && echo signoff)
+STAGE_SOURCE  ?= $(or $(stage_fresh),flow)
+
+stage_layout_signoff = $(STAGE_SIGNOFF)/layout/final.def
+stage_spef_signoff   = $(STAGE_SIGNOFF)/parasitics/SS.spef
+stage_layout_flow    = $(BUILD)/render_tile/final.odb
+stage_spef_flow      = $(BUILD)/render_tile/final.spef
+
+# With sign-off's parasitics the flow's extraction is timed as well, for the
+# comparison in the document.
 .PHONY: stage-table stage-table-bad
 stage-table:
 	@mkdir -p $(STAGE_TABLE)
-	@$(call flow_env,render_tile) FLOW_INPUT=$(BUILD)/render_tile/final.odb \
-	STAGE_SPEF=$(BUILD)/render_tile/final.spef STAGE_ENDPOINTS=$(STAGE_TABLE)/endpoints.txt \
+	@rm -f $(STAGE_TABLE)/registers.txt
+	@echo "stage table: $(STAGE_SOURCE) parasitics $(stage_spef_$(STAGE_SOURCE))"
+	@$(call flow_env,render_tile) STAGE_LAYOUT=$(stage_layout_$(STAGE_SOURCE)) \
+	STAGE_SPEF=$(stage_spef_$(STAGE_SOURCE)) STAGE_REGISTERS=$(STAGE_TABLE)/registers.txt \
+	STAGE_FLOW_SPEF=$(if $(filter signoff,$(STAGE_SOURCE)),$(stage_spef_flow)) \
 	$(call pnr_cmd,scripts/stage_table.tcl,$(STAGE_TABLE)/timing.log) > /dev/null \
 	  || { tail -20 $(STAGE_TABLE)/timing.log; exit 1; }
-	@$(PYTHON) scripts/stage_table.py --endpoints $(STAGE_TABLE)/endpoints.txt \
-	  --synth $(BUILD)/synth/render_tile/render_tile.v --final $(BUILD)/render_tile/final.v \
-	  --database $(BUILD)/render_tile/final.odb --out doc/stage_table.rst
+	@$(PYTHON) scripts/stage_table.py --registers $(STAGE_TABLE)/registers.txt \
+	  --synth $(BUILD)/synth/render_tile/render_tile.v --parasitics $(stage_spef_$(STAGE_SOURCE)) \
+	  --source $(STAGE_SOURCE) --signoff-report $(STAGE_SIGNOFF)/report.json --run $(STAGE_RUN) \
+	  --out doc/stage_table.rst
 
-# The bad case has a stage without endpoints, an endpoint without slack and
-# a cloned register, which must be listed with its fanouts.
+# The bad case has a stage without endpoints, an endpoint without slack, a
+# cloned register (which must be listed with its fanouts), a missing SPEF
+# and unannotated nets, a worst slack far from sign-off's, a table register
+# without routed figures and one without start slack, and a register that
+# calls for a clone and has none.
 STAGE_TABLE_BAD := tests/cases/stage_table_bad
 
 stage-table-bad:
 	@mkdir -p $(STAGE_TABLE)
-	@if $(PYTHON) scripts/stage_table.py --endpoints $(STAGE_TABLE_BAD)/endpoints.txt \
-	  --synth $(STAGE_TABLE_BAD)/synth.v --final $(STAGE_TABLE_BAD)/final.v \
-	  --database $(STAGE_TABLE_BAD) --out $(STAGE_TABLE)/bad.rst > $(STAGE_TABLE)/bad.log 2>&1; then \
+	@if $(PYTHON) scripts/stage_table.py --registers $(STAGE_TABLE_BAD)/registers.txt \
+	  --synth $(STAGE_TABLE_BAD)/synth.v --parasitics $(STAGE_TABLE_BAD)/missing.spef \
+	  --source signoff --signoff-report $(STAGE_TABLE_BAD)/report.json --run bad \
+	  --out $(STAGE_TABLE)/bad.rst > $(STAGE_TABLE)/bad.log 2>&1; then \
 	  cat $(STAGE_TABLE)/bad.log; echo "stage-table-bad: the bad case passed"; exit 1; fi
-	@for fault in "^FAIL stage 02 has no register endpoint" "^FAIL .*no setup slack" \
-	  "clone .*_clone of .*, fanout 4 before, 2 and 2 after"; do \
+	@for fault in "^FAIL stage 02 has no register endpoint" "^FAIL .*: no setup slack at its data input" \
+	  "clone .*_clone of .*, fanout 4 before, 2 and 2 after" "^FAIL parasitics .*missing.spef not found" \
+	  "^FAIL 3 routed nets without parasitics" "^FAIL worst setup slack .* more than 2.0 ps apart" \
+	  "^FAIL table register .*: no routed fanout" "^FAIL table register .*: no setup slack on the paths it starts" \
+	  "^FAIL mode_s01.*has no clone"; do \
 	  grep -q "$$fault" $(STAGE_TABLE)/bad.log \
 	  || { cat $(STAGE_TABLE)/bad.log; echo "stage-table-bad: no line '$$fault'"; exit 1; }; \
 	done
+	@grep "^FAIL" $(STAGE_TABLE)/bad.log
 	@echo "stage-table-bad: the bad case fails as expected"
 
 # =============================================================================
