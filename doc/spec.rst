@@ -30,12 +30,12 @@ Level       Contents                                 Cells (estimate)  Cells at 
 render_tile palette, OBJECTS object slots with one   28,000            30,243 first (run
             coverage evaluator each, compositor,                       tile-p1), 31,172 latest
             output curve, table registers                              (run tile-s2)
-render_top  sixteen render_tile instances, four      17,000 of its     39,490 of its own with
+render_top  sixteen render_tile instances, four      17,000 of its     39,797 of its own with
             raster units, four pattern memories,     own, and 8 SRAM   13,972 registers (run
-            four curve stores, motion, gamut matrix, macros            top-p2), and 8 SRAM
+            four curve stores, motion, gamut matrix, macros            top-s4), and 8 SRAM
             table loaders, ring node, register file,                   macros
             strip and output port registers
-block       all of the above                         about 465,000     about 538,000
+block       all of the above                         about 465,000     about 539,000
 =========== ======================================== ================= ========================
 
 The block figure at synthesis is sixteen tiles of the latest synthesis plus
@@ -50,10 +50,62 @@ registers. A slot costs about 5,900 cells, so 2 would give about 24,000,
 further from the estimate, and ``OBJECTS`` stays at 3. Throughput does not
 depend on it. Figures in this document are for ``OBJECTS = 3``.
 
-The top's own logic came out well over its estimate. Most of the excess is
-the register file and its staging set, which hold every table word of the
-four ports apart from the tiles' copies so that software writes reach the
-tiles only at a full load (Interface Specification, sections 5.2 and 6.1).
+The top came out at 39,797 cells of its own against the estimate of 17,000,
+2.3 times as many. Sign-off counted 39,781 logic cells on the routed top of
+run top-s4, buffers and tie cells aside, which is the synthesized count less
+its buffers and tie cells. The plan for the top is corrected to these
+figures: 39,800 cells of its own, 14,000 of them registers, and about
+539,000 cells for the block.
+
+The top's cells are counted by unit on the synthesized netlist by the
+project's own script (``make unit-cells``). Registers and clock gates keep
+their RTL instance names in the netlist and are counted in the unit that
+names them. Logic cells have generated names, so each is counted by its
+cones. It goes to the unit whose registers, clock-gate enables, macro inputs
+and output ports its output reaches through logic alone. Where these belong
+to more than one unit, it goes to the unit whose registers, macro outputs
+and input ports reach its inputs in the same way, and where these too
+belong to more than one unit, to the unattributed row. Logic between two
+units is therefore counted with the unit that registers its result. Sort,
+divider and motion are parts of the table loader, told apart by their
+registers (the sorted slot order, the circle terms with their results, and
+the working positions with the motion stages). The ring node row holds both
+halves of the register-access handshake, and the reset row also holds the
+tile reset pipeline. Other and glue are the SRAM port multiplexers and the
+constant scan outputs of the top module.
+
+.. include:: top_cells.rst
+
+The estimate was a single figure with no split by unit, so the difference
+can't be set against planned figures unit by unit. The units that hold most
+of it are listed below with what makes each large.
+
+============= ==============================================================
+Unit          Cause of its size
+============= ==============================================================
+gamut matrix  The nine products are split into nibble partial products over
+              two register stages, because whole 16 x 17 products did not
+              meet the 941 ps clock after placement. Each row and each
+              product has its own copy of the input channels and the gamut
+              select.
+staging set   Every palette and object word of the four ports is held in
+              registers of its own, apart from the tiles' copies, so that
+              software writes reach the tiles only at a full load (Interface
+              Specification, sections 5.2 and 6.1). Each word has a clock
+              gate.
+motion        Each loader keeps a working copy of its slots' four
+              parameters, which the moves update, and selects and adds one
+              field a cycle with saturation.
+table loader  Each loader multiplexes every palette and object field onto its
+              table bus and every colour to the gamut matrix.
+tile feed     Each tile has its own table bus register and each pair of
+              tiles another, and each tile has its own position and index
+              registers.
+register file Each port reads back every register word through a 32-bit
+              multiplexer with registered word selects.
+divider       Each loader works out k = 1/(2r) and r * r bit-serially and
+              keeps the k of every slot.
+============= ==============================================================
 
 
 2 Data Flow and Pipeline
@@ -129,10 +181,14 @@ Tile pipeline registers carry their stage in their names as the suffix
 ``_sNN``, with the tile input register as stage 01. The Tile Stage Table,
 written from the routed tile by ``make stage-table``, gives the worst routed
 setup slack of each stage and lists each register cloned from placed timing
-with its fanout before and after. No register has been cloned. Placement
-and its repairs met timing with buffers and sizing alone. The table in this
-revision was written from the routed tile of run tile-s2, and it is written
-again from every new routed tile.
+with its fanout before and after. It is timed on sign-off's own extracted
+parasitics, so that its worst slack is sign-off's within 2 ps. It also gives
+the fanout at synthesis and after repair, with the worst slack of the paths
+they start, for the table registers and the twenty registers of highest
+fanout. A register is cloned where a path that it starts has less than 2 ps
+of slack and it drives 16 leaf loads or more. No register qualifies, so none
+has been cloned, and placement and its repairs met timing with buffers and
+sizing alone. The table is written again from every new routed tile.
 
 
 3 Tile
@@ -519,9 +575,9 @@ beside them, with 15 um between pairs where the pins of two pairs share one
 logic channel. The ring node takes a 40 um region at the west end.
 
 The first sizing gave the top's 17,000 estimated cells about a tenth of the
-strip. At 39,490 cells after synthesis, and more after hold repair, the
-top's logic fills much more of it, and run top-p2 placed and routed it with
-no overflow.
+strip. At 39,797 cells after synthesis (section 1), and more after hold
+repair, the top's logic fills much more of it. Run top-s3 placed and routed
+it with no overflow.
 
 The per-port positions and indexes fan out from the centre of the strip to
 the four quarters through the two transport registers of the latency
@@ -775,8 +831,12 @@ four-state reset          ``reset-sim``                    top   a control outpu
 simulation                                                       edge after reset
 scan shift simulation     ``scan-sim-LEVEL``               both  a pattern shifted through any chain comes
                                                                  out changed
-stage table               ``stage-table``                  tile  a stage has no routed worst setup slack, or
-                                                                 a cloned register lacks its fanouts
+stage table               ``stage-table``                  tile  a stage has no routed worst setup slack, a
+                                                                 cloned register lacks its fanouts, a register
+                                                                 calls for a clone and has none, a table
+                                                                 register lacks a figure, a routed net has no
+                                                                 parasitics, or the worst slack is more than
+                                                                 2 ps from sign-off's
 target measurements       ``measure-targets``              both  utilization, channels, outline, SLVT share,
                                                                  clock tree or lane latency misses its target
 flat timing               ``flat-timing``                  top   setup or hold is negative across the tile
@@ -789,6 +849,10 @@ tile floorplan and scan   ``floorplan-check``              tile  utilization, ke
                                                                  document
 top floorplan and scan    ``check-floorplan-render_top``   top   outline, pins, macro placement, layers or
                                                                  chains differ from this document
+top cells by unit         ``unit-cells``                   top   a register or clock gate belongs to no unit
+                                                                 or is missing from the register record, a
+                                                                 net has two drivers, the logic has a loop,
+                                                                 or a netlist statement is not read
 ========================= ================================ ===== ============================================
 
 Their state at this revision is given below.
@@ -809,6 +873,8 @@ tile power                passes on run top-s4, 135.66 mW for the sixteen tiles 
 tile feed points          generated, and used by run tile-s2
 floorplan checks          pass on the placed tile of run tile-s2 and the routed top of run
                           top-s4
+top cells by unit         written from the synthesized netlist of run top-s4, and its bad case
+                          fails as it must
 ========================= ======================================================================
 
 

@@ -178,3 +178,43 @@ measure-targets-bad:
 	  || { cat $(MEASURE)/bad.log; echo "measure-targets-bad: no failure of '$$target'"; exit 1; }; \
 	done
 	@echo "measure-targets-bad: the bad case fails as expected ($$(grep -c 'FAIL$$' $(MEASURE)/bad.log) failures)"
+
+# =============================================================================
+# Top cells by unit
+# =============================================================================
+
+# doc/top_cells.rst is written from the top's synthesized netlist, which is
+# read but not rebuilt. UNIT_CELLS_RUN names the run that laid it out.
+UNIT_CELLS          := $(CHECKS)/unit_cells
+UNIT_CELLS_BAD      := tests/cases/unit_cells_bad
+UNIT_CELLS_RUN      ?= $(RUN)
+UNIT_CELLS_NETLIST  ?= $(BUILD)/synth/render_top/render_top.v
+UNIT_CELLS_RECORD   ?= $(BUILD)/synth/render_top/render_top.registers.tsv
+
+.PHONY: unit-cells unit-cells-bad
+unit-cells:
+	@$(PYTHON) scripts/unit_cells.py --netlist $(UNIT_CELLS_NETLIST) --registers $(UNIT_CELLS_RECORD) \
+	  $(addprefix --lib ,$(LIBS_SLOW) $(render_top_LIBS_SLOW)) --run $(UNIT_CELLS_RUN) --out doc/top_cells.rst
+
+# The bad netlist has a register of no unit, one missing from the record, a
+# net with two drivers and a loop. A statement that is not read and a
+# missing netlist must stop the count too.
+unit-cells-bad:
+	@mkdir -p $(UNIT_CELLS)
+	@for netlist in netlist unparsed missing; do \
+	  if $(PYTHON) scripts/unit_cells.py --netlist $(UNIT_CELLS_BAD)/$$netlist.v \
+	    --registers $(UNIT_CELLS_BAD)/registers.tsv --lib $(UNIT_CELLS_BAD)/cells.lib --run bad \
+	    > $(UNIT_CELLS)/$$netlist.log 2>&1; then \
+	    cat $(UNIT_CELLS)/$$netlist.log; echo "unit-cells-bad: $$netlist.v passed"; exit 1; fi; \
+	done
+	@for fault in "^FAIL u_spare.flag.* matches 0 units" "^FAIL register u_output_registers.* not kept" \
+	  "^FAIL register g_port.0..u_raster.last .* not in the netlist" "^FAIL net _5_ has two drivers" \
+	  "^FAIL combinational loop through 2 cells"; do \
+	  grep -q "$$fault" $(UNIT_CELLS)/netlist.log \
+	  || { cat $(UNIT_CELLS)/netlist.log; echo "unit-cells-bad: no line '$$fault'"; exit 1; }; \
+	done
+	@grep -q "unparsed.v:15: unparsed statement assign" $(UNIT_CELLS)/unparsed.log \
+	  || { cat $(UNIT_CELLS)/unparsed.log; echo "unit-cells-bad: the assignment was read"; exit 1; }
+	@grep -q "cannot read .*missing.v" $(UNIT_CELLS)/missing.log \
+	  || { cat $(UNIT_CELLS)/missing.log; echo "unit-cells-bad: the missing netlist was not reported"; exit 1; }
+	@echo "unit-cells-bad: the bad case fails as expected ($$(grep -c '^FAIL' $(UNIT_CELLS)/netlist.log) faults, an unread statement, a missing netlist)"
