@@ -185,13 +185,17 @@ ci:
 SIGNOFF_STEPS := reset-sim floorplan-check floorplan-check-bad \
                  check-floorplan-render_top check-floorplan-render_top-bad \
                  scan-sim-render_tile scan-sim-render_top stage-table measure-targets \
-                 flat-timing tile-power-check latency-table latency-table-bad check-views-bad
+                 flat-timing tile-power-check latency-table latency-table-bad check-views-bad \
+                 unit-cells unit-cells-bad stage-table-bad check-views handoff
 
 .PHONY: signoff signoff-render_tile signoff-render_top
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff-render_tile: views-render_tile gds-render_tile
-	$(SIGNOFF) run $(CONFIG_render_tile)
+	$(SIGNOFF) run $(CONFIG_render_tile) $(SIGNOFF_FLAGS)
 signoff-render_top: signoff-render_tile views-render_top gds-render_top
-	$(SIGNOFF) run $(CONFIG_render_top)
+	$(SIGNOFF) run $(CONFIG_render_top) $(SIGNOFF_FLAGS)
 
 # Each step prints its wall time.
 signoff:
