@@ -194,16 +194,20 @@ SIGNOFF_FLAGS ?=
 
 signoff-render_tile: views-render_tile gds-render_tile
 	$(SIGNOFF) run $(CONFIG_render_tile) $(SIGNOFF_FLAGS)
-signoff-render_top: signoff-render_tile views-render_top gds-render_top
+signoff-render_top: views-render_top gds-render_top
 	$(SIGNOFF) run $(CONFIG_render_top) $(SIGNOFF_FLAGS)
 
-# Each step prints its wall time.
+# Each step is a make of its own, so that the top is read only once the tile
+# is routed and signed off. TILE_VIEWS=handoff holds the top to the tile's
+# routed views, because in a clean build make would otherwise choose the
+# placed stand-in, which it picks when no routed view exists yet. Each step
+# prints its wall time.
 signoff:
 	@failed=""; \
-	for step in signoff-render_top $(SIGNOFF_STEPS); do \
+	for step in signoff-render_tile signoff-render_top $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=pass; \
+	  if $(MAKE) --no-print-directory TILE_VIEWS=handoff $$step; then result=pass; \
 	  else result=FAIL; failed="$$failed $$step"; fi; \
 	  echo "=== $$step: $$result, $$(( $$(date +%s) - start )) s"; \
 	done; \
