@@ -158,7 +158,9 @@ reset-sim-bad:
 CI_STEPS := function-render_tile function-render_top model-tests \
             check-render_tile equiv-render_tile early-render_tile \
             views-placed-render_tile early-render_top \
-            floorplan-check floorplan-check-bad reset-sim reset-sim-bad
+            floorplan-check floorplan-check-bad reset-sim reset-sim-bad \
+            check-floorplan-render_top-bad stage-table-bad measure-targets-bad \
+            unit-cells-bad latency-table-bad check-views-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

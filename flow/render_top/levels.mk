@@ -119,6 +119,7 @@ SCAN_BAD_RPT := $(BUILD)/render_top/floorplan_scan_bad.rpt
 
 .PHONY: check-floorplan-render_top-bad
 check-floorplan-render_top-bad:
+	@mkdir -p $(BUILD)/render_top
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/top_bad.def \
 	    --lef tests/cases/floorplan_bad/render_tile_size.lef --no-scan > $(BUILD)/render_top/floorplan_bad.rpt 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
