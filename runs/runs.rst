@@ -23,4 +23,6 @@ top-s1      render_top  27348cf     sign-off FAIL  n/a    n/a    n/a   0        
 top-s2      render_top  c84d54f     sign-off FAIL  +32.6  0      +4.3  0        n/a   n/a      top_s2.rst
 top-s3      render_top  8da4b14     sign-off, cut  n/a    0      n/a   0        n/a   n/a      top_s3.rst
 top-s4      render_top  bb8ba0c     sign-off PASS  +18.9  0      +1.3  0        0     10,525   top_s4.rst
+clean-1     both        19c0f35     tile PASS, top n/a    n/a    n/a   n/a      n/a   n/a      clean_1.rst
+                                    stopped
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
