@@ -25,4 +25,6 @@ top-s3      render_top  8da4b14     sign-off, cut  n/a    0      n/a   0        
 top-s4      render_top  bb8ba0c     sign-off PASS  +18.9  0      +1.3  0        0     10,525   top_s4.rst
 clean-1     both        19c0f35     tile PASS, top n/a    n/a    n/a   n/a      n/a   n/a      clean_1.rst
                                     stopped
+clean-2     render_tile a74d5df     sign-off PASS  +24.4  0      +14.6 0        0     5,032    clean_2.rst
+clean-2     render_top  a74d5df     sign-off PASS  +18.9  0      +1.3  0        0     10,525   clean_2.rst
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
