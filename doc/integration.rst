@@ -14,37 +14,90 @@ sixteen ``render_tile`` copies inside. Its outline is 651.186 x 325.620 um
 (212,040 um2), twice as wide as tall, with the long side south against the
 link layer. It uses every metal layer up to M9 (signals on M1 to M7, power on
 M8 and M9), so no chip wiring can cross it. The outline is that of run
-top-s4, in which the top passed sign-off. The ports and their behaviour are
+clean-2, the release run. The ports and their behaviour are
 given in the HDR Renderer Interface Specification, and the design in the HDR
 Moving-Pattern Renderer Specification.
+
+1.1 Instantiation
+-----------------
+
+The block is instantiated by its module name with every port connected, as
+below. ``TOP_SCAN_CHAINS`` is 72 and ``PORT_DATA_BITS`` is 144.
+
+.. code-block:: systemverilog
+
+   render_top u_renderer (
+     .pix_clk            (pix_clk),
+     .pix_rst_n          (pix_rst_n),
+     .out0_data          (out0_data),          // [143:0], likewise out1 to out3
+     .out0_valid         (out0_valid),
+     .out0_line          (out0_line),
+     .out0_frame         (out0_frame),
+     .link0_frame_strobe (link0_frame_strobe), // likewise link1 to link3
+     .link0_line_strobe  (link0_line_strobe),
+     .load_axis_tdata    (load_axis_tdata),    // [63:0]
+     .load_axis_tvalid   (load_axis_tvalid),
+     .load_axis_tlast    (load_axis_tlast),
+     .load_axis_tdest    (load_axis_tdest),    // [2:0]
+     .load_axis_tready   (load_axis_tready),
+     .ring_clk           (ring_clk),
+     .ring_rst_n         (ring_rst_n),
+     .ring_in_data       (ring_in_data),       // [7:0]
+     .ring_in_valid      (ring_in_valid),
+     .ring_out_data      (ring_out_data),      // [7:0]
+     .ring_out_valid     (ring_out_valid),
+     .scan_en            (scan_en),
+     .scan_in            (scan_in),            // [71:0]
+     .scan_out           (scan_out)            // [71:0]
+   );
+
+The macro is placed unrotated (R0), with its long side south facing the
+link layer. Its LEF obstructs M1 to M9 over the whole outline. The supplies
+VDD and VSS are taken in on the block's vertical M9 straps, 1.6 um wide, and
+the chip grid must land on every one of them (section 6.2). ``scan_en`` must be tied or driven to 0 in
+functional operation, and the scan inputs may then be left at any value.
 
 2 Hand-off Views
 ================
 
-The views come from one clean run of the full build, which also writes the
-sign-off reports. They are listed below.
+``make signoff`` ends by collecting the views of both levels into
+``build/handoff/`` from the same build (``make handoff`` does this on its
+own after a build). The files are listed in the Hand-off Manifest of the
+release run, with their sizes and SHA-256 digests, and each level's GDS there
+is the one that its sign-off run read. They are listed below.
 
-=============== ============ =========== ============================================================
-View            render_tile  render_top  Contents
-=============== ============ =========== ============================================================
-GDS             yes          yes         final layout, the top with the tiles merged in
-LEF             yes          yes         abstract with pins, obstructions and supply pins
-Liberty         yes          yes         timing views at SS, TT and FF, written from the final layout
-netlist         yes          yes         final Verilog netlist with the scan chains stitched
-SPEF            yes          yes         parasitics extracted from the final layout, per corner
-SDC             yes          yes         constraints of the func and shift modes
-pin-order file               yes         order of every south-edge pin, shared with the link layer
-stage table     yes                      worst routed setup slack per tile stage, with each cloned
-                                         register and its fanout before and after
-=============== ============ =========== ============================================================
+================== ============ =========== ==========================================================
+View               render_tile  render_top  Contents
+================== ============ =========== ==========================================================
+GDS                yes          yes         final layout, the top with the tiles merged in
+LEF                yes          yes         abstract with pins, obstructions and supply pins
+Liberty            yes          yes         timing views at SS, TT and FF, written from the final
+                                            layout
+netlist            yes          yes         final Verilog netlist with the scan chains stitched
+SPEF               yes          yes         parasitics of the final layout from the layout flow's
+                                            extraction, from which the Liberty views were written
+SDC                yes          yes         the constraint source, which selects its mode by
+                                            ``SDC_MODE``, and the resolved constraints of the func
+                                            and shift modes (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``)
+pin-order file                  yes         order of every south-edge pin, shared with the link layer
+stage table        yes                      routed setup slack per tile stage, and the fanout and
+                                            slack behind each clone decision
+latency table                   yes         latency of every lane and pixel group (section 4)
+================== ============ =========== ==========================================================
 
 The Liberty views are written one corner to a session, because with
 several corners loaded every view gets the slow corner's clock-to-output.
 Their constraints leave out the port driving cells, which would otherwise be
 counted into every arc. The typical (TT) view is needed by the top's
-sign-off, which reads a hardened block at that corner as well. The tile's
-views are those of run tile-s2 and the top's those of run top-s4. The clean
-run that writes them all in one go has not yet been made (section 8).
+sign-off, which reads a hardened block at that corner as well. Each level's
+views are checked against its LEF pins and for corner order (clock to
+output rising from FF to TT to SS) before they are collected.
+
+In the top's Liberty views the memory arcs come from the kit's typical-only
+memory models at every corner, so the top's SS and FF views are exact for
+the standard cells and the tiles only. The sign-off runs extract their own
+parasitics, which read about 10% less wire capacitance than the flow's SPEF.
+The flow's SPEF is therefore the more pessimistic of the two.
 
 3 Pins
 ======
@@ -95,10 +148,13 @@ strobe to first group  26 cycles             edge S that accepts a line strobe t
                                              group 0 of the line, S + 2 + RENDER_LATENCY
 ====================== ===================== ============================================================
 
-The top testbench's workload run (``make function-render_top``) measures
-24 cycles on every lane. Both figures change if timing closure adds a
-register stage, so the link layer takes them from the release that it
-integrates.
+Both figures change if timing closure adds a register stage, so the link
+layer takes them from the release that it integrates.
+
+.. include:: latency_table.rst
+
+The minimum reset lengths are 8 cycles of ``pix_clk`` for ``pix_rst_n`` and
+4 cycles of ``ring_clk`` for ``ring_rst_n``, each with its clock running.
 
 5 Timing at the Boundary
 ========================
@@ -136,11 +192,11 @@ are part of the top's load. The load is listed below.
 ================ ====== ========== =============== ============================================
 Load             Count  Each       Total           Basis
 ================ ====== ========== =============== ============================================
-render_tile      16     8.48 mW    135.7 mW        tile sign-off run tile-s2, on its workload
+render_tile      16     8.48 mW    135.7 mW        tile sign-off run clean-2, on its workload
 SRAMs            8                 33.1 mW         typical-only views and fixed values, an
-                                                   estimate (run top-s4)
-top's own cells                    20.9 mW         top sign-off run top-s4
-block                              189.6 mW        top sign-off run top-s4, TT
+                                                   estimate (run clean-2)
+top's own cells                    20.9 mW         top sign-off run clean-2
+block                              189.6 mW        top sign-off run clean-2, TT
 ================ ====== ========== =============== ============================================
 
 Power is taken from the testbench workloads at full rate. The tile's figure
@@ -157,8 +213,8 @@ as below.
 Part of the path                               Share of the supply  Judged by
 ============================================== ==================== ================================
 chip grid down to the top's M9 pins            not included         chip integration
-M9 pins to the tile landings, strip and SRAMs  2%                   run top-s4, 1.36% (9.54 mV)
-landings to the tile's cells                   1%                   run tile-s2, 0.68% (4.75 mV)
+M9 pins to the tile landings, strip and SRAMs  2%                   run clean-2, 1.36% (9.54 mV)
+landings to the tile's cells                   1%                   run clean-2, 0.68% (4.75 mV)
 ============================================== ==================== ================================
 
 The tile's run is fed at the points where the top's stacks from M8 land on
@@ -183,7 +239,7 @@ clock domain. The chains are listed below.
 ========== ============== ============== ====================================================
 Chains     Clock          Flops a chain  Content
 ========== ============== ============== ====================================================
-0 to 63    pix_clk        at most 1,377  two chains of one tile (654 or 655 flops each), then
+0 to 63    pix_clk        1,376 or 1,377 two chains of one tile (654 or 655 flops each), then
                                          67 of the top's own flops
 64 to 70   pix_clk        1,371 or 1,372 the top's own flops
 71         ring_clk       86             the ring-domain flops
@@ -193,36 +249,40 @@ Chain c for c below 64 passes chains 2(c mod 4) and 2(c mod 4) + 1 of tile
 c div 4 (Interface Specification, section 1.1). Every clock gate takes
 ``scan_en`` as its test enable. ``scan_en`` must be 0 in functional
 operation. The chain order is the one in the delivered netlist. A shift
-simulation passes on all 72 chains of the top and all 8 of the tile.
+simulation passes on all 72 chains of the top and all 8 of the tile (run
+clean-2).
 
 8 What Is Not Signed Off
 ========================
 
-Both levels have passed sign-off, the tile in run tile-s2 and the top in
-run top-s4 (setup slack +18.9 ps at SS, hold slack +1.3 ps at FF), and the
-project's own checks pass. The items below lie outside sign-off or rest on
-estimates and samples.
+Release 1.0 comes from run clean-2 (commit a74d5df), one ``make signoff``
+from a fresh clone that rebuilt both levels and gave SIGNOFF PASS at both
+with the release bars (top setup slack +18.9 ps at SS, hold slack +1.3 ps at
+FF), and in which every project check passed. The items below lie outside
+sign-off or rest on estimates and samples.
 
 ==================================== ================================================================
 Item                                 State
 ==================================== ================================================================
-clean rebuild                        no ``make signoff`` run has rebuilt both levels from a fresh
-                                     checkout in one go. Runs tile-s2 and top-s4 were made on builds
-                                     brought up stage by stage from committed files.
 SRAM timing and power                the memories are abstract views with typical-only Liberty, so
                                      their timing at SS and FF and their power are estimates. The
-                                     worst setup path of run top-s4 starts at a curve store's read
+                                     worst setup path of run clean-2 starts at a curve store's read
                                      data, and the top's IR drop counts the SRAMs' estimated power.
 DRC                                  the kit's flow deck only, on a sample of windows: 436 of 2,178
-                                     at the top (run top-s4) and 36 of 104 at the tile (run
-                                     tile-s2). No class of error beyond a stock block's was found.
+                                     at the top and 36 of 104 at the tile (run clean-2). No class of
+                                     error beyond a stock block's was found.
 RTL check                            some compare points rest on 20,000 random cycles rather than a
-                                     proof: 981 of 15,753 in the tile (run tile-s2) and 48 of 44,298
-                                     in the top (run top-s4)
+                                     proof: 981 of 15,753 in the tile and 48 of 44,298 in the top
+                                     (run clean-2)
+top hold margin                      +1.3 ps at FF on scan hops of the register file and +2.0 ps on
+                                     the tile feed's transport registers. The tile pins, memories
+                                     and crossings keep 21 ps or more (Run clean-2, section 4.2).
 dynamic IR drop and current density  not judged. Only the static drop is.
 antennas                             the kit has no antenna rules, so none are checked
 test patterns                        no ATPG has been run. The chains are checked by a shift
-                                     simulation alone.
+                                     simulation alone. The layout flow's chain report gives one
+                                     flop too many for chains 0, 4, ..., 60, and the lengths in
+                                     section 7 are those of the netlist.
 clock skew to the link layer         outside the block, taken from the link layer's share
 chip grid drop                       outside the block's 3%
 ==================================== ================================================================
