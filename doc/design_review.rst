@@ -137,5 +137,34 @@ S3   top testbench case pixrst                                passed (run top-s4
 S4   top testbench case edges                                 passed (run top-s4)
 ==== ======================================================== ===========================================
 
+3 Review of the Signed-off Implementation
+=========================================
+
+The implementation was reviewed once both levels had passed sign-off in
+separate runs. The findings are listed below with their fixes and the run
+that settles them. Section numbers refer to the HDR Moving-Pattern Renderer
+Specification.
+
+==== ================================================ ================================================ ==================
+ID   Finding                                          Fix                                              Settled by
+==== ================================================ ================================================ ==================
+T1   The stage table said that no register was        The table gives the fanout at synthesis and      stage table of run
+     cloned without the figures behind it, and its    after repair and the start slack of the table    clean-2, +23.5 ps
+     worst slack (14.4 ps) differed from sign-off's   registers and the twenty highest-fanout          against +24.4 ps
+     (+24.4 ps).                                      registers, with a written clone rule, and is
+                                                      timed on sign-off's parasitics (section 2.3).
+T2   The top's hold slack at FF is +1.3 ps, with no   The record lists the worst endpoint of each      run clean-2, hold
+     account of where it lies.                        boundary class. The margin lies on scan hops     +1.3 ps
+                                                      and transport registers inside the top.
+T3   The top floorplan check could not trace chain    The check walks through every cell with one      run clean-2, 72
+     28 on the repair DEF.                            signal input and one output. Repair had          chains traced
+                                                      upsized the chain's end inverter to CKINVDCx20.
+T4   Two check makefiles had names that did not say   Renamed after what they hold.                    commit 23dc23e
+     what they hold.
+T5   The top's own logic came out at 2.3 times its    The cells are counted by unit from the           run clean-2,
+     estimate, with no account by unit.               synthesized netlist, and the plan is corrected   39,797 cells
+                                                      to 39,800 (section 1).
+==== ================================================ ================================================ ==================
+
 A later change to the architecture is reviewed in the same way, and its
 findings are added here.
