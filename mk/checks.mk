@@ -160,7 +160,8 @@ CI_STEPS := function-render_tile function-render_top model-tests \
             views-placed-render_tile early-render_top \
             floorplan-check floorplan-check-bad reset-sim reset-sim-bad \
             check-floorplan-render_top-bad stage-table-bad measure-targets-bad \
-            unit-cells-bad latency-table-bad check-views-bad
+            unit-cells-bad latency-table-bad check-views-bad tile-power-check-bad \
+            tile-ir-sources-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -188,7 +189,9 @@ SIGNOFF_STEPS := reset-sim floorplan-check floorplan-check-bad \
                  check-floorplan-render_top check-floorplan-render_top-bad \
                  scan-sim-render_tile scan-sim-render_top stage-table measure-targets \
                  flat-timing tile-power-check latency-table latency-table-bad check-views-bad \
-                 unit-cells unit-cells-bad stage-table-bad check-views handoff
+                 unit-cells unit-cells-bad stage-table-bad scan-sim-render_tile-bad \
+                 scan-sim-render_top-bad flat-timing-bad tile-power-check-bad \
+                 tile-ir-sources-bad measure-targets-bad check-views handoff
 
 .PHONY: signoff signoff-render_tile signoff-render_top
 # SIGNOFF_FLAGS=--release applies the release bars.
