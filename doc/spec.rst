@@ -855,26 +855,26 @@ top cells by unit         ``unit-cells``                   top   a register or c
                                                                  or a netlist statement is not read
 ========================= ================================ ===== ============================================
 
-Their state at this revision is given below.
+Their state in run clean-2 is given below. Each check's bad case fails as it
+must. CI runs the bad cases that need no layout, and the scan shift and flat
+timing bad cases were run on the build of run clean-2 after it.
 
 ========================= ======================================================================
 Check                     State
 ========================= ======================================================================
-reset simulation          passes, and its bad case fails as it must
+reset simulation          passes
 scan shift simulation     passes on all 8 tile chains and all 72 top chains
-stage table               written from the routed tile of run tile-s2
-target measurements       19 of 19 pass on the routed tile of run tile-s2 and the routed top
-                          of run top-s4
-flat timing               passes on the parasitics of run top-s3 in both modes at both corners.
-                          The worst func setup is +19.0 ps at SS and the worst hold +1.3 ps at
-                          FF, both within the top.
-tile power                passes on run top-s4, 135.66 mW for the sixteen tiles against
-                          16 x 8.479 mW
-tile feed points          generated, and used by run tile-s2
-floorplan checks          pass on the placed tile of run tile-s2 and the routed top of run
-                          top-s4
-top cells by unit         written from the synthesized netlist of run top-s4, and its bad case
-                          fails as it must
+stage table               written from the routed tile, +23.5 ps on sign-off's parasitics
+                          against sign-off's +24.4 ps, no register calls for a clone
+target measurements       19 of 19 pass on the routed tile and top
+flat timing               passes in both modes at both corners. The worst func setup is +19.0
+                          ps at SS and the worst hold +1.3 ps at FF, both within the top.
+tile power                passes, 135.66 mW for the sixteen tiles against 16 x 8.479 mW
+tile feed points          generated, and used by the tile's sign-off IR run
+floorplan checks          pass on the placed tile and on the routed top, all 72 chains traced
+top cells by unit         written from the synthesized netlist, 39,797 cells
+latency table             24 cycles on all 16 lanes and 4 groups
+view checks               pass on both levels' views at three corners
 ========================= ======================================================================
 
 
@@ -911,20 +911,20 @@ views are estimates.
 11.2 Results
 ------------
 
-Both levels have passed sign-off. The tile gave SIGNOFF PASS in run
-tile-s2 with 27 checks passed, and the top gave SIGNOFF PASS in run top-s4
-with 29 checks passed and the tile of run tile-s2 as a hardened block. The
-project's checks pass (section 10.4), and the pending list is empty. The
-step of section 11.1 that has not been taken is one ``make signoff`` run
-that rebuilds both levels from a clean checkout. Both runs were made on
-builds brought up stage by stage from committed files.
+The design is signed off in run clean-2 (commit a74d5df): one ``make
+signoff`` from a fresh clone with an empty build folder rebuilt both levels
+to GDS and gave SIGNOFF PASS at both with the release bars, the tile with 28
+checks passed and the top with 30 and the tile as a hardened block, and
+every project check passed (section 10.4). The pending list is empty. The
+figures equal those of the runs that first passed (tile-s2 and top-s4),
+which were brought up stage by stage.
 
 The results are listed below. Figures of the top are the sign-off
 command's own, and the top's timing takes each tile through its Liberty
 view.
 
 ======================== ======================= ======================= ===============
-Figure                   render_tile (tile-s2)   render_top (top-s4)     Limit
+Figure                   render_tile (clean-2)   render_top (clean-2)    Limit
 ======================== ======================= ======================= ===============
 setup slack, SS          +24.4 ps                +18.9 ps                0 ps
 hold slack, worst corner +14.6 ps (FF)           +1.3 ps (FF)            0 ps
@@ -946,12 +946,17 @@ throughput                                       16.00 pixels a cycle    16
 ======================== ======================= ======================= ===============
 
 The port skew limit is 5% of the pixel period. The block holds 538,405
-cells in run top-s4, the tiles' included. The project's flat timing, which
+cells in run clean-2, the tiles' included. The project's flat timing, which
 links both levels with each tile's own extraction, gives +19.0 ps func setup
-at SS and +1.3 ps hold at FF on the parasitics of run top-s3, the layout
-that run top-s4 signed off. The two mutants that survive in run top-s4 lie
-inside the tile, in the compositor's rounding add and in an evaluator's sign
-test.
+at SS and +1.3 ps hold at FF on the parasitics of run clean-2.
+
+Two mutants survive at the top, both inside the tile, and neither can be
+caught by any test, because neither changes an output for any input. One
+holds bit 6 of a compositor product at 1 ahead of the rounding
+``(x + 128) >>> 8``, whose result depends on bit 7 and above alone. The
+other turns the evaluator's ``upper < 0`` into ``upper < 1``, which differs
+only where ``upper`` is zero. The distance is used for circles alone, where
+the lower value is the negated upper one, so both choices then give zero.
 
 Some figures rest on less than a full check. They are listed below.
 
@@ -959,13 +964,12 @@ Some figures rest on less than a full check. They are listed below.
 Item                Basis
 =================== ==================================================================
 RTL check           the tile rests 981 of 15,753 compare points (the compositor's
-                    restructured products) on 20,000 random cycles (run tile-s2), and
-                    the top rests 48 of 44,298 (the gamut matrix's results) on the same
-                    (run top-s4)
-DRC                 the deck ran on 36 of the tile's 104 windows (run tile-s2) and on
-                    436 of the top's 2,178 windows (run top-s4)
+                    restructured products) on 20,000 random cycles, and the top rests
+                    48 of 44,298 (the gamut matrix's results) on the same (run clean-2)
+DRC                 the deck ran on 36 of the tile's 104 windows and on 436 of the top's
+                    2,178 windows (run clean-2)
 SRAMs               typical-only views, so paths through them and their power are
-                    estimates. The worst setup path of run top-s4 starts at a curve
+                    estimates. The worst setup path of run clean-2 starts at a curve
                     store's read data.
 =================== ==================================================================
 
