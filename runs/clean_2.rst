@@ -66,6 +66,12 @@ synthesized cells        31,172     31,172     39,797     39,797
 mutants caught           100%       100%       93.3%      93.3%
 ======================== ========== ========== ========== ==========
 
+The bad cases of the scan shift simulation (both levels), the flat timing,
+the tile power check, the tile feed points and the target measurements were
+not yet steps of ``make signoff`` at a74d5df. They were run on the build of
+run clean-2 after it, and each failed as it must. They are steps of the
+target now.
+
 Since the figures lie within the record bar of runs/signoff.csv, the run was
 not made with --record.
 
