@@ -14,8 +14,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # The constraints source the sign-off command's SDC helper from here.
 SDC_HELPER_DIR ?= /opt/signoff
 
-# Four threads while the machine is shared, eight for a full run. The count is
-# part of every digest, because the placer's result depends on it.
+# Every recorded run used four threads. The count is part of every digest,
+# because the placer's result depends on it.
 THREADS      ?= 4
 
 # The run that a build belongs to, as the generated tables name it
