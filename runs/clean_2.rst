@@ -155,8 +155,12 @@ unit in the specification, and its planned size is corrected to 39,800.
   ``upper < 0`` chooses between two values that are both zero when
   ``upper`` is zero.
 - DRC ran on sampled windows (36 of 104 at the tile, 436 of 2,178 at the
-  top), and the RTL check rests 981 of 15,753 compare points of the tile and
-  48 of 44,298 of the top on 20,000 random cycles.
+  top). Further draws on the layouts of run clean-2, with sign-off's DRC
+  check alone and seeds 1 to 3 at the tile and 1 and 2 at the top, each
+  passed with no judged marker. Windows can repeat between draws, so the
+  share of the die that was checked is not known.
+- The RTL check rests 981 of 15,753 compare points of the tile and 48 of
+  44,298 of the top on 20,000 random cycles.
 - The SRAMs' views are typical only, so the top's worst setup path (a curve
   store's read data, +18.9 ps) and the SRAMs' share of power and IR drop are
   estimates.
