@@ -269,7 +269,8 @@ SRAM timing and power                the memories are abstract views with typica
                                      worst setup path of run clean-2 starts at a curve store's read
                                      data, and the top's IR drop counts the SRAMs' estimated power.
 DRC                                  the kit's flow deck only, on a sample of windows: 436 of 2,178
-                                     at the top and 36 of 104 at the tile (run clean-2). No class of
+                                     at the top and 36 of 104 at the tile (run clean-2). Four further
+                                     draws at the top and three at the tile passed too. No class of
                                      error beyond a stock block's was found.
 RTL check                            some compare points rest on 20,000 random cycles rather than a
                                      proof: 981 of 15,753 in the tile and 48 of 44,298 in the top

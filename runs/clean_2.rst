@@ -156,7 +156,7 @@ unit in the specification, and its planned size is corrected to 39,800.
   ``upper`` is zero.
 - DRC ran on sampled windows (36 of 104 at the tile, 436 of 2,178 at the
   top). Further draws on the layouts of run clean-2, with sign-off's DRC
-  check alone and seeds 1 to 3 at the tile and 1 and 2 at the top, each
+  check alone and seeds 1 to 3 at the tile and 1 to 4 at the top, each
   passed with no judged marker. Windows can repeat between draws, so the
   share of the die that was checked is not known.
 - The RTL check rests 981 of 15,753 compare points of the tile and 48 of
