@@ -168,3 +168,27 @@ T5   The top's own logic came out at 2.3 times its    The cells are counted by u
 
 A later change to the architecture is reviewed in the same way, and its
 findings are added here.
+
+4 Review of Release 1.1
+=======================
+
+Release 1.1 adds HOLD, bit 1 of each port's CONTROL register, which stops
+motion on a frame and resumes it later from the held positions (Interface
+Specification, sections 5.2, 6.1 and 8). The change was worked through the
+specification case by case: a ring write of CONTROL as a frame strobe is
+accepted, COMMIT and HOLD in one write, a held sweep whose c0 or c1 has
+saturated, a full load with HOLD at 1 followed by motion loads, and a held
+port while another port's full load uses the gamut unit. The failing case
+that the change could bring is listed below.
+
+==== ======== ============================================== ============================================ ==============================
+ID   Severity Failing case                                   Fix                                          Covered by
+==== ======== ============================================== ============================================ ==============================
+U1   medium   A box moves 2 pixels a frame and is held at    A load takes HOLD with COMMIT at its frame   Top testbench: hold case, run
+              x0 = 120 for ten frames. A loader that wrote   strobe. A held motion load runs as any       with the loads case
+              the held words but kept moving its working     motion load with every velocity taken as 0,  (``+test=loads,hold``).
+              copy would resume at 142 instead of 122. One   so its length, its words and the working
+              that skipped held loads would end them early,  positions are those of a load at zero
+              so a line strobe that a moving port loses      velocity (sections 6.1 and 8).
+              would start a line on a held port.
+==== ======== ============================================== ============================================ ==============================

@@ -319,7 +319,8 @@ listed below.
 Offset         Name         Access Fields
 ============== ============ ====== ==========================================
 0x00           CONTROL      RW     [0] COMMIT: write 1 to request a full load
-                                   at the next frame; reads 1 until taken
+                                   at the next frame; reads 1 until taken.
+                                   [1] HOLD: 1 stops motion (section 6.1)
 0x01           STATUS       RW1C   [0] LOAD_LATE, [1] STROBE_ERROR
 0x02           H_ACTIVE     RW     [10:0] groups of four pixels per line
 0x03           V_ACTIVE     RW     [12:0] active lines per frame
@@ -339,7 +340,12 @@ Offset         Name         Access Fields
 
 Here o is the object, 0 to ``OBJECTS - 1``; other offsets hold no register.
 Palette and object colours are linear BT.2020 light. Writing 0 to COMMIT has
-no effect. A STATUS bit that hardware sets in the cycle in which software
+no effect. Every write to CONTROL sets HOLD to bit 1 of its data, so one write
+can request a full load and set HOLD (0x3) or clear it (0x1), and a write of
+0x2 or 0x0 sets or clears HOLD and leaves COMMIT as it is. To change HOLD
+alone, software writes 0x2 or 0x0 and not a value read back, because a COMMIT
+read as 1 and written back requests a second full load if the first was taken
+in between. A STATUS bit that hardware sets in the cycle in which software
 clears it stays set.
 
 The object parameters mean, by kind:
@@ -364,7 +370,8 @@ Positions are signed, so an object can lie partly or wholly off the raster.
 Every accepted frame strobe starts a load of the port's four tiles. If COMMIT
 is set, the load is full: it takes the port's registers as they are, clears
 COMMIT and writes every table word. Otherwise it is a motion load: it moves
-each object by its velocity and writes each slot's P0 to P3.
+each object by its velocity and writes each slot's P0 to P3. A load takes
+COMMIT, HOLD and the velocities as they are at its frame strobe (section 8).
 
 Motion acts on the port's working positions, which a full load sets from
 OBJ_P0 to OBJ_P3. A motion load uses the slot order, kinds and circle values
@@ -382,8 +389,18 @@ none   no change
 
 An object that reaches the limit of its field stays there until software
 commits new positions. A moved box or circle position is written to the tile
-with bits [23:20] equal to the sign of bits [19:0]. The registers OBJ_P0 to OBJ_P3 are never changed by
-motion.
+with bits [23:20] equal to the sign of bits [19:0]. The registers OBJ_P0 to
+OBJ_P3 are never changed by motion.
+
+HOLD stops motion on a frame. A motion load that takes HOLD at 1 writes
+every slot's P0 to P3 exactly as a motion load with every velocity 0 would,
+so the working positions stay as they are. Its length and the words it
+writes are those of any motion load (section 6.5). When a later load takes
+HOLD at 0, motion resumes from the held positions with the velocities that
+OBJ_VELOCITY holds at that frame strobe. A full load does not depend on
+HOLD. With HOLD at 1 it still sets the working positions from OBJ_P0 to
+OBJ_P3, and the motion loads after it hold those positions. Each port's HOLD
+acts only on that port's loads.
 
 6.2 Slot order and circle values
 --------------------------------
@@ -480,8 +497,18 @@ one curve store                    segment is loaded from the word as it is
                                    at the loader's read
 ring access and a load of the      the access to that port's registers waits
 same port                          until the load ends
-ring write of COMMIT during a      takes effect at the next frame strobe
-load
+ring write of COMMIT or HOLD       takes effect at the next accepted frame
+during a load of the same port     strobe; the load keeps the COMMIT and HOLD
+                                   that it took
+ring write of CONTROL as a frame   counts for the load that the strobe starts
+strobe is accepted                 if it takes effect by the accepting edge,
+                                   and otherwise as in the row above; the
+                                   ring can't choose which, and every slot
+                                   of the load takes the same HOLD
+COMMIT and HOLD in one write       both take effect at one edge: the next
+                                   load is full whatever HOLD is, and the
+                                   motion loads after it take the HOLD
+                                   written
 ring write and motion              motion changes only working positions;
                                    the OBJ registers keep what software wrote
 line strobe during a load          starts no line; the line is lost but
@@ -517,12 +544,12 @@ logic is in reset:
 - the ring node answers every request to the registers with NOT_READY and
   touches no register.
 
-A pixel reset clears every register of section 5.2, the rasters, the loads,
-the stream buffer and the tiles' tables, and leaves the pattern memories and
-curve stores as they were. After a pixel reset the stream loader discards
-beats up to and including the next beat with ``load_axis_tlast``, because a
-packet may have been cut. Software that was sending no packet sends a
-one-beat packet with tlast to close it.
+A pixel reset clears every register of section 5.2 (HOLD among them), the
+rasters, the loads, the stream buffer and the tiles' tables, and leaves the
+pattern memories and curve stores as they were. After a pixel reset the stream
+loader discards beats up to and including the next beat with
+``load_axis_tlast``, because a packet may have been cut. Software that was
+sending no packet sends a one-beat packet with tlast to close it.
 
 ``pix_rst_n`` must stay low for at least 8 cycles of ``pix_clk``, with the
 clock running. The ring domain does not see the pixel reset, which can be
@@ -545,7 +572,8 @@ as the pixel domain sees it, and not by the pixel reset, so a pixel reset
 alone neither repeats nor loses a request. A request whose response has not
 been sent when the ring reset acts may or may not have been performed. In
 the ring cycles between the resets of the two halves, a response that the
-ring half sends carries NOT_READY.
+ring half sends carries NOT_READY. A ring reset alone leaves every register
+of section 5.2 as it is, so a held port stays held.
 
 ``ring_rst_n`` must stay low for at least 4 cycles of ``ring_clk``, with
 both clocks running.

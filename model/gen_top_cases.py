@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -11,8 +12,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import curves  # noqa: E402
-from render_model import GAMUT_MATRICES, PORTS, RING_OK, Renderer, box_coverage, \
-    pack_pixel, segment_word  # noqa: E402
+from render_model import GAMUT_MATRICES, KIND_BOX, KIND_SWEEP, PORTS, RING_OK, Renderer, \
+    box_coverage, pack_pixel, segment_word, tile_pixel  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -202,6 +203,7 @@ class Case:
 
     def ring_reset(self, cycles=4):
         self.emit("ringrst %d" % cycles)
+        self.model.ring_reset()
         self.time += 10 * cycles
         self.budget += 11 * cycles + 30
 
@@ -654,7 +656,7 @@ def case_ring():
                    REG_OBJECT + 0x15):
         case.write(address(3, offset), 0xFFFFFFFF)
         case.read(address(3, offset))
-    case.write(address(2, REG_CONTROL), 0xFFFFFFFE)
+    case.write(address(2, REG_CONTROL), 0xFFFFFFFC)
     case.read(address(2, REG_CONTROL))
     case.write(address(2, REG_STATUS), 0xFFFFFFFF)
     case.read(address(2, REG_STATUS))
@@ -1055,6 +1057,194 @@ def case_loads():
     return case
 
 
+HOLD_LEAD = 85           # cycles from a ring write to the frame strobe that it follows
+
+
+def window(model, port, h_active, v_active, tables=None):
+    """Pixels of the active window of PORT, from TABLES or the port's own."""
+    tables = tables or model.tables[port]
+    return [tile_pixel(tables, x, y, model.pattern_index(port, x, y))
+            for y in range(v_active) for x in range(4 * h_active)]
+
+
+def nudged(tables, slot, kind, axis):
+    """TABLES with one object moved by the least step of its motion."""
+    result = tables.copy()
+    params = result.slots[slot].params
+    if kind == KIND_SWEEP:
+        fields, step = (2, 3), 16
+    elif kind == KIND_BOX:
+        fields, step = ((0, 2), (1, 3))[axis], 1
+    else:
+        fields, step = ((0,), (1,))[axis], 1
+    for index in fields:
+        params[index] = (params[index] + step) & 0xFFFFFF
+    return result
+
+
+def hold_frame(case, ports, h_active, v_active, hblank, watch=None):
+    """A frame on PORTS in which HOLD shows on every port of WATCH.
+
+    Each watched port's pixels must differ from those that the other value
+    of HOLD would give, and from those of any object moved by one step of
+    motion. A full load is compared with a held motion load when HOLD is
+    set, and only by the step of motion when it is not.
+    """
+    watch = ports if watch is None else watch
+    others = {}
+    for port in watch:
+        control = case.model.register(port, REG_CONTROL)
+        if control == 1:
+            continue
+        other = copy.deepcopy(case.model)
+        other.registers[port][REG_CONTROL] = 2 if control & 1 else control ^ 2
+        other.frame_load(port)
+        others[port] = other
+    case.frame(ports, v_active, hblank, h_active)
+    for port in watch:
+        shown = window(case.model, port, h_active, v_active)
+        if port in others and shown == window(others[port], port, h_active, v_active):
+            raise AssertionError("%s: HOLD does not show on port %d at %d"
+                                 % (case.name, port, case.time))
+        tables = case.model.tables[port]
+        for slot, entry in enumerate(tables.slots):
+            axes = (0,) if entry.kind == KIND_SWEEP else (0, 1)
+            for axis in axes if entry.kind else ():
+                moved = window(case.model, port, h_active, v_active,
+                               nudged(tables, slot, entry.kind, axis))
+                if moved == shown:
+                    raise AssertionError("%s: port %d slot %d axis %d: a step of motion does"
+                                         " not show at %d" % (case.name, port, slot, axis,
+                                                              case.time))
+
+
+def hold_objects(port):
+    """Box, circle and sweep at odd sub-pixel positions, all moving."""
+    shift = 16 * 3 * port
+    return [box(16 * 6 + 5 + shift, 16 * 1 + 3, 16 * 15 + 11 + shift, 16 * 4 + 9,
+                (60000, 4000, 9000), 2 - port % 3, vx=21 - 4 * port, vy=5),
+            circle(16 * 30 + 7 - shift, 16 * 5 + 2, 16 * 2 + 9, (3000, 62000, 20000),
+                   (port + 1) % 3, vx=-19, vy=-3 + 2 * port),
+            sweep(4 * 2 ** 22 // 5, 3 * 2 ** 22 // 5, 256 * (20 + 4 * port) + 37,
+                  256 * (24 + 4 * port) + 101, (20000, 30000, 64000), 1, vx=11 - 3 * port)]
+
+
+def hold_velocity(case, port, number, vx, vy):
+    case.write(address(port, REG_OBJECT + 0x10 * number + 7),
+               ((vy & 0xFFFF) << 16) | (vx & 0xFFFF))
+
+
+def case_hold():
+    """CONTROL[1] HOLD: held and released motion, with COMMIT and resets."""
+    case = Case("hold", 5100, 13)
+    rng = case.random
+    h_active, v_active, hblank = 12, 8, 20
+    movers = (0, 1, 2)
+    control = [address(port, REG_CONTROL) for port in range(PORTS)]
+    case.start()
+
+    # Read back: HOLD is bit 1, every other bit but COMMIT reads 0
+    for data in (0xFFFFFFFE, 0xFFFFFFFF, 0xFFFFFFFC):
+        case.write(control[3], data)
+        case.read(control[3])
+
+    for port in movers:
+        case.load_pattern(port, random_pattern(rng, 8, 2))
+        case.load_curves(port, [[CURVE_SDR, CURVE_HLG, CURVE_PQ][port]])
+    for port in movers:
+        case.configure(port, h_active, v_active, palette_colors(2, 2 * port), hold_objects(port))
+    case.stream_join()
+
+    # Held frames on some ports while the others move
+    for _ in range(3):
+        hold_frame(case, movers, h_active, v_active, hblank)
+    case.write(control[0], 0x2)
+    case.read(control[0])
+    hold_frame(case, movers, h_active, v_active, hblank)
+    case.write(control[1], 0x2)
+    for _ in range(2):
+        hold_frame(case, movers, h_active, v_active, hblank)
+
+    # New velocities and positions while held: the positions stay until
+    # HOLD is cleared, and motion then goes on from them
+    hold_velocity(case, 0, 0, -23, -6)
+    hold_velocity(case, 0, 1, 17, 4)
+    case.write(address(0, REG_OBJECT + 3), 16 * 40)
+    hold_frame(case, movers, h_active, v_active, hblank)
+    case.write(control[0], 0x0)
+    case.read(control[0])
+    hold_frame(case, movers, h_active, v_active, hblank)
+    case.write(control[1], 0x0)
+    hold_frame(case, movers, h_active, v_active, hblank)
+
+    # COMMIT and HOLD in one write on port 0, COMMIT and then HOLD on
+    # port 1, HOLD and then COMMIT on port 2
+    case.write_object(0, 0, box(16 * 9 + 7, 16 * 2 + 13, 16 * 20 + 3, 16 * 6 + 1,
+                                (50000, 50000, 2000), 2, vx=13, vy=-4), words=range(3, 8))
+    case.write(control[0], 0x3)
+    case.write(control[1], 0x1)
+    case.write(control[1], 0x2)
+    case.write(control[2], 0x2)
+    case.write(control[2], 0x1)
+    for port in movers:
+        case.read(control[port])
+    hold_frame(case, movers, h_active, v_active, hblank)
+    for port in movers:
+        case.read(control[port])
+    for _ in range(2):
+        hold_frame(case, movers, h_active, v_active, hblank)
+    case.write(control[0], 0x1)
+    case.write(control[1], 0x0)
+    for _ in range(2):
+        hold_frame(case, movers, h_active, v_active, hblank)
+
+    # HOLD written after a frame strobe waits for the load, and the value
+    # at the strobe counts for it. Sent HOLD_LEAD cycles ahead of the
+    # strobe, right after a read, the write reaches the registers about 17
+    # cycles into the motion load of 34.
+    for data in (0x2, 0x0):
+        case.read(control[0])
+        case.write(control[0], data, flags=NONBLOCK, apply=False, limit=RING_LIMIT_LOAD)
+        case.wait(HOLD_LEAD)
+        hold_frame(case, movers, h_active, v_active, hblank, watch=(0,))
+        case.model.write(control[0], data)
+        case.ring_join()
+        case.read(control[0])
+        hold_frame(case, movers, h_active, v_active, hblank)
+
+    # The same during a full load, which the write reaches about 100 cycles
+    # into its 113
+    case.write(control[1], 0x1)
+    case.write(control[1], 0x2, flags=NONBLOCK, apply=False, limit=RING_LIMIT_LOAD)
+    hold_frame(case, movers, h_active, v_active, hblank)
+    case.model.write(control[1], 0x2)
+    case.ring_join()
+    hold_frame(case, movers, h_active, v_active, hblank)
+
+    # A ring reset keeps HOLD
+    case.ring_reset(4)
+    case.ring_join()
+    case.read(control[1])
+    case.read(control[2])
+    hold_frame(case, movers, h_active, v_active, hblank)
+    case.write(control[1], 0x0)
+    hold_frame(case, movers, h_active, v_active, hblank)
+
+    # A pixel reset clears it
+    case.write(control[0], 0x2)
+    case.write(control[2], 0x2)
+    hold_frame(case, movers, h_active, v_active, hblank)
+    case.pixel_reset(8)
+    case.flush()
+    case.stream_join()
+    for port in movers:
+        case.read(control[port])
+    case.configure(0, h_active, v_active, palette_colors(1, 5), hold_objects(0)[:1])
+    for _ in range(3):
+        hold_frame(case, (0,), h_active, v_active, hblank)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "collide": case_collide,
@@ -1068,6 +1258,7 @@ BUILDERS = {
     "raster": case_raster,
     "geometry": case_geometry,
     "loads": case_loads,
+    "hold": case_hold,
 }
 
 

@@ -346,6 +346,9 @@ REG_PALETTE = 0x10
 REG_OBJECT = 0x40
 REG_OBJECT_STRIDE = 0x10
 
+CONTROL_COMMIT = 0x1
+CONTROL_HOLD = 0x2
+
 STATUS_LOAD_LATE = 0x1
 STATUS_STROBE_ERROR = 0x2
 
@@ -359,7 +362,7 @@ OBJECT_MASKS = (0xFF03, 0xFFFFFFFF, 0xFFFF,
 
 def register_mask(offset):
     """Writable bits of a port register offset, or None for no register."""
-    fixed = {REG_CONTROL: 0x1, REG_STATUS: 0x3, REG_H_ACTIVE: 0x7FF,
+    fixed = {REG_CONTROL: 0x3, REG_STATUS: 0x3, REG_H_ACTIVE: 0x7FF,
              REG_V_ACTIVE: 0x1FFF, REG_GAMUT: 0x3, REG_CURVE: 0x7}
     if offset in fixed:
         return fixed[offset]
@@ -405,7 +408,8 @@ class Renderer:
     Frames: frame_load(port) for every accepted frame strobe.
     Pixels: pattern_index(port, x, y) and pixel(port, x, y).
     Resets: pixel_reset(), or enter_pixel_reset() and leave_pixel_reset()
-    around requests that arrive while the pixel logic is in reset.
+    around requests that arrive while the pixel logic is in reset, and
+    ring_reset().
     """
 
     def __init__(self):
@@ -426,6 +430,14 @@ class Renderer:
                         for _ in range(PORTS)]
         self.stream_discard = True
         self.stream_beat_number = 0
+
+    def ring_reset(self):
+        """Effect of a ring reset alone (section 9.2): nothing of the model.
+
+        Registers, HOLD included, tables, working positions and memories
+        all keep their values. Only an access in flight is uncertain, which
+        the caller settles.
+        """
 
     def enter_pixel_reset(self):
         self.in_pixel_reset = True
@@ -450,7 +462,7 @@ class Renderer:
         return port, offset, mask
 
     def register(self, port, offset):
-        """Stored value of a register (CONTROL reads COMMIT)."""
+        """Stored value of a register (CONTROL reads HOLD and COMMIT)."""
         return self.registers[port].get(offset, 0)
 
     def write(self, addr, data, status_set=0):
@@ -468,8 +480,8 @@ class Renderer:
         data &= 0xFFFFFFFF
         values = self.registers[port]
         if offset == REG_CONTROL:
-            if data & 0x1:
-                values[REG_CONTROL] = 1
+            commit = (values.get(REG_CONTROL, 0) | data) & CONTROL_COMMIT
+            values[REG_CONTROL] = commit | (data & CONTROL_HOLD)
         elif offset == REG_STATUS:
             old = values.get(REG_STATUS, 0)
             values[REG_STATUS] = (old & ~data & mask) | (status_set & mask)
@@ -535,19 +547,20 @@ class Renderer:
 
         A motion load moves each slot by the kind and slot order that the
         last full load took and by the velocity that OBJ_VELOCITY holds at
-        the frame strobe.
+        the frame strobe, or by none while HOLD is set at the strobe.
         """
         if self.in_pixel_reset:
             raise RuntimeError("frame load while the pixel logic is in reset")
-        if self.register(port, REG_CONTROL) & 0x1:
+        control = self.register(port, REG_CONTROL)
+        if control & CONTROL_COMMIT:
             words = self._full_load(port)
         else:
-            words = self._motion_load(port)
+            words = self._motion_load(port, bool(control & CONTROL_HOLD))
         return self.tables[port].copy(), words
 
     def _full_load(self, port):
         values = self.registers[port]
-        values[REG_CONTROL] = 0
+        values[REG_CONTROL] = values.get(REG_CONTROL, 0) & ~CONTROL_COMMIT
         gamut = values.get(REG_GAMUT, 0)
         tables = self.tables[port]
 
@@ -590,13 +603,15 @@ class Renderer:
                                                       number)
         return tables.words()
 
-    def _motion_load(self, port):
+    def _motion_load(self, port, held=False):
         tables = self.tables[port]
         words = []
         values = self.registers[port]
         for slot_number, state in enumerate(self.working[port]):
             params = state.params
             velocity = values.get(object_register(state.number, 7), 0)
+            if held:
+                velocity = 0
             velocity_x = signed(velocity, 16)
             velocity_y = signed(velocity >> 16, 16)
             if state.kind in (KIND_BOX, KIND_CIRCLE):

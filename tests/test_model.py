@@ -300,3 +300,198 @@ def test_gamut():
     assert gamut_convert(grey, 0) == (32766, 32766, 32768)
     assert gamut_convert(grey, 3) == grey
     assert gamut_convert((65535, 0, 0), 0) == (65535, 0, 0)
+
+
+# ============================================================================
+# CONTROL[1] HOLD
+# ============================================================================
+
+def moving_port(top, port):
+    """Box, circle and sweep on PORT with velocities, committed."""
+    base = port << 8
+    top.stream_packet(0x4 | port, [0])
+    top.stream_packet(0x4 | port, [(j + 1) << 32 | j for j in range(16)])
+    top.write(base + 0x040, (2 << 8) | 1)
+    top.write(base + 0x043, 0xF00000 | 100)
+    top.write(base + 0x044, 50)
+    top.write(base + 0x045, 300)
+    top.write(base + 0x046, 90)
+    top.write(base + 0x047, (word24(-3) & 0xFFFF) << 16 | 7)
+    top.write(base + 0x050, (3 << 8) | 2)
+    top.write(base + 0x053, 400)
+    top.write(base + 0x054, 60)
+    top.write(base + 0x055, 40)
+    top.write(base + 0x057, 5 << 16 | (word24(-9) & 0xFFFF))
+    top.write(base + 0x060, 3)
+    top.write(base + 0x061, 0x10001000)
+    top.write(base + 0x063, 1 << 21)
+    top.write(base + 0x064, 1 << 20)
+    top.write(base + 0x065, 256 * 10)
+    top.write(base + 0x066, 256 * 14)
+    top.write(base + 0x067, 11)
+    top.write(base + 0x000, 1)
+
+
+def slot_params(tables):
+    return [list(slot.params) for slot in tables.slots]
+
+
+def test_hold_register():
+    top = Renderer()
+    assert top.read(0x000) == (0, RING_OK)
+    steps = [(0x2, 0x2), (0x3, 0x3), (0x2, 0x3), (0x0, 0x1), (0x2, 0x3),
+             (0x1, 0x1), (0xFFFFFFFC, 0x1), (0xFFFFFFFE, 0x3)]
+    for data, value in steps:
+        assert top.write(0x000, data) == RING_OK
+        assert top.read(0x000) == (value, RING_OK)
+
+    # a write of 0x2 with no load pending sets HOLD alone
+    top.write(0x100, 0x2)
+    assert top.read(0x100) == (0x2, RING_OK)
+    assert top.read(0x200) == (0x0, RING_OK)
+
+
+def test_hold_motion():
+    top = Renderer()
+    moving_port(top, 0)
+    full, _ = top.frame_load(0)
+
+    # slots by priority: sweep, box, circle
+    assert [slot.kind for slot in full.slots[-3:]] == [3, 1, 2]
+    moved, words = top.frame_load(0)
+    box = slot_params(moved)[-2]
+    assert box == [107, word24(47), 307, 87]
+
+    # held loads write the same words as loads with every velocity 0
+    top.write(0x000, 0x2)
+    for _ in range(3):
+        held, held_words = top.frame_load(0)
+        assert slot_params(held) == slot_params(moved)
+        assert [addr for addr, _ in held_words] == [addr for addr, _ in words]
+    top.write(0x000, 0x0)
+    for offset in (0x047, 0x057, 0x067):
+        top.write(offset, 0)
+    assert top.frame_load(0)[1] == held_words
+
+    # released, motion resumes from the held positions with new velocities
+    top.write(0x047, 1 << 16 | 2)
+    top.write(0x057, 5 << 16 | (word24(-9) & 0xFFFF))
+    resumed, _ = top.frame_load(0)
+    box, circle = slot_params(resumed)[-2:]
+    assert box == [109, word24(48), 309, 88]
+    assert circle[:2] == [400 - 18, 60 + 10]
+
+
+def test_hold_sign_bits():
+    # a held box position is written with bits [23:20] as the sign of [19:0]
+    top = Renderer()
+    moving_port(top, 0)
+    full, _ = top.frame_load(0)
+    assert slot_params(full)[-2][0] == 0xF00000 | 100
+    top.write(0x000, 0x2)
+    held, _ = top.frame_load(0)
+    assert slot_params(held)[-2][0] == 100
+    top.write(0x043, word24(-20))
+    top.write(0x000, 0x3)
+    top.frame_load(0)
+    held, _ = top.frame_load(0)
+    assert slot_params(held)[-2][0] == word24(-20)
+
+
+def test_hold_full_load():
+    top = Renderer()
+    moving_port(top, 0)
+    top.frame_load(0)
+    top.frame_load(0)
+
+    # COMMIT and HOLD in one write: the load takes OBJ_P0 to OBJ_P3 and
+    # clears COMMIT alone, and the motion loads after it hold
+    top.write(0x043, 200)
+    top.write(0x000, 0x3)
+    full, words = top.frame_load(0)
+    assert len(words) == 64 + 8 * OBJECTS
+    assert top.read(0x000) == (0x2, RING_OK)
+    assert slot_params(full)[-2] == [200, 50, 300, 90]
+    for _ in range(2):
+        held, _ = top.frame_load(0)
+        assert slot_params(held)[-2] == [200, 50, 300, 90]
+
+    # COMMIT alone clears HOLD
+    top.write(0x000, 0x1)
+    top.frame_load(0)
+    assert top.read(0x000) == (0x0, RING_OK)
+    moved, _ = top.frame_load(0)
+    assert slot_params(moved)[-2] == [207, word24(47), 307, 87]
+
+    # HOLD and then COMMIT in separate writes: COMMIT stays, HOLD is cleared
+    top.write(0x000, 0x2)
+    top.write(0x000, 0x1)
+    top.frame_load(0)
+    moved, _ = top.frame_load(0)
+    assert slot_params(moved)[-2] == [207, word24(47), 307, 87]
+
+    # COMMIT and then HOLD: a write of 0x2 leaves COMMIT set
+    top.write(0x000, 0x1)
+    top.write(0x000, 0x2)
+    assert top.read(0x000) == (0x3, RING_OK)
+    top.frame_load(0)
+    held, _ = top.frame_load(0)
+    assert slot_params(held)[-2] == [200, 50, 300, 90]
+
+
+def test_hold_sampled_at_strobe():
+    top = Renderer()
+    moving_port(top, 0)
+    top.frame_load(0)
+    before, _ = top.frame_load(0)
+
+    # the value at the frame strobe counts; a later write counts from the
+    # next strobe
+    moved, _ = top.frame_load(0)
+    top.write(0x000, 0x2)
+    assert slot_params(moved) != slot_params(before)
+    held, _ = top.frame_load(0)
+    assert slot_params(held) == slot_params(moved)
+    top.write(0x000, 0x0)
+    assert slot_params(top.tables[0]) == slot_params(held)
+
+
+def test_hold_ports():
+    top = Renderer()
+    for port in range(2):
+        moving_port(top, port)
+        top.frame_load(port)
+    top.write(0x000, 0x2)
+    for port in range(2):
+        top.frame_load(port)
+    start = [slot_params(top.tables[port]) for port in range(2)]
+    for _ in range(2):
+        top.frame_load(0)
+        top.frame_load(1)
+    assert slot_params(top.tables[0]) == start[0]
+    assert slot_params(top.tables[1]) != start[1]
+    assert top.read(0x100) == (0x0, RING_OK)
+
+
+def test_hold_resets():
+    top = Renderer()
+    moving_port(top, 0)
+    top.frame_load(0)
+    top.write(0x000, 0x2)
+    held, _ = top.frame_load(0)
+
+    # a ring reset keeps HOLD and the positions
+    top.ring_reset()
+    assert top.read(0x000) == (0x2, RING_OK)
+    assert slot_params(top.frame_load(0)[0]) == slot_params(held)
+
+    # a pixel reset clears HOLD with every other register
+    top.enter_pixel_reset()
+    assert top.write(0x000, 0x2) == RING_NOT_READY
+    top.leave_pixel_reset()
+    assert top.read(0x000) == (0x0, RING_OK)
+    moving_port(top, 0)
+    assert top.read(0x000) == (0x1, RING_OK)
+    full, _ = top.frame_load(0)
+    moved, _ = top.frame_load(0)
+    assert slot_params(moved) != slot_params(full)
