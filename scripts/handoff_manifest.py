@@ -100,7 +100,12 @@ def main():
     lines += [rule, "",
               "In the top's Liberty views the memory arcs come from the kit's typical-only",
               "memory models at every corner, so the top's slow and fast views are exact for",
-              "the standard cells and the tiles only.", ""]
+              "the standard cells and the tiles only.", "",
+              "Every GDS is written with zero dates in its library and structure records, so",
+              "a rebuild of the same commit at the same thread count gives the same digest.",
+              "The GDS, LEF, Liberty, netlist, SPEF and SDC views of both levels and the pin",
+              "order are expected to repeat byte for byte. The stage and latency tables and",
+              "this manifest name their run and differ from one run to the next.", ""]
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))

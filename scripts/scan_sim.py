@@ -5,8 +5,13 @@
 
 import argparse
 import json
+import os
 import re
 import sys
+from collections import defaultdict
+
+from check_floorplan import repeaters
+from stage_table import OUTPUT_PINS, read_netlist
 
 # Cycles past the longest chain, so that every chain shows this many bits
 MARGIN = 256
@@ -62,14 +67,16 @@ def tile_lengths(path):
 
 
 # Top chains through a tile pass both of its chains, then the top flops.
+# Every chain whose stated length differs from that sum is listed.
 def top_lengths(path, tiles):
-    lengths, notes = {}, []
+    lengths, faults = {}, []
     for chain, entry in read_report(path).items():
         fields = entry["fields"]
         own = len(entry["members"])
         if "top" in fields and int(fields["top"]) != own:
             fail(f"{path}: chain {chain} states {fields['top']} top flops and lists {own}")
         length = own
+        parts = f"{own} top flops"
         if "tile" in fields:
             if "chains" not in fields:
                 fail(f"{path}: chain {chain} names a tile but not its chains")
@@ -77,18 +84,22 @@ def top_lengths(path, tiles):
             if low not in tiles or high not in tiles:
                 fail(f"{path}: chain {chain} passes tile chains {low} and {high}, which the tile lacks")
             length += tiles[low] + tiles[high]
+            parts = f"tile chains {low} ({tiles[low]}) and {high} ({tiles[high]}) and {parts}"
         stated = int(fields["length"])
         if stated != length:
-            notes.append(f"chain {chain}: the report states length {stated}, the flops add up to {length}")
+            faults.append(f"chain {chain}: the report states length {stated}, {parts} add up to {length}")
         lengths[chain] = length
-    return lengths, notes
+    return lengths, faults
 
 
 def expect(args):
     tiles = tile_lengths(args.tile)
-    notes = []
     if args.top:
-        lengths, notes = top_lengths(args.top, tiles)
+        lengths, faults = top_lengths(args.top, tiles)
+        for fault in faults:
+            print(f"FAIL {fault}")
+        if faults:
+            fail(f"{args.top}: {len(faults)} of {len(lengths)} chains state a length other than their flops")
         clocks = {chain: entry["fields"]["clock"] for chain, entry in read_report(args.top).items()}
     else:
         lengths = tiles
@@ -97,16 +108,110 @@ def expect(args):
         fail(f"chains are not numbered 0 to {len(lengths) - 1}")
     table = {"chains": [{"chain": chain, "clock": clocks[chain], "length": lengths[chain]}
                         for chain in sorted(lengths)],
-             "cycles": max(lengths.values()) + MARGIN,
-             "notes": notes}
+             "cycles": max(lengths.values()) + MARGIN}
     with open(args.out, "w") as out:
         json.dump(table, out, indent=1)
     with open(args.cycles, "w") as out:
         out.write(f"{table['cycles']}\n")
-    for note in notes:
-        print(f"scan_sim: note: {note}")
     print(f"scan_sim: {len(lengths)} chains, longest {max(lengths.values())}, "
           f"{table['cycles']} shift cycles")
+
+
+# ============================================================================
+# Netlist chains
+# ============================================================================
+
+def scan_width(text, path, port):
+    match = re.search(rf"^\s*(?:input|output)\s+\[(\d+):0\]\s+{port}\s*;", text, re.M)
+    if not match:
+        fail(f"{path}: no port {port}")
+    return int(match.group(1)) + 1
+
+
+# Each chain from scan_in[k] through the flops' SI and QN to scan_out[k]. The
+# buffers and inverters between two links (port buffers, hold repair and the
+# chain's end cell) are passed. A flop's output also feeds its logic, so a
+# link on the net itself comes first, and two links at one depth are a fault.
+def trace_netlist(path):
+    if not os.path.isfile(path):
+        fail(f"cannot read {path}")
+    instances, _ = read_netlist(path)
+    with open(path) as handle:
+        text = handle.read()
+    chains = scan_width(text, path, "scan_in")
+    if scan_width(text, path, "scan_out") != chains:
+        fail(f"{path}: scan_in and scan_out differ in width")
+
+    pins = defaultdict(dict)
+    loads = defaultdict(list)
+    for name, (master, connections) in instances.items():
+        for pin, net in connections.items():
+            output = pin in OUTPUT_PINS
+            pins[master][pin] = {"direction": "OUTPUT" if output else "INPUT", "use": "SIGNAL"}
+            if net and not output:
+                loads[net].append((name, pin))
+    through = repeaters(pins)
+
+    def next_link(net):
+        frontier, visited = [net], {net}
+        while frontier:
+            links = [name for current in frontier for name, pin in loads[current] if pin == "SI"]
+            ports = [current for current in frontier if re.fullmatch(r"scan_out\[\d+\]", current)]
+            if len(links) + len(ports) > 1:
+                return "branch", f"reaches {', '.join(ports + links)}"
+            if ports:
+                return "port", ports[0]
+            if links:
+                return "flop", links[0]
+            following = []
+            for current in frontier:
+                for name, pin in loads[current]:
+                    master, connections = instances[name]
+                    if master in through and pin == through[master][0]:
+                        after = connections.get(through[master][1])
+                        if after and after not in visited:
+                            visited.add(after)
+                            following.append(after)
+            frontier = following
+        return "lost", "reaches no scan input or scan_out port"
+
+    lengths, faults = {}, []
+    for chain in range(chains):
+        net, flops, last = f"scan_in[{chain}]", [], f"port scan_in[{chain}]"
+        while True:
+            kind, found = next_link(net)
+            if kind == "port" and found == f"scan_out[{chain}]":
+                lengths[chain] = len(flops)
+                break
+            if kind == "port":
+                faults.append(f"chain {chain} ends at {found} after {last}")
+            elif kind == "flop" and found in flops:
+                faults.append(f"chain {chain} loops back to {found} after {last}")
+            elif kind == "flop":
+                flops.append(found)
+                last = f"flop {found}"
+                net = instances[found][1].get("QN")
+                if net:
+                    continue
+                faults.append(f"chain {chain} stops at {last}, which drives no QN net")
+            else:
+                faults.append(f"chain {chain} {found} after {last} (net {net})")
+            break
+    return lengths, faults
+
+
+def netlist_lengths(args):
+    found, faults = trace_netlist(args.netlist)
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        fail(f"{args.netlist}: {len(faults)} of {len(found) + len(faults)} chains not traced")
+    with open(args.out, "w") as out:
+        out.write(f"# Generated by scripts/scan_sim.py lengths from {args.netlist}; do not edit.\n")
+        for chain, length in sorted(found.items()):
+            out.write(f"chain {chain} length {length}\n")
+    print(f"scan_sim: {len(found)} chains traced in {args.netlist}, "
+          f"{min(found.values())} to {max(found.values())} flops")
 
 
 # ============================================================================
@@ -224,6 +329,11 @@ def main():
     command.add_argument("--out", required=True)
     command.add_argument("--cycles", required=True, help="file for the shift cycle count")
     command.set_defaults(run=expect)
+
+    command = commands.add_parser("lengths", help="chain lengths traced in a tile netlist")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=netlist_lengths)
 
     command = commands.add_parser("check", help="compare the shift log with the lengths")
     command.add_argument("--expect", required=True)

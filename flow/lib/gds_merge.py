@@ -46,5 +46,9 @@ if empty:
 for name in kept:
     layout.cell(name).ghost_cell = False
 
-layout.write(out)
+# Every structure, those taken from a macro's GDS included, gets zero dates
+# in place of the write time, so that the same DEF gives the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("GDS_MERGE: %d cells, top %s, empty %s" % (layout.cells(), top.name, " ".join(sorted(kept)) or "none"))
