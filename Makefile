@@ -21,6 +21,13 @@ THREADS      ?= 4
 # The run that a build belongs to, as the generated tables name it
 RUN          ?= a local build
 
+# Release 1.1's top is the routed 1.0 top after the ECO stage (mk/eco.mk).
+# The checks and the hand-off read each level from its release folder.
+ECO_DIR               := $(BUILD)/render_top/eco
+ECO_SYNTH             := $(BUILD)/synth/render_top_eco
+LEVEL_DIR_render_tile := $(BUILD)/render_tile
+LEVEL_DIR_render_top  := $(ECO_DIR)
+
 .PHONY: all tile top FORCE
 all: tile
 
@@ -211,18 +218,18 @@ $(BUILD)/$(1)/views/$(1).sdc: $$($(1)_SDC)
 views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib .gds .v .spef .sdc)
 
 # One repair round on the routed level, timed with the sign-off command's
-# extracted parasitics
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/final.odb flow/$(1)/eco.tcl flow/lib/common.tcl flow/$(1)/setup.tcl \
+# extracted parasitics, for a level that has one (flow/LEVEL/eco_repair.tcl)
+$(BUILD)/$(1)/eco_repair.odb: $(BUILD)/$(1)/final.odb flow/$(1)/eco_repair.tcl flow/lib/common.tcl flow/$(1)/setup.tcl \
     $$(wildcard flow/$(1)/margins.tcl) $$($(1)_SDC)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	@echo "$(1): eco"
-	@$$(call flow_env,$(1)) FLOW_STAGE=eco FLOW_INPUT=$(BUILD)/$(1)/final.odb \
+	@echo "$(1): repair round"
+	@$$(call flow_env,$(1)) FLOW_STAGE=eco_repair FLOW_INPUT=$(BUILD)/$(1)/final.odb \
 	FLOW_PARASITICS=$(BUILD)/signoff/$(1)/parasitics \
-	$$(call pnr_cmd,flow/$(1)/eco.tcl,$(BUILD)/$(1)/logs/eco.log) > /dev/null \
-	|| { tail -30 $(BUILD)/$(1)/logs/eco.log; exit 1; }
+	$$(call pnr_cmd,flow/$(1)/eco_repair.tcl,$(BUILD)/$(1)/logs/eco_repair.log) > /dev/null \
+	|| { tail -30 $(BUILD)/$(1)/logs/eco_repair.log; exit 1; }
 
-.PHONY: eco-$(1)
-eco-$(1): $(BUILD)/$(1)/eco.odb
+.PHONY: eco-repair-$(1)
+eco-repair-$(1): $(BUILD)/$(1)/eco_repair.odb
 
 .PHONY: clean-$(1)
 clean-$(1):
@@ -246,6 +253,9 @@ include mk/checks.mk
 # The project's own checks of scan, stages, targets, flat timing and power
 include mk/routed_checks.mk
 include mk/hierarchy_checks.mk
+
+# Release 1.1: the functional change on the routed 1.0 top
+include mk/eco.mk
 
 # Hand-off views, view checks and the latency table
 include mk/handoff.mk

@@ -25,7 +25,7 @@ $(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb flow/lib/views.tcl $$
 	|| { tail -20 $(BUILD)/$(1)/logs/views_sdc_$(2).log; exit 1; }
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,render_tile,$(mode))))
 
 # =============================================================================
 # View checks
@@ -34,13 +34,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # Every Liberty view must carry the LEF's pins, and clock to output must
 # rise from the fast to the typical to the slow corner.
 .PHONY: check-views check-views-bad
-check-views: views-render_tile views-render_top
-	@for level in $(HANDOFF_LEVELS); do \
-	  views=$(BUILD)/$$level/views; \
-	  $(PYTHON) scripts/check_views.py --level $$level --lef $$views/$$level.lef \
-	    --fast $$views/$${level}_fast.lib --typical $$views/$${level}_typical.lib \
-	    --slow $$views/$${level}_slow.lib || exit 1; \
-	done
+check-views: views-render_tile eco-views
+	@$(foreach level,$(HANDOFF_LEVELS),\
+	  $(PYTHON) scripts/check_views.py --level $(level) --lef $(LEVEL_DIR_$(level))/views/$(level).lef \
+	    --fast $(LEVEL_DIR_$(level))/views/$(level)_fast.lib --typical $(LEVEL_DIR_$(level))/views/$(level)_typical.lib \
+	    --slow $(LEVEL_DIR_$(level))/views/$(level)_slow.lib || exit 1;)
 
 VIEWS_BAD := tests/cases/views_bad
 
@@ -82,7 +80,7 @@ latency-table-bad:
 
 # Both levels' views from the current build, the pin order, the stage and
 # latency tables, and a manifest that ties each GDS to its sign-off run.
-HANDOFF_VIEWS = $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib .gds .v .spef .sdc \
+HANDOFF_VIEWS = $(addprefix $(LEVEL_DIR_$(1))/views/$(1),.lef _slow.lib _typical.lib _fast.lib .gds .v .spef .sdc \
                   $(addprefix _,$(addsuffix .sdc,$(HANDOFF_MODES))))
 
 .PHONY: handoff

@@ -15,8 +15,8 @@ FLAT_MODES   := func shift
 FLAT_BAD     := tests/cases/flat_timing_bad
 
 flat_signoff = $(wildcard $(BUILD)/signoff/render_top/parasitics/SS.spef)
-flat_netlist = $(if $(flat_signoff),$(BUILD)/signoff/$(1)/layout/final.v,$(BUILD)/$(1)/final.v)
-flat_spef    = $(if $(flat_signoff),$(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef,$(BUILD)/$(1)/final.spef)
+flat_netlist = $(if $(flat_signoff),$(BUILD)/signoff/$(1)/layout/final.v,$(LEVEL_DIR_$(1))/final.v)
+flat_spef    = $(if $(flat_signoff),$(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef,$(LEVEL_DIR_$(1))/final.spef)
 
 FLAT_LIBS_slow = $(LIBS_SLOW) $(SRAM_LIBS)
 FLAT_LIBS_fast = $(LIBS_FAST) $(SRAM_LIBS)

@@ -19,9 +19,9 @@ MEASURE     := $(CHECKS)/measure_targets
 SCAN_BENCH        := $(HERE)/tb/scan_shift_tb.sv
 SCAN_MEMORIES     := $(HERE)/tb/models/fakeram_256x64.sv $(HERE)/tb/models/fakeram7_256x32.sv
 TILE_NETLIST      := $(HERE)/$(BUILD)/render_tile/final.v
-TOP_NETLIST       := $(HERE)/$(BUILD)/render_top/final.v
+TOP_NETLIST       := $(HERE)/$(ECO_DIR)/final.v
 TILE_CHAINS       := $(BUILD)/render_tile/scan_chains.txt
-TOP_CHAINS        := $(BUILD)/render_top/scan_chains.txt
+TOP_CHAINS        := $(ECO_DIR)/scan_chains.txt
 
 scan_netlists_render_tile = $(1)
 scan_netlists_render_top  = $(TILE_NETLIST) $(1)
@@ -67,6 +67,24 @@ scan-sim-render_tile-bad scan-sim-render_top-bad: scan-sim-%-bad:
 	  && grep -q "^FAIL  chain *$$chain .*inverted after" $(SCAN_SIM)/$*-bad/verdict.log \
 	  || { echo "scan-sim-$*-bad: not one chain short and inverted"; exit 1; }
 	@echo "scan-sim-$*-bad: the bad case fails as expected"
+
+# The bad report is chains 0 and 1 of release 1.0's top report, which takes
+# the tile's chain 0 at 655 flops. Read with the build's tile report, chain 0
+# alone must fail on its stated length.
+SCAN_REPORT_BAD := tests/cases/scan_report_bad
+
+.PHONY: scan-report-bad
+scan-report-bad:
+	@mkdir -p $(SCAN_SIM)/report-bad
+	@if $(PYTHON) scripts/scan_sim.py expect --tile $(TILE_CHAINS) --top $(SCAN_REPORT_BAD)/scan_chains.txt \
+	  --out $(SCAN_SIM)/report-bad/chains.json --cycles $(SCAN_SIM)/report-bad/cycles.args \
+	  > $(SCAN_SIM)/report-bad/expect.log 2>&1; then \
+	  cat $(SCAN_SIM)/report-bad/expect.log; echo "scan-report-bad: the bad case passed"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(SCAN_SIM)/report-bad/expect.log)" = 1 \
+	  && grep -q "^FAIL chain 0: the report states length 1377," $(SCAN_SIM)/report-bad/expect.log \
+	  || { cat $(SCAN_SIM)/report-bad/expect.log; echo "scan-report-bad: not chain 0 alone on its length"; exit 1; }
+	@grep '^FAIL' $(SCAN_SIM)/report-bad/expect.log
+	@echo "scan-report-bad: the bad case fails as expected"
 
 # =============================================================================
 # Stage table
@@ -146,8 +164,8 @@ MEASURE_LEVELS  := render_tile render_top
 # $(1) level, $(2) corner. A run that fails leaves no figures, so the table
 # then shows the level's figures as unread.
 define measure_run
-	@$(call flow_env,$(1)) MEASURE_CORNER=$(2) FLOW_INPUT=$(BUILD)/$(1)/final.odb \
-	MEASURE_SPEF=$(BUILD)/$(1)/final.spef MEASURE_FIGURES=$(MEASURE)/$(1).$(2) \
+	@$(call flow_env,$(1)) MEASURE_CORNER=$(2) FLOW_INPUT=$(LEVEL_DIR_$(1))/final.odb \
+	MEASURE_SPEF=$(LEVEL_DIR_$(1))/final.spef MEASURE_FIGURES=$(MEASURE)/$(1).$(2) \
 	$(call pnr_cmd,scripts/measure_targets.tcl,$(MEASURE)/$(1).$(2).log) > /dev/null \
 	  || { tail -20 $(MEASURE)/$(1).$(2).log; rm -f $(MEASURE)/$(1).$(2); }
 
@@ -160,7 +178,7 @@ measure-targets:
 	$(foreach level,$(MEASURE_LEVELS),$(foreach corner,$(MEASURE_CORNERS),$(call measure_run,$(level),$(corner))))
 	@$(PYTHON) scripts/measure_targets.py --tile $(MEASURE)/render_tile.slow $(MEASURE)/render_tile.fast \
 	  --top $(MEASURE)/render_top.slow $(MEASURE)/render_top.fast \
-	  --tile-netlist $(BUILD)/render_tile/final.v --top-netlist $(BUILD)/render_top/final.v \
+	  --tile-netlist $(BUILD)/render_tile/final.v --top-netlist $(ECO_DIR)/final.v \
 	  --latency-log '$(LATENCY_LOG)' --package rtl/render_pkg.sv
 
 # Every group of targets must fail in the bad case, and the missing fast
@@ -188,8 +206,8 @@ measure-targets-bad:
 UNIT_CELLS          := $(CHECKS)/unit_cells
 UNIT_CELLS_BAD      := tests/cases/unit_cells_bad
 UNIT_CELLS_RUN      ?= $(RUN)
-UNIT_CELLS_NETLIST  ?= $(BUILD)/synth/render_top/render_top.v
-UNIT_CELLS_RECORD   ?= $(BUILD)/synth/render_top/render_top.registers.tsv
+UNIT_CELLS_NETLIST  ?= $(ECO_SYNTH)/render_top.v
+UNIT_CELLS_RECORD   ?= $(ECO_SYNTH)/render_top.registers.tsv
 
 .PHONY: unit-cells unit-cells-bad
 unit-cells:

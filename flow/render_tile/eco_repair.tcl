@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : repair round on the routed render_tile
+# eco_repair.tcl : repair round on the routed render_tile
 # =============================================================================
 
 # make passes the routed database as FLOW_INPUT and the folder of the sign-off
