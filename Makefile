@@ -21,12 +21,14 @@ THREADS      ?= 4
 # The run that a build belongs to, as the generated tables name it
 RUN          ?= a local build
 
-# Release 1.1's top is the routed 1.0 top after the ECO stage (mk/eco.mk).
+# Release 1.1's top is the routed 1.0 top after the ECO stage and its
+# repair round (mk/eco.mk).
 # The checks and the hand-off read each level from its release folder.
 ECO_DIR               := $(BUILD)/render_top/eco
+ECO_REPAIR_DIR        := $(ECO_DIR)/repair
 ECO_SYNTH             := $(BUILD)/synth/render_top_eco
 LEVEL_DIR_render_tile := $(BUILD)/render_tile
-LEVEL_DIR_render_top  := $(ECO_DIR)
+LEVEL_DIR_render_top  := $(ECO_REPAIR_DIR)
 
 .PHONY: all tile top FORCE
 all: tile

@@ -107,13 +107,12 @@ $(ECO_START_SIGNOFF)/parasitics/SS.spef: $(BUILD)/render_top/final.odb $(BUILD)/
 
 ECO_INPUTS := $(BUILD)/render_top/final.odb $(ECO_DIR)/plan.tcl $(ECO_DIR)/tile_chains.txt \
               $(BUILD)/render_top/scan_chains.txt $(ECO_START_SIGNOFF)/parasitics/SS.spef \
-              flow/render_top/eco.tcl flow/render_top/eco_scan.tcl flow/lib/eco.tcl flow/lib/def_nets.py flow/lib/common.tcl \
+              flow/render_top/eco.tcl flow/render_top/eco_scan.tcl flow/lib/eco.tcl flow/lib/common.tcl \
               flow/render_top/setup.tcl flow/render_top/margins.tcl $(render_top_SDC) tools/tools.mk
 
 eco_env = $(call flow_env,render_top) FLOW_BUILD=$(ECO_DIR) \
 	FLOW_ECO_PLAN=$(ECO_DIR)/plan.tcl FLOW_PARASITICS=$(ECO_START_SIGNOFF)/parasitics \
-	FLOW_SCAN_REPORT=$(BUILD)/render_top/scan_chains.txt FLOW_TILE_CHAINS=$(ECO_DIR)/tile_chains.txt \
-	FLOW_START_DEF=$(BUILD)/render_top/final.def
+	FLOW_SCAN_REPORT=$(BUILD)/render_top/scan_chains.txt FLOW_TILE_CHAINS=$(ECO_DIR)/tile_chains.txt
 
 $(ECO_DIR)/eco.sum: $(ECO_INPUTS) FORCE
 	$(call digest,$(ECO_INPUTS),$(call flow_settings,render_top))
@@ -135,50 +134,95 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.odb flow/lib/final.tcl
 eco-render_top: $(ECO_DIR)/final.odb
 
 # =============================================================================
-# GDS, picture and views of the release top
+# Repair round
 # =============================================================================
 
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
-	@test -f $@
+# The sign-off command's extraction of the ECO's layout, which the repair
+# round reads
+ECO_SIGNOFF := $(BUILD)/eco/eco_signoff
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/lib/gds_merge.py $(render_top_GDS)
-	$(call klayout_cmd,flow/lib/gds_merge.py,$(ECO_DIR)/logs/gds.log,\
-	  -rd def=$(ECO_DIR)/final.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(ECO_SIGNOFF)/parasitics/SS.spef: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+	$(SIGNOFF) run $(CONFIG_render_top) --only parasitics -D top_dir=$(ECO_DIR) --out $(ECO_SIGNOFF)
+	@test -f $(ECO_SIGNOFF)/parasitics/FF.spef
+
+ECO_REPAIR_INPUTS := $(ECO_DIR)/final.odb $(ECO_SIGNOFF)/parasitics/SS.spef flow/render_top/eco_repair.tcl \
+                     flow/lib/eco.tcl flow/lib/common.tcl flow/render_top/setup.tcl flow/render_top/margins.tcl \
+                     $(render_top_SDC) tools/tools.mk
+
+eco_repair_env = $(call flow_env,render_top) FLOW_BUILD=$(ECO_REPAIR_DIR) \
+	FLOW_PARASITICS=$(ECO_SIGNOFF)/parasitics FLOW_ECO_CHANGES=$(ECO_DIR)/reports/eco.changes
+
+$(ECO_REPAIR_DIR)/eco_repair.sum: $(ECO_REPAIR_INPUTS) FORCE
+	$(call digest,$(ECO_REPAIR_INPUTS),$(call flow_settings,render_top))
+
+$(ECO_REPAIR_DIR)/eco_repair.odb: $(ECO_REPAIR_DIR)/eco_repair.sum
+	@mkdir -p $(ECO_REPAIR_DIR)/logs $(ECO_REPAIR_DIR)/reports
+	@echo "render_top: ECO repair round"
+	@$(eco_repair_env) FLOW_STAGE=eco_repair FLOW_INPUT=$(ECO_DIR)/final.odb \
+	$(call pnr_cmd,flow/render_top/eco_repair.tcl,$(ECO_REPAIR_DIR)/logs/eco_repair.log) > /dev/null \
+	|| { tail -30 $(ECO_REPAIR_DIR)/logs/eco_repair.log; exit 1; }
+
+$(ECO_REPAIR_DIR)/final.odb: $(ECO_REPAIR_DIR)/eco_repair.odb flow/lib/final.tcl
+	@echo "render_top: ECO repair final"
+	@$(eco_repair_env) FLOW_STAGE=final FLOW_INPUT=$(ECO_REPAIR_DIR)/eco_repair.odb \
+	$(call pnr_cmd,flow/lib/final.tcl,$(ECO_REPAIR_DIR)/logs/final.log) > /dev/null \
+	|| { tail -30 $(ECO_REPAIR_DIR)/logs/final.log; exit 1; }
+
+.PHONY: eco-repair-render_top
+eco-repair-render_top: $(ECO_REPAIR_DIR)/final.odb
+
+# =============================================================================
+# GDS, picture and views
+# =============================================================================
+
+# $(1) folder of a routed top: the ECO's, whose GDS its extraction reads,
+# and the repair round's, which is release 1.1
+define eco_finish_rules
+$(1)/final.def $(1)/final.v $(1)/final.spef: $(1)/final.odb
+	@test -f $$@
+
+$(1)/final.gds: $(1)/final.odb flow/lib/gds_merge.py $(render_top_GDS)
+	$$(call klayout_cmd,flow/lib/gds_merge.py,$(1)/logs/gds.log,\
+	  -rd def=$(1)/final.def -rd out=$$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(render_top_LEFS)" -rd gds="$(CELL_GDS) $(render_top_GDS)" -rd empty="$(render_top_NO_GDS)") \
-	  || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+	  || { tail -20 $(1)/logs/gds.log; exit 1; }
+endef
 
-$(ECO_DIR)/render_top.png: $(ECO_DIR)/final.odb scripts/picture.py
-	$(PICTURE_PYTHON) scripts/picture.py $(ECO_DIR)/final.def $@ --level top \
+$(eval $(call eco_finish_rules,$(ECO_DIR)))
+$(eval $(call eco_finish_rules,$(ECO_REPAIR_DIR)))
+
+$(ECO_REPAIR_DIR)/render_top.png: $(ECO_REPAIR_DIR)/final.odb scripts/picture.py
+	$(PICTURE_PYTHON) scripts/picture.py $(ECO_REPAIR_DIR)/final.def $@ --level top \
 	  --width $(render_top_PICTURE_WIDTH) $(addprefix --memory ,$(render_top_NO_GDS)) \
-	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(render_top_LEFS)) > $(ECO_DIR)/logs/picture.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(render_top_LEFS)) > $(ECO_REPAIR_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(ECO_REPAIR_DIR)/logs/picture.log; exit 1; }
 
-$(ECO_DIR)/views/render_top.lef: $(ECO_DIR)/final.odb flow/lib/views.tcl
+$(ECO_REPAIR_DIR)/views/render_top.lef: $(ECO_REPAIR_DIR)/final.odb flow/lib/views.tcl
 	@mkdir -p $(@D)
-	@$(eco_env) FLOW_STAGE=views FLOW_INPUT=$(ECO_DIR)/final.odb FLOW_VIEW=lef \
-	$(call pnr_cmd,flow/lib/views.tcl,$(ECO_DIR)/logs/views_lef.log) > /dev/null \
-	|| { tail -20 $(ECO_DIR)/logs/views_lef.log; exit 1; }
-$(ECO_DIR)/views/render_top_%.lib: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flow/lib/views.tcl $(render_top_SDC)
+	@$(eco_repair_env) FLOW_STAGE=views FLOW_INPUT=$(ECO_REPAIR_DIR)/final.odb FLOW_VIEW=lef \
+	$(call pnr_cmd,flow/lib/views.tcl,$(ECO_REPAIR_DIR)/logs/views_lef.log) > /dev/null \
+	|| { tail -20 $(ECO_REPAIR_DIR)/logs/views_lef.log; exit 1; }
+$(ECO_REPAIR_DIR)/views/render_top_%.lib: $(ECO_REPAIR_DIR)/final.odb $(ECO_REPAIR_DIR)/final.spef flow/lib/views.tcl $(render_top_SDC)
 	@mkdir -p $(@D)
-	@$(eco_env) FLOW_STAGE=views FLOW_INPUT=$(ECO_DIR)/final.odb FLOW_VIEW=$* \
-	$(call pnr_cmd,flow/lib/views.tcl,$(ECO_DIR)/logs/views_$*.log) > /dev/null \
-	|| { tail -20 $(ECO_DIR)/logs/views_$*.log; exit 1; }
-$(ECO_DIR)/views/render_top_%.sdc: $(ECO_DIR)/final.odb flow/lib/views.tcl $(render_top_SDC)
+	@$(eco_repair_env) FLOW_STAGE=views FLOW_INPUT=$(ECO_REPAIR_DIR)/final.odb FLOW_VIEW=$* \
+	$(call pnr_cmd,flow/lib/views.tcl,$(ECO_REPAIR_DIR)/logs/views_$*.log) > /dev/null \
+	|| { tail -20 $(ECO_REPAIR_DIR)/logs/views_$*.log; exit 1; }
+$(ECO_REPAIR_DIR)/views/render_top_%.sdc: $(ECO_REPAIR_DIR)/final.odb flow/lib/views.tcl $(render_top_SDC)
 	@mkdir -p $(@D)
-	@$(eco_env) FLOW_STAGE=views FLOW_INPUT=$(ECO_DIR)/final.odb FLOW_VIEW=sdc_$* \
-	$(call pnr_cmd,flow/lib/views.tcl,$(ECO_DIR)/logs/views_sdc_$*.log) > /dev/null \
-	|| { tail -20 $(ECO_DIR)/logs/views_sdc_$*.log; exit 1; }
-$(ECO_DIR)/views/render_top.%: $(ECO_DIR)/final.%
+	@$(eco_repair_env) FLOW_STAGE=views FLOW_INPUT=$(ECO_REPAIR_DIR)/final.odb FLOW_VIEW=sdc_$* \
+	$(call pnr_cmd,flow/lib/views.tcl,$(ECO_REPAIR_DIR)/logs/views_sdc_$*.log) > /dev/null \
+	|| { tail -20 $(ECO_REPAIR_DIR)/logs/views_sdc_$*.log; exit 1; }
+$(ECO_REPAIR_DIR)/views/render_top.%: $(ECO_REPAIR_DIR)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
-$(ECO_DIR)/views/render_top.sdc: $(render_top_SDC)
+$(ECO_REPAIR_DIR)/views/render_top.sdc: $(render_top_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
 .PHONY: eco-gds eco-picture eco-views
-eco-gds: $(ECO_DIR)/final.gds
-eco-picture: $(ECO_DIR)/render_top.png
-eco-views: $(addprefix $(ECO_DIR)/views/render_top,.lef _slow.lib _typical.lib _fast.lib .gds .v .spef .sdc)
+eco-gds: $(ECO_REPAIR_DIR)/final.gds
+eco-picture: $(ECO_REPAIR_DIR)/render_top.png
+eco-views: $(addprefix $(ECO_REPAIR_DIR)/views/render_top,.lef _slow.lib _typical.lib _fast.lib .gds .v .spef .sdc)
 
 # =============================================================================
 # Checks on the patched RTL

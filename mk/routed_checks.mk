@@ -19,7 +19,7 @@ MEASURE     := $(CHECKS)/measure_targets
 SCAN_BENCH        := $(HERE)/tb/scan_shift_tb.sv
 SCAN_MEMORIES     := $(HERE)/tb/models/fakeram_256x64.sv $(HERE)/tb/models/fakeram7_256x32.sv
 TILE_NETLIST      := $(HERE)/$(BUILD)/render_tile/final.v
-TOP_NETLIST       := $(HERE)/$(ECO_DIR)/final.v
+TOP_NETLIST       := $(HERE)/$(LEVEL_DIR_render_top)/final.v
 TILE_CHAINS       := $(BUILD)/render_tile/scan_chains.txt
 TOP_CHAINS        := $(ECO_DIR)/scan_chains.txt
 
@@ -178,7 +178,7 @@ measure-targets:
 	$(foreach level,$(MEASURE_LEVELS),$(foreach corner,$(MEASURE_CORNERS),$(call measure_run,$(level),$(corner))))
 	@$(PYTHON) scripts/measure_targets.py --tile $(MEASURE)/render_tile.slow $(MEASURE)/render_tile.fast \
 	  --top $(MEASURE)/render_top.slow $(MEASURE)/render_top.fast \
-	  --tile-netlist $(BUILD)/render_tile/final.v --top-netlist $(ECO_DIR)/final.v \
+	  --tile-netlist $(BUILD)/render_tile/final.v --top-netlist $(LEVEL_DIR_render_top)/final.v \
 	  --latency-log '$(LATENCY_LOG)' --package rtl/render_pkg.sv
 
 # Every group of targets must fail in the bad case, and the missing fast

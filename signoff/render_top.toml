@@ -6,16 +6,17 @@ include = ["signoff/render_top.limits.toml", "signoff/render_top.frozen.toml"]
 design = "eco/render_top.json"
 
 # Release 1.1: the routed top of release 1.0 with the HOLD change made by the
-# ECO stage. The RTL and the testbench are the patched copies in
+# ECO stage and its repair round. The RTL and the testbench are the patched copies in
 # build/eco/src, and synth is the synthesis of that RTL.
 #
 # The tile's views. CI points tile_views at views of the placed tile
 # (-D tile_views=build/render_tile/views_placed), which have no GDS.
-# top_dir=build/render_top reads the routed 1.0 top, whose extraction the
-# ECO's timing repair reads.
+# top_dir=build/render_top reads the routed 1.0 top and top_dir=
+# build/render_top/eco the ECO's layout, whose extractions the ECO and its
+# repair round read.
 [vars]
 tile_views = "build/render_tile/views"
-top_dir    = "build/render_top/eco"
+top_dir    = "build/render_top/eco/repair"
 
 [files]
 synth = "build/synth/render_top_eco/render_top.v"

@@ -591,7 +591,10 @@ proc eco_cone_cells {net new} {
 # =============================================================================
 
 # A new cell reads a source from the nearest copy of it in the source's
-# buffer tree, so that it adds no long wire to a register's output.
+# buffer tree, through a buffer of its own that the new cells near it share.
+# The start's nets then carry one buffer input for each group of new loads,
+# because the new loads alone slowed paths of the start that no repair of
+# the change can mend.
 proc eco_copies {net} {
   set copies [list $net]
   set stack [list $net]
@@ -630,7 +633,8 @@ proc eco_driver_place {net} {
 }
 
 proc eco_nearest_copies {cells sources} {
-  set switched 0
+  set block [ord::get_db_block]
+  set groups [dict create]
   foreach inst $cells {
     lassign [eco_centre $inst] x y
     foreach iterm [$inst getITerms] {
@@ -652,12 +656,179 @@ proc eco_nearest_copies {cells sources} {
           set best_distance $distance
         }
       }
-      if {$best ne $net} {
-        $iterm disconnect
-        $iterm connect $best
-        incr switched
+      dict lappend groups [$best getName] $iterm
+    }
+  }
+
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set index 0
+  dict for {copy_name iterms} $groups {
+    set buffer [odb::dbInst_create $block $master "${::eco_prefix}b$index"]
+    set net [odb::dbNet_create $block "${::eco_prefix}nb$index"]
+    incr index
+    [$buffer findITerm A] connect [$block findNet $copy_name]
+    [$buffer findITerm Y] connect $net
+    set points {}
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+      lappend points [eco_centre [$iterm getInst]]
+    }
+    lassign [eco_mean $points] x y
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_added $buffer
+  }
+  return $index
+}
+
+# =============================================================================
+# Routing of the touched nets
+# =============================================================================
+
+# Pins of a net, to find what a change touched
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# Pins of every net and master and place of every cell before a change
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set ::old_pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::old_pins [$net getName] [net_pins $net]
+    }
+  }
+  set ::old_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+
+# Routes the nets whose pins changed since ::old_pins was taken, in the
+# global router's incremental session that the caller opened, and checks
+# the whole layout. name names the reports. Sets ::eco_moved,
+# ::eco_resized, ::eco_touched and ::eco_destroyed.
+proc eco_route {name} {
+  set block [ord::get_db_block]
+  set report_dir $::report_dir
+
+  # A net is routed again when its pins changed. A cell of the start that
+  # took another threshold in its place keeps its footprint and pins, so its
+  # wires stand.
+  set ::eco_moved {}
+  set ::eco_resized {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {![dict exists $::old_cells $inst_name]} {
+      lappend ::eco_moved $inst
+    } elseif {[lrange [dict get $::old_cells $inst_name] 1 2] ne [$inst getLocation]} {
+      lappend ::eco_moved $inst
+    } elseif {[lindex [dict get $::old_cells $inst_name] 0] ne [[$inst getMaster] getName]} {
+      lappend ::eco_resized $inst
+    }
+  }
+
+  # A net that only gained pins keeps its wire, and the router adds the
+  # branches to them. Taking the whole wire off such nets (sources of the
+  # new cones, some of them long) let the detailed router rip neighbours up
+  # far from the change and leave ports at the south edge open.
+  set ::eco_touched [dict create]
+  set stripped [dict create]
+  foreach net [$block getNets] {
+    set net_name [$net getName]
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {![dict exists $::old_pins $net_name]} {
+      dict set ::eco_touched $net_name $net
+      dict set stripped $net_name $net
+      continue
+    }
+    set pins [net_pins $net]
+    if {[dict get $::old_pins $net_name] eq $pins} {
+      continue
+    }
+    dict set ::eco_touched $net_name $net
+    foreach pin [dict get $::old_pins $net_name] {
+      if {$pin ni $pins} {
+        dict set stripped $net_name $net
+        break
       }
     }
   }
-  return $switched
+
+  # A routed cell that moved, or took a master of another size, loses the
+  # wires at its pins.
+  foreach inst [concat $::eco_moved $::eco_resized] {
+    set inst_name [$inst getName]
+    if {![dict exists $::old_cells $inst_name]} {
+      continue
+    }
+    set old_master [[ord::get_db] findMaster [lindex [dict get $::old_cells $inst_name] 0]]
+    if {[lrange [dict get $::old_cells $inst_name] 1 2] eq [$inst getLocation]
+        && [$old_master getWidth] == [[$inst getMaster] getWidth]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set ::eco_touched [$net getName] $net
+        dict set stripped [$net getName] $net
+      }
+    }
+  }
+
+  set ::eco_destroyed 0
+  dict for {net_name net} $stripped {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr ::eco_destroyed
+    }
+  }
+
+  # The global router's own rounds against overflow, and its timing-driven
+  # choice of critical nets, took up parts of the wires of nets away from
+  # the change. The change's routes are kept as they come, and no net is
+  # rerouted for its slack.
+  global_route -end_incremental -congestion_iterations 0 -allow_congestion -critical_nets_percentage 0 \
+    -congestion_report_file [file join $report_dir $name.congestion]
+
+  # The detailed router took up some port nets that the change did not
+  # touch, whose cells sit in the crowded rows along the die's edges, and
+  # could not reach their pins again, under every setting tried. Those port
+  # nets are held as special nets while it runs, which it leaves alone. The
+  # edge rule and the antenna cure are off as in the run that routed clean.
+  # A check of the whole layout follows, with the ports as signal nets
+  # again, and the stage fails on any violation.
+  set_edge_spacing -off
+  set held_ports {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $::eco_touched [$net getName]]} {
+      continue
+    }
+    $net setSpecial
+    lappend held_ports $net
+  }
+  detailed_route -output_drc [file join $report_dir $name.drc] -skip_antennas \
+    -bottom_routing_layer $::min_route_layer -top_routing_layer $::max_route_layer
+  foreach net $held_ports {
+    $net clearSpecial
+  }
+  set check_file [file join $report_dir ${name}_check.drc]
+  detailed_route -output_drc $check_file -check_only \
+    -bottom_routing_layer $::min_route_layer -top_routing_layer $::max_route_layer
+  set file [open $check_file r]
+  set violations [regexp -all {violation type} [read $file]]
+  close $file
+  if {$violations > 0} {
+    error "eco: $violations routing violations are left ($check_file)"
+  }
 }

@@ -41,26 +41,7 @@ puts "ECO start: wns [format %.1f $start_setup] ps, hold [format %.1f $start_hol
 # Start
 # =============================================================================
 
-# Pins of every net and master and place of every cell, to find what the
-# change touched
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
-set old_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set old_pins [$net getName] [net_pins $net]
-  }
-}
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+eco_snapshot
 
 set eco_scan_flops {}
 foreach inst [$block getInsts] {
@@ -149,7 +130,7 @@ dict for {plan_net source} $eco_sources {
     dict set source_copies $db_name [eco_copies $db_net]
   }
 }
-puts "ECO: [eco_nearest_copies $eco_added $source_copies] inputs moved to nearer copies of their sources"
+puts "ECO: [eco_nearest_copies $eco_added $source_copies] buffers read the sources from their nearest copies"
 
 # Clock and scan enable of a new register come from the register beside
 # which it goes, if that has the same clock source, and otherwise from the
@@ -267,147 +248,10 @@ if {[info exists ::env(FLOW_ECO_STOP)] && $::env(FLOW_ECO_STOP) eq "placement"} 
 }
 
 # =============================================================================
-# Wires of the touched nets
-# =============================================================================
-
-# A net is routed again when its pins changed. A cell of the start that
-# took another threshold in its place keeps its footprint and pins, so its
-# wires stand.
-set moved {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $old_cells $name]} {
-    lappend moved $inst
-  } elseif {[lrange [dict get $old_cells $name] 1 2] ne [$inst getLocation]} {
-    lappend moved $inst
-  } elseif {[lindex [dict get $old_cells $name] 0] ne [[$inst getMaster] getName]} {
-    lappend resized $inst
-  }
-}
-
-set touched [dict create]
-set stripped [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $old_pins $name]} {
-    dict set touched $name $net
-    dict set stripped $name $net
-    continue
-  }
-  set pins [net_pins $net]
-  if {[dict get $old_pins $name] eq $pins} {
-    continue
-  }
-  dict set touched $name $net
-
-  # A net that only gained pins keeps its wire, and the router adds the
-  # branches to them. Taking the whole wire off such nets (sources of the
-  # new cones, some of them long) let the detailed router rip neighbours up
-  # far from the change and leave ports at the south edge open.
-  foreach pin [dict get $old_pins $name] {
-    if {$pin ni $pins} {
-      dict set stripped $name $net
-      break
-    }
-  }
-}
-set destroyed 0
-dict for {name net} $stripped {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-
-# =============================================================================
 # Routing
 # =============================================================================
 
-# The global router's own rounds against overflow, and its timing-driven
-# choice of critical nets, took up parts of the wires of nets away from the
-# change, ports among them, which the detailed router then failed to join
-# again at their pins. The change's routes are kept as they come, and no net
-# is rerouted for its slack.
-global_route -end_incremental -congestion_iterations 0 -allow_congestion -critical_nets_percentage 0 \
-  -congestion_report_file [file join $report_dir eco.congestion]
-
-# The port wires of the start run to the die's edge. Under the default edge
-# rule the detailed router took them up to mend them and then could not
-# reach the port cells' pins again, so the edge is left as the start has it.
-set_edge_spacing -off
-
-# The antenna cure at the end of the route took up port nets along the
-# die's edges and left them open. The nets of the change are short, and
-# sign-off's antenna check judges the result.
-
-# Port nets that the change did not touch are held as special nets while the
-# router runs, because it took some of them up (ports along the die's edges)
-# and then could not reach their cells' pins again. A check of the whole
-# layout follows, with them as signal nets again.
-set held_ports {}
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  $net setSpecial
-  lappend held_ports $net
-}
-detailed_route -output_drc [file join $report_dir eco.drc] -skip_antennas \
-  -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
-foreach net $held_ports {
-  $net clearSpecial
-}
-detailed_route -output_drc [file join $report_dir eco_check.drc] -check_only \
-  -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
-
-# The detailed router takes up some nets that the change did not touch, most
-# of them ports whose cells sit in the crowded rows along the die's edges,
-# and then cannot reach their pins again. Such a net gets its wires of the
-# start back, and the router runs again, for up to five rounds.
-proc drc_nets {path} {
-  set file [open $path r]
-  set text [read $file]
-  close $file
-  set nets [dict create]
-  foreach {match net} [regexp -all -inline {net:(\S+)} $text] {
-    dict set nets $net 1
-  }
-  return [dict keys $nets]
-}
-
-for {set round 1} {$round <= 5} {incr round} {
-  set faulty [drc_nets [file join $report_dir eco.drc]]
-  if {[llength $faulty] == 0} {
-    break
-  }
-  set restore {}
-  foreach name $faulty {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} {
-      lappend restore $name
-    }
-  }
-  puts "ECO: round $round, [llength $faulty] nets in violation, [llength $restore] of them untouched get the wires of the start"
-  if {[llength $restore] == 0} {
-    break
-  }
-  set list_file [file join $build_dir eco_restore.txt]
-  set out [open $list_file w]
-  puts $out [join $restore "\n"]
-  close $out
-  exec python3 [file join $lib_dir def_nets.py] --def $::env(FLOW_START_DEF) --nets $list_file \
-    --out [file join $build_dir eco_restore.def]
-  read_def -incremental [file join $build_dir eco_restore.def]
-  detailed_route -output_drc [file join $report_dir eco.drc] -skip_antennas \
-    -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
-}
-
+eco_route eco
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -418,7 +262,7 @@ check_placement -verbose
 
 set out [open [file join $report_dir eco.changes] w]
 puts $out "# cells added, removed, moved and resized by the ECO stage"
-foreach inst [concat $moved $resized] {
+foreach inst [concat $eco_moved $eco_resized] {
   set name [$inst getName]
   if {[[$inst getMaster] isFiller]} {
     continue
@@ -435,8 +279,8 @@ foreach entry $eco_removed {
 close $out
 
 puts "ECO: [llength $eco_registers] registers and [llength $eco_cells] cone cells added,\
-  [llength $eco_removed] cells swept, [llength $moved] cells new or moved, [llength $resized] resized,\
-  [dict size $touched] nets touched, $destroyed wires destroyed"
+  [llength $eco_removed] cells swept, [llength $eco_moved] cells new or moved, [llength $eco_resized] resized,\
+  [dict size $eco_touched] nets touched, $eco_destroyed wires destroyed"
 
 # Saved before extraction, which drops the router's patches
 flow_save

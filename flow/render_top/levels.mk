@@ -99,9 +99,9 @@ $(BUILD)/render_top/floorplan.sum: $(render_top_VIEWS)
 # =============================================================================
 
 # Holds the routed top to its floorplan, pins, layers and scan chains.
-$(BUILD)/render_top/floorplan_check.rpt: $(ECO_DIR)/final.odb scripts/check_floorplan.py \
+$(BUILD)/render_top/floorplan_check.rpt: $(LEVEL_DIR_render_top)/final.odb scripts/check_floorplan.py \
     flow/render_top/setup.tcl flow/render_top/pin_order.csv
-	python3 scripts/check_floorplan.py $(ECO_DIR)/final.def \
+	python3 scripts/check_floorplan.py $(LEVEL_DIR_render_top)/final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(render_top_LEFS)) > $@.tmp \
 	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv -f $@.tmp $@
