@@ -14,7 +14,7 @@ sixteen ``render_tile`` copies inside. Its outline is 651.186 x 325.620 um
 (212,040 um2), twice as wide as tall, with the long side south against the
 link layer. It uses every metal layer up to M9 (signals on M1 to M7, power on
 M8 and M9), so no chip wiring can cross it. The outline is that of run
-clean-2, the release run. The ports and their behaviour are
+clean-2, the run of release 1.0. The ports and their behaviour are
 given in the HDR Renderer Interface Specification, and the design in the HDR
 Moving-Pattern Renderer Specification.
 
@@ -57,6 +57,33 @@ VDD and VSS are taken in on the block's vertical M9 straps, 1.6 um wide, and
 the chip grid must land on every one of them (section 6.2). ``scan_en`` must be tied or driven to 0 in
 functional operation, and the scan inputs may then be left at any value.
 
+1.2 Release 1.1
+---------------
+
+Release 1.1 adds HOLD, bit 1 of each port's CONTROL register (offset 0x00),
+with which software stops a moving pattern on a frame and resumes it later.
+HOLD is read and write and resets to 0. While a port's HOLD is 1, its motion
+loads leave every object where it stands, and once HOLD is 0 again motion
+goes on from there with the velocities then in OBJ_VELOCITY. A load takes
+HOLD at its frame strobe, as it takes COMMIT and the velocities, and a full
+load sets new positions whatever HOLD is. Every write to CONTROL sets HOLD
+to bit 1 of its data, so 0x3 requests a full load and sets HOLD, 0x1
+requests one and clears HOLD, and 0x2 or 0x0 sets or clears HOLD alone.
+Software changes HOLD alone by writing 0x2 or 0x0 and never by writing back
+a value that it read, because a COMMIT read as 1 and written back can
+request a second full load. Software written for release 1.0 behaves as
+before if it writes 0 in bit 1 of CONTROL, which release 1.0 ignored. Each
+port's HOLD acts on that port alone, a pixel reset clears it and a ring
+reset leaves it (Interface Specification, sections 5.2, 6.1, 8 and 9).
+
+Release 1.1 is made from the routed top of release 1.0 by an engineering
+change order (HDR Moving-Pattern Renderer Specification, section 12). Its
+ports, pins, pin order, outline, clocks, supplies and power grid, latency
+and scan ports are those of release 1.0, and so are the tile and every view
+of it. The top's netlist, SPEF, Liberty views, LEF, GDS and SDC files are
+new (section 2), and four of the top's scan chains have two more flops each
+(section 7).
+
 2 Hand-off Views
 ================
 
@@ -84,6 +111,15 @@ stage table        yes                      routed setup slack per tile stage, a
                                             slack behind each clone decision
 latency table                   yes         latency of every lane and pixel group (section 4)
 ================== ============ =========== ==========================================================
+
+In release 1.1 the top's views are written from the layout of the change
+order, the resolved SDC files of both modes included. The top's LEF keeps
+the pins and outline of release 1.0, and the constraint source is unchanged.
+Every GDS is now written with zero dates in place of its write time, so a
+rebuild of the same commit gives the same digest. The GDS files of release
+1.0 carried their write dates, so the tile's GDS of release 1.1 has a digest
+other than the one in the manifest of release 1.0, although the tile is not
+laid out again.
 
 The Liberty views are written one corner to a session, because with
 several corners loaded every view gets the slow corner's clock-to-output.
@@ -234,23 +270,32 @@ views replace the abstract ones.
 
 The block has 72 full-scan chains on ``scan_in[71:0]`` and
 ``scan_out[71:0]``, enabled by ``scan_en``. Each chain holds flops of one
-clock domain. The chains are listed below.
+clock domain. Release 1.1 adds its eight new flops to the top's
+pixel-domain chains in pairs, so four chains are two flops longer than in
+release 1.0, and every chain still passes its input to its output
+unchanged. The chains are listed below with their lengths in the delivered
+netlist.
 
 ========== ============== ============== ====================================================
 Chains     Clock          Flops a chain  Content
 ========== ============== ============== ====================================================
-0 to 63    pix_clk        1,376 or 1,377 two chains of one tile (654 or 655 flops each), then
-                                         67 of the top's own flops
-64 to 70   pix_clk        1,371 or 1,372 the top's own flops
+0 to 63    pix_clk        1,376 to 1,379 two chains of one tile (654 or 655 flops each), then
+                                         67 of the top's own flops, 69 in chains 6 and 24
+64 to 70   pix_clk        1,371 to 1,374 the top's own flops
 71         ring_clk       86             the ring-domain flops
 ========== ============== ============== ====================================================
+
+The new flops of release 1.1 are in chains 6 (1,379 flops), 24 (1,378), 67
+(1,373) and 70 (1,374). A chain c below 64 has 1,376 flops where c mod 4 is
+0, because the tile's chain 0 has 654, and 1,377 otherwise.
 
 Chain c for c below 64 passes chains 2(c mod 4) and 2(c mod 4) + 1 of tile
 c div 4 (Interface Specification, section 1.1). Every clock gate takes
 ``scan_en`` as its test enable. ``scan_en`` must be 0 in functional
 operation. The chain order is the one in the delivered netlist. A shift
 simulation passes on all 72 chains of the top and all 8 of the tile (run
-clean-2).
+clean-2, release 1.0). The result for release 1.1 is given in the record of
+run eco-1.
 
 8 What Is Not Signed Off
 ========================
@@ -258,8 +303,12 @@ clean-2).
 Release 1.0 comes from run clean-2 (commit a74d5df), one ``make signoff``
 from a fresh clone that rebuilt both levels and gave SIGNOFF PASS at both
 with the release bars (top setup slack +18.9 ps at SS, hold slack +1.3 ps at
-FF), and in which every project check passed. The items below lie outside
-sign-off or rest on estimates and samples.
+FF), and in which every project check passed. Release 1.1 comes from run
+eco-1 (commit fa226e2), one ``make signoff`` from a fresh clone that rebuilt
+release 1.0, made the change order with its repair round and gave SIGNOFF
+PASS at both levels with the release bars (top setup slack +0.9 ps at SS,
+hold slack +0.3 ps at FF). The items below lie outside sign-off or rest on
+estimates and samples.
 
 ==================================== ================================================================
 Item                                 State
@@ -275,15 +324,19 @@ DRC                                  the kit's flow deck only, on a sample of wi
 RTL check                            some compare points rest on 20,000 random cycles rather than a
                                      proof: 981 of 15,753 in the tile and 48 of 44,298 in the top
                                      (run clean-2)
-top hold margin                      +1.3 ps at FF on scan hops of the register file and +2.0 ps on
-                                     the tile feed's transport registers. The tile pins, memories
-                                     and crossings keep 21 ps or more (Run clean-2, section 4.2).
+top timing margins                   setup +0.9 ps at SS, on a path of the change in port 2's table
+                                     loader. Hold +0.3 ps at FF on the tile feed's transport
+                                     registers and +0.4 ps on scan hops of the register file (1.0:
+                                     +2.0 and +1.3 ps). The tile pins, memories and crossings keep
+                                     21 ps or more (Run eco-1, section 4).
 dynamic IR drop and current density  not judged. Only the static drop is.
 antennas                             the kit has no antenna rules, so none are checked
 test patterns                        no ATPG has been run. The chains are checked by a shift
-                                     simulation alone. The layout flow's chain report gives one
-                                     flop too many for chains 0, 4, ..., 60, and the lengths in
-                                     section 7 are those of the netlist.
+                                     simulation alone. The chain report of release 1.0 gave one
+                                     flop too many for chains 0, 4, ..., 60. That of release 1.1
+                                     takes each tile chain's length from the tile's netlist, and
+                                     the shift simulation fails on a report that states another
+                                     length.
 clock skew to the link layer         outside the block, taken from the link layer's share
 chip grid drop                       outside the block's 3%
 ==================================== ================================================================

@@ -20,6 +20,13 @@ What is seen at the ports and in the registers is given in the HDR Renderer
 Interface Specification. This document gives how the block is built,
 floorplanned, clocked and signed off.
 
+Release 1.0 is the design as laid out from its RTL. Release 1.1 adds HOLD,
+bit 1 of each port's CONTROL register, which keeps a port's objects where
+motion has brought them until it is cleared, after which motion resumes
+from the held positions (Interface Specification, section 6.1). It is made from the routed top of release 1.0
+by an engineering change order, and its tile is release 1.0's (section 12).
+Figures in this document are release 1.0's unless they say otherwise.
+
 The block has two levels, each also a sign-off configuration of the same
 name. Their contents, the planned sizes and the sizes at synthesis are
 listed below.
@@ -276,7 +283,7 @@ curve store                     4     fakeram7_256x32, eight curves of 32 segmen
 stream loader                   1     two-entry buffer on load_axis, writes the pattern memories
                                       and curve stores
 motion                          1     adds each object's velocity to its working position once a
-                                      frame
+                                      frame, and adds none on a port whose HOLD is set
 gamut matrix                    1     converts palette and object colours from BT.2020 to the
                                       port's primaries at a full load
 table loader                    4     writes palette, sorted objects, circle values and the
@@ -312,9 +319,18 @@ load follows a COMMIT and takes every table word from the port's registers.
 Otherwise a motion load adds each object's velocity to its working position
 and writes the positions alone. Software's writes reach the tiles only at a
 full load, so a half-written object set is never shown, and motion never
-changes the registers that software wrote. The loads, their worst-case
-lengths and the outcomes of requests that meet are given in the Interface
-Specification, sections 6 and 8.
+changes the registers that software wrote.
+
+The table loader takes COMMIT and HOLD at the edge that accepts the frame
+strobe, each into a register of its own (``full`` and ``held``). A motion
+load that starts with ``held`` set takes every velocity as 0 in the motion
+step. It therefore runs for the length of any motion load and writes every
+position again unchanged, so a held port's loads, and the strobes that meet
+them, behave as those of a port whose objects stand still. Motion resumes
+from the working positions at the first load that takes HOLD at 0. A full
+load does not depend on HOLD. The loads, their worst-case lengths and the
+outcomes of requests that meet are given in the Interface Specification,
+sections 6 and 8.
 
 The gamut matrix is one 3 x 3 unit shared by the four ports. It converts
 the palette and object colours of a port once at each full load, so its
@@ -327,6 +343,11 @@ The ring node runs on ``ring_clk`` at the west end of the strip. The
 registers it reaches live in the pixel domain, and each access crosses over
 the request and response handshake of section 5.5. The packets and register
 map are given in the Interface Specification, section 5.
+
+Each port's CONTROL register holds two flops, ``commit`` and, from release
+1.1, ``hold``. Every write to CONTROL loads ``hold`` from bit 1 of its data,
+a write with bit 0 set sets ``commit``, and a read returns both in bits
+[1:0]. The pixel reset clears both.
 
 
 5 Clocks, Resets and Modes
@@ -739,6 +760,10 @@ The scan shift simulation (``make scan-sim-render_tile`` and
 ``make scan-sim-render_top``) shifts a pattern through every chain of the
 final netlist of each level and passes on both.
 
+The chains above are release 1.0's. Release 1.1 adds its eight new flops to
+the top's pixel-domain chains in pairs, two to each of four chains, which
+are then two flops longer than listed (section 12.5).
+
 
 10 Verification
 ===============
@@ -750,7 +775,10 @@ A Python reference model comes before the RTL. It is bit-exact to the
 Interface Specification, sections 2 and 6, and gives the expected pixels for
 both testbenches. Its own test (``make model-tests``) covers the corner
 cases of the arithmetic, among them curve inputs 0, 1, 2, 3 and 65,535 and
-sweeps at the far corner with negative normals.
+sweeps at the far corner with negative normals. Its tests of HOLD cover the
+register and its read-back, held and resumed motion with the sign bits of
+held positions, a full load while held, the value taken at the frame
+strobe, the ports' independence and both resets.
 
 10.2 Tile testbench
 -------------------
@@ -808,13 +836,21 @@ geometry    function   40 lines on every port with palettes just below a roundin
                        non-zero blue in every slot moving across all lanes
 loads       function   line and frame strobes inside full and motion loads on all four ports,
                        then a pixel reset that must leave every tile's tables at zero
+hold        U1         release 1.1: HOLD on some ports while others move, new velocities and
+                       positions while held, COMMIT and HOLD in one write and in either order,
+                       HOLD written during a motion and a full load, a ring reset that keeps
+                       HOLD and a pixel reset that clears it, read-back of CONTROL
 =========== ========== ==========================================================================
 
-Sign-off's bench check (``make function-render_top``) runs all twelve cases,
-and its gate-level check runs each of them on the synthesized and the final
-netlist. In run top-s4 all 12 bench runs and all 24 gate-level runs passed,
-and the workload case measured 24 cycles on every lane and group and 16.00
-pixels per cycle.
+The loads and hold cases share one simulation (``+test=loads,hold``), in
+which the hold case follows the loads case. Each case of such a run starts
+as a run does, with both resets asserted, the ring clock stopped and nothing
+expected. Sign-off's bench check (``make function-render_top``) therefore
+makes twelve runs for the thirteen cases, and its gate-level check makes the
+same twelve on the synthesized and on the final netlist. Release 1.0 had no
+hold case. In its run top-s4 all 12 bench runs and all 24 gate-level runs
+passed, and the workload case measured 24 cycles on every lane and group
+and 16.00 pixels per cycle.
 
 10.4 Project checks
 -------------------
@@ -830,7 +866,9 @@ Check                     Target                           Level Fails when
 four-state reset          ``reset-sim``                    top   a control output is unknown from the third
 simulation                                                       edge after reset
 scan shift simulation     ``scan-sim-LEVEL``               both  a pattern shifted through any chain comes
-                                                                 out changed
+                                                                 out changed, or the top's chain report
+                                                                 states a chain length other than its
+                                                                 flops and tile chains add up to
 stage table               ``stage-table``                  tile  a stage has no routed worst setup slack, a
                                                                  cloned register lacks its fanouts, a register
                                                                  calls for a clone and has none, a table
@@ -899,8 +937,9 @@ make ci       every landing, about 20 minutes  sign-off lock, design and bench o
                                                early sign-off run on both levels, the tile floorplan check
                                                with its bad case, and the reset simulation with its bad
                                                case
-make signoff  outside CI                       both levels rebuilt from a clean checkout to GDS, the full
-                                               sign-off run of each level, and the project's checks
+make signoff  outside CI                       both levels rebuilt from a clean checkout to GDS, release
+                                               1.1's change order on the rebuilt top (section 12), the
+                                               full sign-off run of each level, and the project's checks
 ============= ================================ ============================================================
 
 The design is signed off when one ``make signoff`` run gives SIGNOFF PASS at
@@ -919,7 +958,11 @@ every project check passed (section 10.4). The pending list is empty. The
 figures equal those of the runs that first passed (tile-s2 and top-s4),
 which were brought up stage by stage.
 
-The results are listed below. Figures of the top are the sign-off
+Run clean-2 is release 1.0. The results of release 1.1, whose top is the
+routed top of release 1.0 after its change order, are given in the record
+of run eco-1.
+
+The results of release 1.0 are listed below. Figures of the top are the sign-off
 command's own, and the top's timing takes each tile through its Liberty
 view.
 
@@ -980,8 +1023,9 @@ The RTL is frozen at commit c84d54f, with ``OBJECTS = 3`` and a latency of
 24 cycles from the pattern-memory read to the output port register on every
 lane (``RENDER_LATENCY = 5 + TILE_LATENCY``). From the freeze on, CI measures
 the coverage of both levels, and an RTL change needs a reason from a report,
-a review or a failing test, named in its commit. The outline at the freeze
-is listed below, for the locked limits.
+a review or a failing test, named in its commit. Release 1.1 changes no
+file of the RTL, because its change is a patch applied to a copy (section
+12.1). The outline at the freeze is listed below, for the locked limits.
 
 =========== ====================== ============ ==================
 Level       Width x height         Die area     Basis
@@ -989,3 +1033,175 @@ Level       Width x height         Die area     Basis
 render_tile 72.306 x 126.360 um    9,136.6 um2  58% utilization
 render_top  651.186 x 325.620 um   212,040 um2  tiles by lane
 =========== ====================== ============ ==================
+
+
+12 Release 1.1 Change Order
+===========================
+
+12.1 Change
+-----------
+
+Release 1.1 adds HOLD, bit 1 of each port's CONTROL register (Interface
+Specification, sections 5.2, 6.1, 8 and 9). The change lies in the register
+file and the table loaders of the top (sections 4.3 and 4.4). Latency,
+throughput, the ports, the tile and every other register are those of
+release 1.0.
+
+Release 1.0 is frozen. Its RTL, layout scripts and constraints are as they
+were at commit a74d5df, so make rebuilds its routed top, from which the
+change starts. The change is held in the two patches listed below.
+``make eco-source`` applies them to a copy of the RTL and the testbench in
+``build/eco/src``, and every step of release 1.1 reads that copy. The top's
+sign-off reads it through the design description of release 1.1
+(``eco/render_top.json``).
+
+=============================== ===========================================================
+Patch                           Content
+=============================== ===========================================================
+eco/render_top_hold.patch       top_registers.sv (``hold``, its write and its read-back),
+                                top_table_loader.sv (``held``, taken at the start of a load,
+                                and the velocity taken as 0 while it is set), render_top.sv
+                                (``hold`` wired per port)
+eco/render_top_hold_bench.patch top testbench: the hold case, and a list of cases run one
+                                after another in one simulation
+=============================== ===========================================================
+
+12.2 Flow
+---------
+
+The change order (``make eco-render_top``) edits the routed top of release
+1.0 in place. The tile is not laid out again. The steps are listed below.
+
+========== ======================================================================
+Step       Work
+========== ======================================================================
+synthesis  the patched RTL, with the same script and settings as the top of
+           release 1.0
+plan       both RTL versions elaborated to simple gates without optimization,
+           so that a local RTL change stays local, and every endpoint (register
+           input, macro input, output port) compared by the structure of its
+           fan-in cone. The cone of each changed endpoint is taken from the new
+           netlist back to registers, ports and macros. A net whose structure
+           the routed netlist of release 1.0 already has is reused from it.
+start      the routed top of release 1.0, timed on the sign-off command's
+           extraction of it
+netlist    new registers created as scan flops beside the register of their
+           module whose fan-in has most in common with theirs (``commit`` for
+           ``hold``, ``full`` for ``held``), on that register's clock leaf and
+           scan enable. The cone cells are created, the changed registers are
+           connected to them, and the old logic that nothing else reads is
+           swept. The places of the swept cells are kept for each register.
+placement  each cone cell on a place freed by its own register's old cone, and
+           the cones of the new registers packed beside them. Each group of
+           new inputs reads the nearest copy of its source in the source's
+           buffer tree through a buffer of its own, so that the start's nets
+           carry one buffer input for each group. Legalization moves new cells
+           alone, with every cell of the start locked.
+repair     slew and load by buffering and sizing, setup by sizing, then hold,
+           with every cell of the start locked and untouchable
+scan       the new registers stitched into the chains in pairs (section 12.5)
+routing    the wires of nets that lost a pin taken off, and the touched nets
+           routed by incremental global routing and detailed routing, with
+           the untouched port nets held as special nets, then a check of the
+           whole layout that fails the stage on any violation, and fill
+reports    the change report (every cell added, swept or changed) and the new
+           chain report
+extraction the sign-off command's extraction of the ECO's layout
+correction a repair round on that extraction: the change's cells sized with
+           every cell of the start untouchable, then thresholds swapped where
+           paths still miss, and the touched nets routed again as above
+final      the usual final extraction, GDS merge and views, in
+           ``build/render_top/eco/repair``
+========== ======================================================================
+
+The changed endpoints are the velocity term of the motion step in each table
+loader (``motion_delta``), bit 1 of each port's read data, and the new
+registers. These are ``hold`` and ``held`` of each of the four ports, eight
+in all.
+
+12.3 Limits of the flow
+-----------------------
+
+The flow makes a functional change inside the routed top and nothing more.
+The changes that it can't make are listed below with what happens to them.
+
+============================================ ===============================================
+Change                                       Outcome
+============================================ ===============================================
+a pin or port added or moved                 outside the flow, and the frozen table fails
+                                             it
+a macro added                                outside the flow
+the clock or power structure changed         outside the flow, which connects new
+                                             registers to existing clock leaves
+the tile changed                             outside the flow, which edits the top alone
+an endpoint of release 1.0 removed           the plan fails
+the logic of a macro input or an output      the plan stops with a message
+port changed
+a cell of the start moved                    outside the flow, which locks every cell of
+                                             the start, and the frozen table fails it
+============================================ ===============================================
+
+A change whose cones no longer fit the places freed by the old cones and the
+free places near their registers needs a new layout of the top.
+
+12.4 Sign-off
+-------------
+
+The top's sign-off configuration of release 1.1 includes the same locked
+limits as release 1.0 and a frozen table. It reads the patched RTL and
+testbench, and proves the final netlist against the synthesis of the patched
+RTL. Its layout is that of the change order.
+
+The frozen table is generated by ``make frozen-except`` from the change
+report of the change order. It names the DEF of the routed top of release
+1.0 as the start and keeps the ports, the pins, the pin order, the outline
+and the placement. Its exceptions are the cells that the change order swept,
+grouped by the changed register whose old logic each one was, and no
+others. ``make signoff`` fails before the top's sign-off runs when the
+committed table differs from the one that the build's change report gives.
+
+The new logic has deliberate faults of its own, each a patch planted in the
+patched copy after the change (``make eco-source ECO_FAULT=PATCH``). Twelve
+were written and kept among the test cases, and each made the bench fail
+when it was tried. The seven listed below are fault entries of the top's
+sign-off, and the run of the loads and hold cases must fail on each.
+
+======================== ==================================================================
+Fault                    Planted fault
+======================== ==================================================================
+hold_motion_ignored      motion ignores HOLD, so a held port goes on moving
+hold_not_cleared         a write with bit 1 at 0 leaves HOLD set
+hold_read_zero           CONTROL reads HOLD as 0
+hold_defers_full_load    HOLD also holds a full load, which waits until HOLD is cleared
+hold_kept_by_pixel_reset the pixel reset leaves HOLD as it was
+hold_commit_lost         a COMMIT written together with HOLD (0x3) is lost
+hold_next_port           the loader of port p takes the HOLD of port p + 1
+======================== ==================================================================
+
+The project's checks of the top read release 1.1. The routed checks and the
+flat timing read the layout of the change order, and the cell count by unit
+reads the synthesis of the patched RTL.
+
+12.5 Scan chains
+----------------
+
+The eight new registers join the top's pixel-domain chains in pairs, each
+paired with the nearest one left in the order of the plan. A pair goes in
+after the nearest top flop whose scan output feeds the next flop of its
+chain directly. The kit's scan flop has only an inverting output, so a pair
+keeps the parity of its chain, and every chain still passes its input to
+its output unchanged. The four pairs go into four chains, which gain two
+flops each. The tile chains, the ring-domain chain and the scan ports are
+unchanged.
+
+The change order writes the top's chain report again, with the length of
+each tile chain traced in the tile's netlist by the shift simulation's
+script. The report of release 1.0 took every tile chain as 655 flops, and so
+stated one flop too many for chains 0, 4, ..., 60. The shift simulation now
+fails on a report whose stated length differs from what its top flops and
+tile chains add up to, and its bad case (``make scan-report-bad``) is
+chains 0 and 1 of the report of release 1.0.
+
+The figures of release 1.1 are given in the record of run eco-1. They
+include the plan's counts, the timing before and after the change, the
+chains that gained flops with their lengths, and the sign-off results.

@@ -9,7 +9,9 @@ Runs of the Design
 Every layout or sign-off run that decided something is listed below, with a
 record of its own where it changed the design or the flow. Slack is at the
 slow corner (setup) and the worse of both corners (hold), in ps. Area is the
-standard-cell area without fill.
+standard-cell area without fill. Runs eco-s1 and eco-s2 are sign-off runs of
+the top's change order on the main build, before the clean run eco-1, and
+the change order's global routes keep their overflow by design (n/a).
 
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
 Run         Level       Commit      Stage reached  WNS    TNS    Hold  Overflow DRC   Area um2 Record
@@ -27,4 +29,9 @@ clean-1     both        19c0f35     tile PASS, top n/a    n/a    n/a   n/a      
                                     stopped
 clean-2     render_tile a74d5df     sign-off PASS  +24.4  0      +14.6 0        0     5,032    clean_2.rst
 clean-2     render_top  a74d5df     sign-off PASS  +18.9  0      +1.3  0        0     10,525   clean_2.rst
+eco-s1      render_top  c805fda     sign-off FAIL, -166   -1729  n/a   n/a      n/a   n/a      eco_1.rst
+                                    cut
+eco-s2      render_top  fa226e2     sign-off PASS  +0.9   0      +0.3  n/a      0     10,600   eco_1.rst
+eco-1       render_tile fa226e2     sign-off PASS  +24.4  0      +14.6 0        0     5,032    eco_1.rst
+eco-1       render_top  fa226e2     sign-off PASS  +0.9   0      +0.3  n/a      0     10,600   eco_1.rst
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
