@@ -6,6 +6,7 @@
 import argparse
 import hashlib
 import json
+import re
 import os
 import sys
 
@@ -32,8 +33,24 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=REPORT",
                         help="the sign-off report of a level")
+    parser.add_argument("--previous", help="manifest of the release before, to mark what changed")
+    parser.add_argument("--previous-name", default="the release before")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    # File rows of the release before: name, size and digest
+    previous = {}
+    if args.previous:
+        try:
+            with open(args.previous) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if len(fields) >= 3 and re.fullmatch(r"[0-9a-f]{64}", fields[2]):
+                        previous[fields[0]] = fields[2]
+        except OSError as error:
+            sys.exit(f"handoff_manifest: FAIL, cannot read {args.previous}: {error}")
+        if not previous:
+            sys.exit(f"handoff_manifest: FAIL, no file rows in {args.previous}")
 
     files = []
     for folder, _, names in os.walk(args.root):
@@ -64,7 +81,7 @@ def main():
             faults.append(f"{level}: sign-off verdict {report.get('verdict')}")
         gds = f"{level}/{level}.gds"
         signed = [value for key, value in report.get("inputs", {}).items()
-                  if key.endswith(f"{level}/final.gds")]
+                  if key.endswith("/final.gds")]
         if gds not in sums:
             faults.append(f"{level}: no {gds} in the hand-off")
         elif sums[gds] not in signed:
@@ -90,13 +107,24 @@ def main():
         lines += ["=========== ======= ========", ""]
 
     width = max(len(name) for name in files)
-    rule = f"{'=' * width} ============ {'=' * 64} ====================="
+    changes = {}
+    if previous:
+        for name in files:
+            if name not in previous:
+                changes[name] = "new"
+            else:
+                changes[name] = "equal" if previous[name] == sums[name] else "changed"
+        counts = {kind: sum(1 for value in changes.values() if value == kind) for kind in ("equal", "changed", "new")}
+        lines += [f"Against {args.previous_name}, {counts['equal']} files are equal, "
+                  f"{counts['changed']} changed and {counts['new']} new (column Before).", ""]
+    rule = f"{'=' * width} ============ {'=' * 64} ======= ====================="
     lines += ["The list of files follows.", "", rule,
-              f"{'File':<{width}} {'Size':<12} {'SHA-256':<64} Note", rule]
+              f"{'File':<{width}} {'Size':<12} {'SHA-256':<64} {'Before':<7} Note", rule]
     for name in files:
         size = os.path.getsize(os.path.join(args.root, name))
         note = TYPICAL_MEMORY_NOTE.get(os.path.basename(name), "")
-        lines.append(f"{name:<{width}} {size:<12} {sums[name]} {note}".rstrip())
+        change = changes.get(name, "n/a")
+        lines.append(f"{name:<{width}} {size:<12} {sums[name]} {change:<7} {note}".rstrip())
     lines += [rule, "",
               "In the top's Liberty views the memory arcs come from the kit's typical-only",
               "memory models at every corner, so the top's slow and fast views are exact for",
