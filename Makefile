@@ -21,14 +21,14 @@ THREADS      ?= 4
 # The run that a build belongs to, as the generated tables name it
 RUN          ?= a local build
 
-# Release 1.1's top is the routed 1.0 top after the ECO stage and its
-# repair round (mk/eco.mk).
-# The checks and the hand-off read each level from its release folder.
+# The checks and the hand-off read each level from its release folder. Both
+# levels are laid out from rtl/ by the stages below. The ECO stage
+# (mk/eco.mk) works in folders of its own and is not part of a release run.
 ECO_DIR               := $(BUILD)/render_top/eco
 ECO_REPAIR_DIR        := $(ECO_DIR)/repair
 ECO_SYNTH             := $(BUILD)/synth/render_top_eco
 LEVEL_DIR_render_tile := $(BUILD)/render_tile
-LEVEL_DIR_render_top  := $(ECO_REPAIR_DIR)
+LEVEL_DIR_render_top  := $(BUILD)/render_top
 
 .PHONY: all tile top FORCE
 all: tile
@@ -256,7 +256,7 @@ include mk/checks.mk
 include mk/routed_checks.mk
 include mk/hierarchy_checks.mk
 
-# Release 1.1: the functional change on the routed 1.0 top
+# The ECO stage: a functional change order on a routed top
 include mk/eco.mk
 
 # Hand-off views, view checks and the latency table

@@ -73,7 +73,7 @@
       "+test=edges",
       "+test=raster",
       "+test=geometry",
-      "+test=loads"
+      "+test=loads,hold"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,8 +8,8 @@ CHECKS   := $(BUILD)/checks
 SIGNOFF  ?= signoff
 PYTHON   ?= python3
 
-# The release's design description: release 1.1 reads the patched RTL.
-DESIGN_JSON  := eco/render_top.json
+# The top's design description
+DESIGN_JSON  := design.json
 DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # =============================================================================
@@ -87,12 +87,12 @@ views-placed-render_tile: $(TILE_PLACED_FILES)
 # The tile on its placed DEF, the top on its synthesized netlist with the
 # placed tile's views
 EARLY_render_tile  := $(BUILD)/render_tile/repair.def
-EARLY_render_top   := $(ECO_SYNTH)/render_top.v
+EARLY_render_top   := $(BUILD)/synth/render_top/render_top.v
 DEFINES_render_top := -D tile_views=$(TILE_PLACED_VIEWS)
 
 .PHONY: early-render_tile early-render_top
 early-render_tile: $(BUILD)/render_tile/checks.rpt
-early-render_top: $(ECO_SYNTH)/render_top.v $(TILE_PLACED_FILES)
+early-render_top: $(BUILD)/synth/render_top/render_top.v $(TILE_PLACED_FILES)
 early-render_tile early-render_top: early-%:
 	$(SIGNOFF) run $(CONFIG_$*) --early $(EARLY_$*) $(DEFINES_$*) --out $(CHECKS)/$*.early
 
@@ -201,7 +201,7 @@ SIGNOFF_FLAGS ?=
 
 signoff-render_tile: views-render_tile gds-render_tile
 	$(SIGNOFF) run $(CONFIG_render_tile) $(SIGNOFF_FLAGS)
-signoff-render_top: eco-views eco-gds frozen-except-check
+signoff-render_top: views-render_top gds-render_top
 	$(SIGNOFF) run $(CONFIG_render_top) $(SIGNOFF_FLAGS)
 
 # Each step is a make of its own, so that the top is read only once the tile

@@ -1,11 +1,14 @@
 # =============================================================================
-# eco.mk : release 1.1, a functional change on the routed 1.0 top
+# eco.mk : a functional change order on the routed top
 # =============================================================================
 
-# Release 1.0 is the frozen design. Its RTL, scripts and constraints stay as
-# they were at this commit, so make rebuilds its routed top, which is the
-# change's start. The change itself is the patches in eco/, applied to a copy
-# of the RTL and the testbench.
+# The change is a set of patches in eco/, applied to a copy of rtl/ and tb/.
+# Only the changed registers' logic is taken from the new synthesis; the
+# routed top in build/render_top is the start, and every cell that the
+# change does not touch keeps its place. The stage last ran in run eco-1,
+# which made release 1.1 from the routed top of release 1.0 (commit
+# a74d5df); eco/ is empty since rtl/ and tb/ hold release 1.1. A release
+# run does not use it.
 ECO_BASE_COMMIT := a74d5df
 ECO_SRC         := $(BUILD)/eco/src
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
@@ -227,9 +230,6 @@ eco-views: $(addprefix $(ECO_REPAIR_DIR)/views/render_top,.lef _slow.lib _typica
 # =============================================================================
 # Checks on the patched RTL
 # =============================================================================
-
-# The function checks and the reset simulation read the patched copy.
-function-render_top reset-sim reset-sim-bad: $(ECO_SRC)/applied
 
 # The frozen-placement exceptions follow the ECO stage's change report.
 FROZEN_TOML := signoff/render_top.frozen.toml

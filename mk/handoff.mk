@@ -25,7 +25,7 @@ $(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb flow/lib/views.tcl $$
 	|| { tail -20 $(BUILD)/$(1)/logs/views_sdc_$(2).log; exit 1; }
 endef
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,render_tile,$(mode))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 
 # =============================================================================
 # View checks
@@ -34,7 +34,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,render_tile,$(mod
 # Every Liberty view must carry the LEF's pins, and clock to output must
 # rise from the fast to the typical to the slow corner.
 .PHONY: check-views check-views-bad
-check-views: views-render_tile eco-views
+check-views: views-render_tile views-render_top
 	@$(foreach level,$(HANDOFF_LEVELS),\
 	  $(PYTHON) scripts/check_views.py --level $(level) --lef $(LEVEL_DIR_$(level))/views/$(level).lef \
 	    --fast $(LEVEL_DIR_$(level))/views/$(level)_fast.lib --typical $(LEVEL_DIR_$(level))/views/$(level)_typical.lib \
@@ -91,7 +91,7 @@ handoff: check-views $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_VIEWS,$(le
 	cp $(call HANDOFF_VIEWS,render_top) $(HANDOFF)/render_top/
 	cp flow/render_top/pin_order.csv doc/stage_table.rst doc/latency_table.rst $(HANDOFF)/
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) \
-	  --previous runs/handoff_manifest_1_0.rst --previous-name "release 1.0 (run clean-2)" \
+	  --previous runs/handoff_manifest_1_1.rst --previous-name "release 1.1 (run eco-1)" \
 	  $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json) \
 	  --out $(HANDOFF)/manifest.rst
 	cp $(HANDOFF)/manifest.rst runs/handoff_manifest.rst

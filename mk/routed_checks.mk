@@ -21,7 +21,7 @@ SCAN_MEMORIES     := $(HERE)/tb/models/fakeram_256x64.sv $(HERE)/tb/models/faker
 TILE_NETLIST      := $(HERE)/$(BUILD)/render_tile/final.v
 TOP_NETLIST       := $(HERE)/$(LEVEL_DIR_render_top)/final.v
 TILE_CHAINS       := $(BUILD)/render_tile/scan_chains.txt
-TOP_CHAINS        := $(ECO_DIR)/scan_chains.txt
+TOP_CHAINS        := $(LEVEL_DIR_render_top)/scan_chains.txt
 
 scan_netlists_render_tile = $(1)
 scan_netlists_render_top  = $(TILE_NETLIST) $(1)
@@ -206,8 +206,8 @@ measure-targets-bad:
 UNIT_CELLS          := $(CHECKS)/unit_cells
 UNIT_CELLS_BAD      := tests/cases/unit_cells_bad
 UNIT_CELLS_RUN      ?= $(RUN)
-UNIT_CELLS_NETLIST  ?= $(ECO_SYNTH)/render_top.v
-UNIT_CELLS_RECORD   ?= $(ECO_SYNTH)/render_top.registers.tsv
+UNIT_CELLS_NETLIST  ?= $(BUILD)/synth/render_top/render_top.v
+UNIT_CELLS_RECORD   ?= $(BUILD)/synth/render_top/render_top.registers.tsv
 
 .PHONY: unit-cells unit-cells-bad
 unit-cells:

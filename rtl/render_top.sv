@@ -77,6 +77,7 @@ module render_top
   logic [PORTS-1:0]                              register_present;
 
   logic [PORTS-1:0]                              commit;
+  logic [PORTS-1:0]                              hold;
   logic [PORTS-1:0][GROUP_BITS-1:0]              h_active;
   logic [PORTS-1:0][Y_BITS-1:0]                  v_active;
   logic [PORTS-1:0][1:0]                         gamut;
@@ -267,6 +268,7 @@ module render_top
       .load_late_set    (load_late[port]),
       .strobe_error_set (strobe_error[port]),
       .commit           (commit[port]),
+      .hold             (hold[port]),
       .h_active         (h_active[port]),
       .v_active         (v_active[port]),
       .gamut            (gamut[port]),
@@ -309,6 +311,7 @@ module render_top
       .busy            (load_busy[port]),
       .commit_clear    (commit_clear[port]),
       .commit          (commit[port]),
+      .hold            (hold[port]),
       .curve           (curve[port]),
       .palette         (palette[port]),
       .object_kind     (object_kind[port]),

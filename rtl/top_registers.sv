@@ -24,6 +24,7 @@ module top_registers
 
   // Register values
   output logic                                      commit,
+  output logic                                      hold,
   output logic [GROUP_BITS-1:0]                     h_active,
   output logic [Y_BITS-1:0]                         v_active,
   output logic [1:0]                                gamut,
@@ -101,9 +102,14 @@ module top_registers
   always_ff @(posedge clk) begin
     if (rst) begin
       commit <= 1'b0;
+      hold   <= 1'b0;
       status <= '0;
     end
     else begin
+      if (write && setting_select && field_select[OFFSET_CONTROL[2:0]]) begin
+        hold <= access_data[1];
+      end
+
       if (write && setting_select && field_select[OFFSET_CONTROL[2:0]] && access_data[0]) begin
         commit <= 1'b1;
       end
@@ -268,7 +274,7 @@ module top_registers
     read_value = '0;
     if (setting_select) begin
       read_value = read_value
-                 | ({32{field_select[OFFSET_CONTROL[2:0]]}}  & 32'(commit))
+                 | ({32{field_select[OFFSET_CONTROL[2:0]]}}  & 32'({hold, commit}))
                  | ({32{field_select[OFFSET_STATUS[2:0]]}}   & 32'(status))
                  | ({32{field_select[OFFSET_H_ACTIVE[2:0]]}} & 32'(h_active))
                  | ({32{field_select[OFFSET_V_ACTIVE[2:0]]}} & 32'(v_active))

@@ -15,6 +15,7 @@ module top_table_loader
 
   // Register values
   input  logic                                      commit,
+  input  logic                                      hold,
   input  logic [2:0]                                curve,
   input  logic [15:0][3*CHANNEL_BITS-1:0]           palette,
   input  logic [OBJECTS-1:0][1:0]                   object_kind,
@@ -60,6 +61,7 @@ module top_table_loader
   localparam int MOTION_CYCLES = TILE_LATENCY + 3 + MOTION_WORDS;
 
   logic                                 full;
+  logic                                 held;
   logic                                 running;
   logic [7:0]                           counter;
   logic [1:0]                           phase;
@@ -164,6 +166,7 @@ module top_table_loader
     if (rst) begin
       counter <= '0;
       full    <= 1'b0;
+      held    <= 1'b0;
       running <= 1'b0;
       group   <= '0;
     end
@@ -171,6 +174,7 @@ module top_table_loader
       if (start) begin
         counter <= 8'd1;
         full    <= commit;
+        held    <= hold;
       end
       else if (counter != '0) begin
         if (full ? counter == 8'(FULL_CYCLES - 1) : counter == 8'(MOTION_CYCLES - 1)) begin
@@ -434,7 +438,7 @@ module top_table_loader
     step_slot  = motion_step[3:2];
     step_field = motion_step[1:0];
     step_kind  = slot_kind_all[step_slot];
-    velocity   = velocity_all[slot_object_all[step_slot]];
+    velocity   = held ? '0 : velocity_all[slot_object_all[step_slot]];
     velocity_x = PARAM_BITS'(signed'(velocity[VELOCITY_BITS-1:0]));
     velocity_y = PARAM_BITS'(signed'(velocity[16 +: VELOCITY_BITS]));
 

@@ -2,24 +2,19 @@
 # render_top.toml : sign-off of the renderer top level
 # =============================================================================
 
-include = ["signoff/render_top.limits.toml", "signoff/render_top.frozen.toml"]
-design = "eco/render_top.json"
+include = "signoff/render_top.limits.toml"
+design = "design.json"
 
-# Release 1.1: the routed top of release 1.0 with the HOLD change made by the
-# ECO stage and its repair round. The RTL and the testbench are the patched copies in
-# build/eco/src, and synth is the synthesis of that RTL.
-#
 # The tile's views. CI points tile_views at views of the placed tile
 # (-D tile_views=build/render_tile/views_placed), which have no GDS.
-# top_dir=build/render_top reads the routed 1.0 top and top_dir=
-# build/render_top/eco the ECO's layout, whose extractions the ECO and its
-# repair round read.
+# top_dir names the routed top to judge: the ECO stage reads the extraction
+# of its own layouts with -D top_dir=build/render_top/eco.
 [vars]
 tile_views = "build/render_tile/views"
-top_dir    = "build/render_top/eco/repair"
+top_dir    = "build/render_top"
 
 [files]
-synth = "build/synth/render_top_eco/render_top.v"
+synth = "build/synth/render_top/render_top.v"
 def   = "$top_dir/final.def"
 gds   = "$top_dir/final.gds"
 
@@ -110,40 +105,40 @@ reason = "response data and status, held from before the response toggle until t
 # Faults of the HOLD change
 # =============================================================================
 
-# Each is planted in the patched copy after the change, and the loads run
+# Each is planted in the RTL of a copy of the project, and the loads run
 # with its hold case must fail.
 
 [[fault]]
 name  = "hold_motion_ignored"
-build = "make eco-source ECO_FAULT=tests/cases/faults/hold_motion_ignored.patch"
+patch = "tests/cases/faults/hold_motion_ignored.patch"
 fails = "bench"
 
 [[fault]]
 name  = "hold_not_cleared"
-build = "make eco-source ECO_FAULT=tests/cases/faults/hold_not_cleared.patch"
+patch = "tests/cases/faults/hold_not_cleared.patch"
 fails = "bench"
 
 [[fault]]
 name  = "hold_read_zero"
-build = "make eco-source ECO_FAULT=tests/cases/faults/hold_read_zero.patch"
+patch = "tests/cases/faults/hold_read_zero.patch"
 fails = "bench"
 
 [[fault]]
 name  = "hold_defers_full_load"
-build = "make eco-source ECO_FAULT=tests/cases/faults/hold_defers_full_load.patch"
+patch = "tests/cases/faults/hold_defers_full_load.patch"
 fails = "bench"
 
 [[fault]]
 name  = "hold_kept_by_pixel_reset"
-build = "make eco-source ECO_FAULT=tests/cases/faults/hold_kept_by_pixel_reset.patch"
+patch = "tests/cases/faults/hold_kept_by_pixel_reset.patch"
 fails = "bench"
 
 [[fault]]
 name  = "hold_commit_lost"
-build = "make eco-source ECO_FAULT=tests/cases/faults/hold_commit_lost.patch"
+patch = "tests/cases/faults/hold_commit_lost.patch"
 fails = "bench"
 
 [[fault]]
 name  = "hold_next_port"
-build = "make eco-source ECO_FAULT=tests/cases/faults/hold_next_port.patch"
+patch = "tests/cases/faults/hold_next_port.patch"
 fails = "bench"
