@@ -30,6 +30,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Clock gates from register enables, when the level asks for them, but none
+# behind a gate that the RTL places. The gates' test enables are tied low
+# here and joined to scan_en by the layout's scan stage.
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
+    -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS) -not_behind_gates
+}
+
 # =============================================================================
 # Read and constrain
 # =============================================================================
