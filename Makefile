@@ -66,6 +66,14 @@ LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE)) SDFL*
 # Levels
 # =============================================================================
 
+# Register enables become clock gates at synthesis, at both levels: one gate
+# for each enable of four bits or more, up to 128 bits, with the layout's tree
+# behind it. Left to itself, synthesis split each enable into gates of five
+# or six bits (133 gates in the tile), each with a tree of its own.
+CLOCK_GATE          := ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_BITS := 4
+CLOCK_GATE_MAX_BITS := 128
+
 # Tile RTL; the package comes first.
 render_tile_RTL := rtl/render_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/render_tile.sv
 render_tile_SDC := constraints/render_tile.sdc
@@ -100,7 +108,7 @@ endef
 # $(1) level
 define synth_rules
 $(BUILD)/synth/$(1)/$(1).sum: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$$(call digest,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_LIBS_SLOW) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(DONT_USE) $(LIBS_SLOW) threads=$(THREADS))
+	$$(call digest,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_LIBS_SLOW) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(DONT_USE) $(LIBS_SLOW) threads=$(THREADS) gate=$(CLOCK_GATE)/$(CLOCK_GATE_MIN_BITS)/$(CLOCK_GATE_MAX_BITS))
 
 $(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/$(1).sum
 	rm -rf $(BUILD)/synth/$(1)/stages $(BUILD)/synth/$(1)/hints
@@ -108,6 +116,7 @@ $(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/$(1).sum
 	@SYNTH_TOP=$(1) SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) \
 	SYNTH_OUT=$(BUILD)/synth/$(1) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_LIBS="$(LIBS_SLOW) $$($(1)_LIBS_SLOW)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) \
 	$$(synth_cmd) > $(BUILD)/synth/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/synth/$(1)/synth.log; exit 1; }
 
 .PHONY: synth-$(1)
@@ -255,6 +264,9 @@ include mk/checks.mk
 # The project's own checks of scan, stages, targets, flat timing and power
 include mk/routed_checks.mk
 include mk/hierarchy_checks.mk
+
+# Power by class and unit, and the flow against sign-off
+include mk/power.mk
 
 # The ECO stage: a functional change order on a routed top
 include mk/eco.mk

@@ -48,7 +48,7 @@ eco-source: $(ECO_SRC)/applied
 render_top_ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(render_top_RTL))
 
 $(ECO_SYNTH)/render_top.sum: $(ECO_SRC)/applied $(render_top_SDC) tools/synth.tcl tools/tools.mk $(TILE_LIB_SLOW) FORCE
-	$(call digest,$(render_top_ECO_RTL) $(render_top_SDC) $(render_top_LIBS_SLOW) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(DONT_USE) $(LIBS_SLOW) threads=$(THREADS))
+	$(call digest,$(render_top_ECO_RTL) $(render_top_SDC) $(render_top_LIBS_SLOW) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(DONT_USE) $(LIBS_SLOW) threads=$(THREADS) gate=$(CLOCK_GATE)/$(CLOCK_GATE_MIN_BITS)/$(CLOCK_GATE_MAX_BITS))
 
 $(ECO_SYNTH)/render_top.v: $(ECO_SYNTH)/render_top.sum
 	rm -rf $(ECO_SYNTH)/stages $(ECO_SYNTH)/hints
@@ -56,6 +56,7 @@ $(ECO_SYNTH)/render_top.v: $(ECO_SYNTH)/render_top.sum
 	@SYNTH_TOP=render_top SYNTH_RTL="$(render_top_ECO_RTL)" SYNTH_SDC=$(render_top_SDC) \
 	SYNTH_OUT=$(ECO_SYNTH) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_LIBS="$(LIBS_SLOW) $(render_top_LIBS_SLOW)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) \
 	$(synth_cmd) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 
 .PHONY: eco-synth

@@ -35,11 +35,15 @@ module render_tile
   logic [X_BITS-1:0]     x_s01;
   logic [Y_BITS-1:0]     y_s01;
   logic [INDEX_BITS-1:0] index_s01;
+  logic                  y_moved_s01;
 
+  // The evaluators' y side holds its stages while y_s01 and the slot keep
+  // their values, which is most of a line.
   always_ff @(posedge pix_clk) begin
-    x_s01     <= in_x;
-    y_s01     <= in_y;
-    index_s01 <= in_index;
+    x_s01       <= in_x;
+    y_s01       <= in_y;
+    index_s01   <= in_index;
+    y_moved_s01 <= in_y != y_s01;
   end
 
   // ==========================================================================
@@ -53,10 +57,14 @@ module render_tile
   logic [CFG_ADDR_BITS-1:0] table_addr;
   logic [CFG_DATA_BITS-1:0] table_data;
 
+  // Address and data are read only with table_write, so they load only with
+  // a write.
   always_ff @(posedge pix_clk) begin
-    table_rst  <= rst;
-    table_addr <= cfg_addr;
-    table_data <= cfg_data;
+    table_rst <= rst;
+    if (cfg_write) begin
+      table_addr <= cfg_addr;
+      table_data <= cfg_data;
+    end
   end
 
   always_ff @(posedge pix_clk) begin
@@ -77,6 +85,7 @@ module render_tile
   logic [OBJECTS-1:0][3*CHANNEL_BITS-1:0]     slot_color;
   logic [OBJECTS-1:0][3:0][PARAM_BITS-1:0]    slot_param;
   logic [OBJECTS-1:0][SCALE_BITS-1:0]         slot_scale;
+  logic [OBJECTS-1:0]                         slot_load;
 
   tile_tables tables (
     .pix_clk    (pix_clk),
@@ -90,7 +99,8 @@ module render_tile
     .slot_kind  (slot_kind),
     .slot_color (slot_color),
     .slot_param (slot_param),
-    .slot_scale (slot_scale)
+    .slot_scale (slot_scale),
+    .slot_load  (slot_load)
   );
 
   // ==========================================================================
@@ -104,9 +114,11 @@ module render_tile
       .pix_clk      (pix_clk),
       .x_s01        (x_s01),
       .y_s01        (y_s01),
+      .y_moved_s01  (y_moved_s01),
       .kind         (slot_kind[slot]),
       .param        (slot_param[slot]),
       .scale        (slot_scale[slot]),
+      .slot_load    (slot_load[slot]),
       .coverage_s08 (coverage_s08[slot])
     );
   end

@@ -9,10 +9,12 @@ module tile_evaluator
 
   input  logic [X_BITS-1:0]                x_s01,
   input  logic [Y_BITS-1:0]                y_s01,
+  input  logic                             y_moved_s01,
 
   input  logic [1:0]                       kind,
   input  logic [3:0][PARAM_BITS-1:0]       param,
   input  logic [SCALE_BITS-1:0]            scale,
+  input  logic                             slot_load,
 
   output logic [COVERAGE_BITS-1:0]         coverage_s08
 );
@@ -61,6 +63,28 @@ module tile_evaluator
   assign normal_y  = signed'(param[1][NORMAL_BITS-1:0]);
   assign edge_low  = signed'(param[2][EDGE_BITS-1:0]);
   assign edge_high = signed'(param[3][EDGE_BITS-1:0]);
+
+  // ==========================================================================
+  // Enables of the y side
+  // ==========================================================================
+
+  // A y-side stage loads only when its inputs changed at the last edge:
+  // the stage before it, or the slot's registers. Every other stage and the
+  // x side load on every clock.
+  logic slot_changed;
+  logic y_update_s02;
+  logic y_update_s03;
+  logic y_loaded_s02;
+  logic y_loaded_s03;
+
+  always_ff @(posedge pix_clk) begin
+    slot_changed <= slot_load;
+    y_loaded_s02 <= y_update_s02;
+    y_loaded_s03 <= y_update_s03;
+  end
+
+  assign y_update_s02 = y_moved_s01 | slot_changed;
+  assign y_update_s03 = y_loaded_s02 | slot_changed;
 
   // ==========================================================================
   // Stage 2: pixel against the object's edges
@@ -115,9 +139,14 @@ module tile_evaluator
 
   always_ff @(posedge pix_clk) begin
     upper_x_s02 <= span_upper(kind, x_s01, first_x, second_x);
-    upper_y_s02 <= span_upper(kind, y_s01, first_y, second_y);
     lower_x_s02 <= span_lower(kind, x_s01, first_x);
-    lower_y_s02 <= span_lower(kind, y_s01, first_y);
+  end
+
+  always_ff @(posedge pix_clk) begin
+    if (y_update_s02) begin
+      upper_y_s02 <= span_upper(kind, y_s01, first_y, second_y);
+      lower_y_s02 <= span_lower(kind, y_s01, first_y);
+    end
   end
 
   // ==========================================================================
@@ -172,28 +201,39 @@ module tile_evaluator
       KIND_BOX: begin
         multiplicand_x_s03 <= MULTIPLICAND_BITS'(overlap_x);
         multiplier_x_s03   <= MULTIPLIER_BITS'(overlap_y);
-        multiplicand_y_s03 <= '0;
-        multiplier_y_s03   <= '0;
       end
       KIND_CIRCLE: begin
         multiplicand_x_s03 <= -MULTIPLICAND_BITS'(distance_x);
         multiplier_x_s03   <= MULTIPLIER_BITS'(distance_x);
-        multiplicand_y_s03 <= -MULTIPLICAND_BITS'(distance_y);
-        multiplier_y_s03   <= MULTIPLIER_BITS'(distance_y);
       end
       KIND_SWEEP: begin
         multiplicand_x_s03 <= normal_x;
         multiplier_x_s03   <= upper_x_s02[MULTIPLIER_BITS-1:0];
-        multiplicand_y_s03 <= normal_y;
-        multiplier_y_s03   <= upper_y_s02[MULTIPLIER_BITS-1:0];
       end
       default: begin
         multiplicand_x_s03 <= '0;
         multiplier_x_s03   <= '0;
-        multiplicand_y_s03 <= '0;
-        multiplier_y_s03   <= '0;
       end
     endcase
+  end
+
+  always_ff @(posedge pix_clk) begin
+    if (y_update_s03) begin
+      case (kind)
+        KIND_CIRCLE: begin
+          multiplicand_y_s03 <= -MULTIPLICAND_BITS'(distance_y);
+          multiplier_y_s03   <= MULTIPLIER_BITS'(distance_y);
+        end
+        KIND_SWEEP: begin
+          multiplicand_y_s03 <= normal_y;
+          multiplier_y_s03   <= upper_y_s02[MULTIPLIER_BITS-1:0];
+        end
+        default: begin
+          multiplicand_y_s03 <= '0;
+          multiplier_y_s03   <= '0;
+        end
+      endcase
+    end
   end
 
   // ==========================================================================
@@ -219,9 +259,14 @@ module tile_evaluator
     partial_x_low_s04    <= partial(multiplicand_x_s03, multiplier_x_s03[SLICE_BITS-1:0]);
     partial_x_middle_s04 <= partial(multiplicand_x_s03, multiplier_x_s03[2*SLICE_BITS-1:SLICE_BITS]);
     partial_x_high_s04   <= partial(multiplicand_x_s03, SLICE_BITS'(multiplier_x_s03[MULTIPLIER_BITS-1:2*SLICE_BITS]));
-    partial_y_low_s04    <= partial(multiplicand_y_s03, multiplier_y_s03[SLICE_BITS-1:0]);
-    partial_y_middle_s04 <= partial(multiplicand_y_s03, multiplier_y_s03[2*SLICE_BITS-1:SLICE_BITS]);
-    partial_y_high_s04   <= partial(multiplicand_y_s03, SLICE_BITS'(multiplier_y_s03[MULTIPLIER_BITS-1:2*SLICE_BITS]));
+  end
+
+  always_ff @(posedge pix_clk) begin
+    if (y_loaded_s03) begin
+      partial_y_low_s04    <= partial(multiplicand_y_s03, multiplier_y_s03[SLICE_BITS-1:0]);
+      partial_y_middle_s04 <= partial(multiplicand_y_s03, multiplier_y_s03[2*SLICE_BITS-1:SLICE_BITS]);
+      partial_y_high_s04   <= partial(multiplicand_y_s03, SLICE_BITS'(multiplier_y_s03[MULTIPLIER_BITS-1:2*SLICE_BITS]));
+    end
   end
 
   // ==========================================================================
@@ -284,23 +329,19 @@ module tile_evaluator
 
   always_ff @(posedge pix_clk) begin
     case (kind)
-      KIND_BOX: begin
-        value_s06    <= EDGE_BITS_WIDE'(sum_s05[COVERAGE_BITS-1:0]);
-        edge_low_s06 <= '0;
-      end
-      KIND_CIRCLE: begin
-        value_s06    <= EDGE_BITS_WIDE'(error);
-        edge_low_s06 <= '0;
-      end
-      KIND_SWEEP: begin
-        value_s06    <= band_high < EDGE_BITS_WIDE'(edge_high) ? band_high : EDGE_BITS_WIDE'(edge_high);
-        edge_low_s06 <= band_low > EDGE_BITS_WIDE'(edge_low) ? band_low : EDGE_BITS_WIDE'(edge_low);
-      end
-      default: begin
-        value_s06    <= '0;
-        edge_low_s06 <= '0;
-      end
+      KIND_BOX:    value_s06 <= EDGE_BITS_WIDE'(sum_s05[COVERAGE_BITS-1:0]);
+      KIND_CIRCLE: value_s06 <= EDGE_BITS_WIDE'(error);
+      KIND_SWEEP:  value_s06 <= band_high < EDGE_BITS_WIDE'(edge_high) ? band_high : EDGE_BITS_WIDE'(edge_high);
+      default:     value_s06 <= '0;
     endcase
+  end
+
+  // Only a sweep reads the band's low end in stage 7. The kind of the next
+  // clock is this one's unless the slot loads now.
+  always_ff @(posedge pix_clk) begin
+    if (kind == KIND_SWEEP || slot_load) begin
+      edge_low_s06 <= band_low > EDGE_BITS_WIDE'(edge_low) ? band_low : EDGE_BITS_WIDE'(edge_low);
+    end
   end
 
   // ==========================================================================
@@ -321,8 +362,13 @@ module tile_evaluator
   logic signed [EDGE_BITS_WIDE:0]   band_s07;
 
   always_ff @(posedge pix_clk) begin
-    term_low_s07  <= scaled(value_s06[ERROR_BITS-1:0], scale[SCALE_HALF_BITS-1:0]);
-    term_high_s07 <= scaled(value_s06[ERROR_BITS-1:0], scale[SCALE_BITS-1:SCALE_HALF_BITS]);
+    if (kind == KIND_CIRCLE || slot_load) begin
+      term_low_s07  <= scaled(value_s06[ERROR_BITS-1:0], scale[SCALE_HALF_BITS-1:0]);
+      term_high_s07 <= scaled(value_s06[ERROR_BITS-1:0], scale[SCALE_BITS-1:SCALE_HALF_BITS]);
+    end
+  end
+
+  always_ff @(posedge pix_clk) begin
     if (kind == KIND_SWEEP) begin
       band_s07 <= (EDGE_BITS_WIDE+1)'(value_s06) - (EDGE_BITS_WIDE+1)'(edge_low_s06);
     end else begin

@@ -18,7 +18,8 @@ module tile_tables
   output logic [OBJECTS-1:0][1:0]                        slot_kind,
   output logic [OBJECTS-1:0][3*CHANNEL_BITS-1:0]         slot_color,
   output logic [OBJECTS-1:0][3:0][PARAM_BITS-1:0]        slot_param,
-  output logic [OBJECTS-1:0][SCALE_BITS-1:0]             slot_scale
+  output logic [OBJECTS-1:0][SCALE_BITS-1:0]             slot_scale,
+  output logic [OBJECTS-1:0]                             slot_load
 );
 
   // ==========================================================================
@@ -108,9 +109,11 @@ module tile_tables
     assign slot_hit = cfg_addr[7:3] == CFG_OBJECT_BASE[7:3] + 5'(slot);
     assign word     = cfg_write && slot_hit ? 8'b1 << cfg_addr[2:0] : 8'b0;
 
+    assign slot_load[slot] = (cfg_write & slot_hit) | rst;
+
     clock_gate slot_gate (
       .clk         (pix_clk),
-      .enable      ((cfg_write & slot_hit) | rst),
+      .enable      (slot_load[slot]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );

@@ -84,6 +84,8 @@ module top_gamut
   // moving the result.
   assign select = slot + 1'b1;
 
+  // Each stage's data loads only with a valid entry. The loaders read the
+  // result only with result_valid, so the data of an idle stage goes unread.
   always_ff @(posedge clk) begin
     if (rst) begin
       input_valid <= 1'b0;
@@ -91,12 +93,14 @@ module top_gamut
     else begin
       input_valid <= request[select];
     end
-    input_port       <= select;
-    input_gamut      <= {9{request_gamut[select]}};
-    for (int row = 0; row < 3; row++) begin
-      input_channel[row][0] <= request_color[select][47:32];
-      input_channel[row][1] <= request_color[select][31:16];
-      input_channel[row][2] <= request_color[select][15:0];
+    if (request[select]) begin
+      input_port  <= select;
+      input_gamut <= {9{request_gamut[select]}};
+      for (int row = 0; row < 3; row++) begin
+        input_channel[row][0] <= request_color[select][47:32];
+        input_channel[row][1] <= request_color[select][31:16];
+        input_channel[row][2] <= request_color[select][15:0];
+      end
     end
   end
 
@@ -121,16 +125,18 @@ module top_gamut
     else begin
       partial_valid <= input_valid;
     end
-    partial_port <= input_port;
-    for (int row = 0; row < 3; row++) begin
-      for (int column = 0; column < 3; column++) begin
-        coefficient = matrix(input_gamut[row][column], row, column);
-        for (int nibble = 0; nibble < NIBBLES - 1; nibble++) begin
-          partial_low[row][column][nibble] <= NIBBLE_BITS'(input_channel[row][column])
-                                            * NIBBLE_BITS'(coefficient[4*nibble +: 4]);
+    if (input_valid) begin
+      partial_port <= input_port;
+      for (int row = 0; row < 3; row++) begin
+        for (int column = 0; column < 3; column++) begin
+          coefficient = matrix(input_gamut[row][column], row, column);
+          for (int nibble = 0; nibble < NIBBLES - 1; nibble++) begin
+            partial_low[row][column][nibble] <= NIBBLE_BITS'(input_channel[row][column])
+                                              * NIBBLE_BITS'(coefficient[4*nibble +: 4]);
+          end
+          partial_top[row][column] <= signed'(TOP_BITS'(input_channel[row][column]))
+                                    * TOP_BITS'(signed'(coefficient[15:12]));
         end
-        partial_top[row][column] <= signed'(TOP_BITS'(input_channel[row][column]))
-                                  * TOP_BITS'(signed'(coefficient[15:12]));
       end
     end
   end
@@ -146,13 +152,15 @@ module top_gamut
     else begin
       product_valid <= partial_valid;
     end
-    product_port <= partial_port;
-    for (int row = 0; row < 3; row++) begin
-      for (int column = 0; column < 3; column++) begin
-        product_low[row][column]  <= LOW_BITS'(partial_low[row][column][0])
-                                   + (LOW_BITS'(partial_low[row][column][1]) << 4);
-        product_high[row][column] <= HIGH_BITS'(partial_low[row][column][2])
-                                   + (HIGH_BITS'(signed'(partial_top[row][column])) << 4);
+    if (partial_valid) begin
+      product_port <= partial_port;
+      for (int row = 0; row < 3; row++) begin
+        for (int column = 0; column < 3; column++) begin
+          product_low[row][column]  <= LOW_BITS'(partial_low[row][column][0])
+                                     + (LOW_BITS'(partial_low[row][column][1]) << 4);
+          product_high[row][column] <= HIGH_BITS'(partial_low[row][column][2])
+                                     + (HIGH_BITS'(signed'(partial_top[row][column])) << 4);
+        end
       end
     end
   end
@@ -169,21 +177,23 @@ module top_gamut
     else begin
       result_valid <= product_valid;
     end
-    result_port <= product_port;
-    for (int row = 0; row < 3; row++) begin
-      sum = SUM_BITS'(1 << 13);
-      for (int column = 0; column < 3; column++) begin
-        sum = sum + SUM_BITS'(product_low[row][column])
-            + (SUM_BITS'(signed'(product_high[row][column])) <<< 8);
-      end
-      if (sum[SUM_BITS-1]) begin
-        result_color[(2-row)*CHANNEL_BITS +: CHANNEL_BITS] <= '0;
-      end
-      else if (sum[SUM_BITS-2:14+CHANNEL_BITS] != '0) begin
-        result_color[(2-row)*CHANNEL_BITS +: CHANNEL_BITS] <= '1;
-      end
-      else begin
-        result_color[(2-row)*CHANNEL_BITS +: CHANNEL_BITS] <= sum[14 +: CHANNEL_BITS];
+    if (product_valid) begin
+      result_port <= product_port;
+      for (int row = 0; row < 3; row++) begin
+        sum = SUM_BITS'(1 << 13);
+        for (int column = 0; column < 3; column++) begin
+          sum = sum + SUM_BITS'(product_low[row][column])
+              + (SUM_BITS'(signed'(product_high[row][column])) <<< 8);
+        end
+        if (sum[SUM_BITS-1]) begin
+          result_color[(2-row)*CHANNEL_BITS +: CHANNEL_BITS] <= '0;
+        end
+        else if (sum[SUM_BITS-2:14+CHANNEL_BITS] != '0) begin
+          result_color[(2-row)*CHANNEL_BITS +: CHANNEL_BITS] <= '1;
+        end
+        else begin
+          result_color[(2-row)*CHANNEL_BITS +: CHANNEL_BITS] <= sum[14 +: CHANNEL_BITS];
+        end
       end
     end
   end

@@ -70,7 +70,8 @@ module top_tile_feed
 
   // The table bus crosses to every quarter of the die. One register on the
   // way serves each pair of neighbouring tiles, and each tile has its own
-  // register beside it.
+  // register beside it. A tile reads address and data only with its write,
+  // so they load only with a write.
   for (genvar pair = 0; pair < LANES / 2; pair++) begin : g_pair
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -79,8 +80,10 @@ module top_tile_feed
       else begin
         near_cfg_write[pair] <= cfg_write;
       end
-      near_cfg_addr[pair] <= cfg_addr;
-      near_cfg_data[pair] <= cfg_data;
+      if (cfg_write) begin
+        near_cfg_addr[pair] <= cfg_addr;
+        near_cfg_data[pair] <= cfg_data;
+      end
     end
   end
 
@@ -92,8 +95,10 @@ module top_tile_feed
       else begin
         tile_cfg_write[lane] <= near_cfg_write[lane / 2];
       end
-      tile_cfg_addr[lane] <= near_cfg_addr[lane / 2];
-      tile_cfg_data[lane] <= near_cfg_data[lane / 2];
+      if (near_cfg_write[lane / 2]) begin
+        tile_cfg_addr[lane] <= near_cfg_addr[lane / 2];
+        tile_cfg_data[lane] <= near_cfg_data[lane / 2];
+      end
     end
   end
 

@@ -70,3 +70,8 @@ reason = "flops are swapped to scan flops and stitched into chains by the layout
 figure = "bench_tile_latency_cycles"
 min = 19.0
 max = 19.0
+
+# Power on the workload of the tile testbench: release 1.1's 8.48 mW less 10%
+[[goal]]
+figure = "power_mw"
+max = 7.63

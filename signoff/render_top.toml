@@ -102,6 +102,22 @@ from   = ["*u_ring_access*response_data*", "*u_ring_access*response_status*"]
 reason = "response data and status, held from before the response toggle until the next request"
 
 # =============================================================================
+# Goals
+# =============================================================================
+
+# Power on the workload of the top testbench. The top's own cells are the
+# block less its macros (the sixteen tiles, at their own runs' power, and the
+# eight SRAMs): release 1.1's 20.92 mW less 25%.
+[[goal]]
+figure = "power_mw"
+max = 171.0
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.7
+
+# =============================================================================
 # Faults of the HOLD change
 # =============================================================================
 

@@ -53,6 +53,49 @@ foreach inst [$top getInsts] {
   incr swapped
 }
 
+# Clock gates that synthesis made from register enables come with their test
+# enable tied low. They join scan_en, so that shift clocks every flop.
+set joined 0
+foreach inst [$top getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set test_net [$test_pin getNet]
+  if {$test_net eq $enable_net} {
+    continue
+  }
+  set tied 0
+  if {$test_net ne "NULL"} {
+    foreach iterm [$test_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} {
+    error "scan_swap: test enable of [$inst getName] is neither scan_en nor tied low"
+  }
+  $test_pin disconnect
+  $test_pin connect $enable_net
+  incr joined
+
+  # A tie cell left without loads goes with its net
+  set loads 0
+  foreach iterm [$test_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$test_net getBTerms]] == 0} {
+    foreach iterm [$test_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $test_net
+  }
+}
+puts "SCAN_SWAP: $joined inferred clock gates joined to scan_en"
+
 # Any other flop would escape the chains. Macros keep their own scan.
 set left 0
 foreach inst [$top getInsts] {
