@@ -337,10 +337,15 @@ module tile_evaluator
   end
 
   // Only a sweep reads the band's low end in stage 7. The kind of the next
-  // clock is this one's unless the slot loads now.
+  // clock is this one's unless the slot loads now, and then the register
+  // takes what the present kind gives, as an ungated one would.
   always_ff @(posedge pix_clk) begin
     if (kind == KIND_SWEEP || slot_load) begin
-      edge_low_s06 <= band_low > EDGE_BITS_WIDE'(edge_low) ? band_low : EDGE_BITS_WIDE'(edge_low);
+      if (kind == KIND_SWEEP) begin
+        edge_low_s06 <= band_low > EDGE_BITS_WIDE'(edge_low) ? band_low : EDGE_BITS_WIDE'(edge_low);
+      end else begin
+        edge_low_s06 <= '0;
+      end
     end
   end
 

@@ -30,7 +30,10 @@ set scan_chains {pix_clk 8}
 # =============================================================================
 
 set place_density 0.68
-set setup_margin  0
+# Setup is repaired to 10 ps, because the flow's extraction reads the tile's
+# wires about 10 ps slower than sign-off's, and margin below release 1.0's
+# +24.4 ps is not wanted.
+set setup_margin  10
 # Hold is repaired to 20 ps before routing, because extraction takes up to
 # 20 ps off the fast corner's hold slack on scan paths between the gated
 # banks and the free-running tree.

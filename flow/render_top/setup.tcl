@@ -127,7 +127,10 @@ set tap_distance        25.0
 set place_density       0.60
 set max_utilization     0.70
 set setup_margin        0
-set hold_margin         10
+# Hold is repaired to 25 ps before routing. With clock gates in the table
+# loaders, scan hops into the gated branches lost 13 ps of hold from the
+# estimate to the final extraction.
+set hold_margin         25
 
 # ============================================================================
 # Scan
