@@ -192,3 +192,38 @@ U1   medium   A box moves 2 pixels a frame and is held at    A load takes HOLD w
               so a line strobe that a moving port loses      velocity (sections 6.1 and 8).
               would start a line on a held port.
 ==== ======== ============================================== ============================================ ==============================
+
+5 Review of Release 1.2
+=======================
+
+Release 1.2 recovers power at the targets of release 1.1 and lays out both
+levels again (HDR Moving-Pattern Renderer Specification, section 13). The
+review of release 1.1 and of the plan for release 1.2 raised the findings
+listed below.
+
+==== ======== ============================================== ============================================ ==============================
+ID   Severity Failing case                                   Fix                                          Covered by
+==== ======== ============================================== ============================================ ==============================
+J    high     Release 1.1's RTL and top testbench existed    The HOLD change is merged into ``rtl/`` and  ``signoff lock`` against the
+              only as patches applied in the build, so an    ``tb/``, the design descriptions read them,  locked testbench of release
+              integrator reading ``rtl/`` got release 1.0,   and the patches leave the build. The change  1.1, and the top bench's
+              without HOLD, and the locked testbench of      order stays in the flow (section 13.1).      ``+test=loads,hold`` run on
+              release 1.1 differed from ``tb/``.                                                          ``rtl/`` in the release run.
+K    high     Run eco-1's ``make signoff`` failed at its     Every step of ``make signoff`` was run on    The release run of 1.2, one
+              last step, the hand-off, and passed only       the main build before the release run, and   ``make signoff`` from a fresh
+              after a fix, so no one run had passed every    a step that fails in the release run is      clone (record of release
+              step unaided.                                  fixed and the whole run made again from a    1.2).
+                                                             fresh clone.
+L    high     The flow's extraction read 10.8% more wire     ``make correlate`` sets the flow's           Correlation tables of the
+              capacitance than sign-off's, and the change    extraction, slack and power of each level's  release run (record of
+              order's own estimate read -0.0 ps where        final layout against sign-off's, per layer   release 1.2).
+              sign-off read -166 ps, so power and slack      and per net, in every release run. The
+              traded in the flow could not be trusted.       router's extractor reads M2 21% higher than
+                                                             sign-off's. The tile's setup is repaired
+                                                             with 10 ps of margin for it.
+M    medium   Release 1.1's top closed at +0.9 ps setup      Both levels are laid out again, and the      Timing figures of the release
+              and +0.3 ps hold through its change order, so  record sets each level's slack beside        run beside runs clean-2 and
+              a small change in extraction or libraries      release 1.0's (tile +24.4 and +14.6 ps, top  eco-1 (record of release
+              would fail it.                                 +18.9 and +1.3 ps) and names the power that  1.2).
+                                                             any thinner margin bought.
+==== ======== ============================================== ============================================ ==============================

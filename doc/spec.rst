@@ -1205,3 +1205,114 @@ chains 0 and 1 of the report of release 1.0.
 The figures of release 1.1 are given in the record of run eco-1. They
 include the plan's counts, the timing before and after the change, the
 chains that gained flops with their lengths, and the sign-off results.
+
+13 Release 1.2 Power Recovery
+=============================
+
+13.1 Sources
+------------
+
+Release 1.2 recovers power at the targets of release 1.1. Function, latency
+(24 cycles on every lane), throughput, the pins and the pin order are those
+of release 1.1, and both levels are laid out again. The HOLD change of
+release 1.1 is merged into ``rtl/`` and ``tb/``, so the sources hold the
+released design, and the change order's patches are gone. The change order
+stage of section 12 stays in the flow for a later change. It last ran in run
+eco-1, from the routed top of release 1.0.
+
+13.2 Where the power went
+-------------------------
+
+Release 1.1 spent most of its power on clocking registers. Split by class
+on the sign-off command's own power tables of run eco-1 (``make
+power-report``), the register clock pins took 3.72 of the tile's 8.48 mW and
+10.88 of the top's own 20.92 mW, and the clock buffers 2.08 and 6.66 mW.
+Of the tile's 5,239 registers, 2,290 table registers sat behind five gates.
+The other 2,949 were clocked on every edge, and 442 of them saw their data
+change in under 1% of the cycles of the tile workload, most of them on the
+y side of the coverage evaluators, which holds its values along a line. Of
+the top's 13,980 registers, only the 5,420 of the register files were gated,
+and the table loaders, the tile feed's table bus and the gamut matrix were
+clocked on every edge while they work only while tables load. The record of
+release 1.2 gives the tables.
+
+13.3 Measures
+-------------
+
+Each register enable below is a clock gate after synthesis (section 13.4).
+Each enable that release 1.2 adds was chosen so that a register that does not
+load is never read before it loads again, and has a proof against release
+1.1 (section 13.5). The enables that the RTL already had are gated as they
+are, and the sign-off command proves the gated netlist against the RTL.
+
+=================== ======================================== =========================================================
+Unit                Registers                                Loads when
+=================== ======================================== =========================================================
+tile pins           ``table_addr``, ``table_data``           ``cfg_write``; the tables read them only with a write
+tile evaluators     y side of stages 2 to 4 (``upper_y``,    its inputs changed at the last edge: ``y_s01``
+                    ``lower_y``, ``multiplicand_y``,         (``y_moved_s01``) or the slot's registers
+                    ``multiplier_y``, ``partial_y_*``)       (``slot_load`` a clock earlier) for stage 2, stage 2 or
+                                                             the slot for stage 3, stage 3 for stage 4
+tile evaluators     ``edge_low_s06``                         the slot holds a sweep, or the slot loads now
+tile evaluators     ``term_low_s07``, ``term_high_s07``      the slot holds a circle, or the slot loads now
+top gamut matrix    data of each stage                       the stage before holds a valid entry; the loaders read the
+                                                             result only with ``result_valid``
+top tile feed       ``near_cfg_addr``/``_data``,             the write that they carry; a tile reads them only with its
+                    ``tile_cfg_addr``/``_data``              write
+top, every unit     registers with an enable in the RTL      their enable (table loaders, raster, stream loader, ring)
+=================== ======================================== =========================================================
+
+The tile's clock tree is built for power. Its leaves are clusters of up to
+60 registers within 60 um, each on one BUFx4 or BUFx8 under an LVT BUFx12
+trunk, where release 1.1 had BUFx12 at every level and clusters of the
+builder's default size. The top's tree keeps its settings, because larger
+clusters there saved 0.48 mW of the top's own power and cost 37 ps of the
+flow's setup slack (record of release 1.2).
+
+The candidates listed below were not taken.
+
+============================================ ===================================================================
+Candidate                                    Outcome
+============================================ ===================================================================
+empty slots and invalid pixels at the tile   the tile has no valid pin, and every slot of the tile workload is
+                                             filled, so a gate would save nothing there
+output and strip registers during blanking   they follow the tiles on every clock, so holding them would change
+                                             what the output pins show during blanking
+register widths                              not attempted; synthesis already removes bits that nothing reads
+                                             or that equal another
+operand isolation of the multipliers         taken only where a register holds the operands (gamut matrix); the
+                                             evaluators' scale product keeps its operand path
+size and threshold recovery after routing    not attempted; leakage is 0.5% of the tile's power at the typical
+                                             corner of the power check
+============================================ ===================================================================
+
+13.4 Flow
+---------
+
+Synthesis turns each register enable of four bits or more into one ICGx1
+gate, up to 128 bits behind a gate, with the layout's tree behind it. Left to
+itself, synthesis split each enable into gates of five or six bits, 133 in
+the tile. It puts no gate behind a gate that the RTL places. The gates come
+with their test enable tied low, and the scan stage joins it to ``scan_en``,
+so the shift mode clocks every flop (section 9). The stage fails on a gate
+whose test enable is neither ``scan_en`` nor tied low.
+
+13.5 Proofs of the enables
+--------------------------
+
+``make gating-proofs`` proves each enable of section 13.3 with the formal
+tools against the RTL of release 1.1 (commit eb8f303), and fails unless
+every proof ends in a pass. Each proof is a miter of the two releases or of
+two copies of one unit, listed below.
+
+========================= ======================================================================
+Proof                     Property
+========================= ======================================================================
+gamut_equivalence         ``result_valid`` equal at every clock, port and colour equal with it
+tile_feed_equivalence     tile coordinates and writes equal, address and data equal with a write
+table_bus_independence    the tables' outputs do not depend on address and data without a write
+evaluator_equivalence     the coverage of both releases equal once the pipeline has filled after
+                          a reset, with the slot's registers changing only after ``slot_load``
+========================= ======================================================================
+
+Its bad cases plant a wrong enable and must fail (``make gating-proofs-bad``).
