@@ -265,6 +265,9 @@ include mk/checks.mk
 include mk/routed_checks.mk
 include mk/hierarchy_checks.mk
 
+# Register enables checked against release 1.1
+include mk/gating.mk
+
 # Power by class and unit, and the flow against sign-off
 include mk/power.mk
 

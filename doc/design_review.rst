@@ -198,8 +198,8 @@ U1   medium   A box moves 2 pixels a frame and is held at    A load takes HOLD w
 
 Release 1.2 recovers power at the targets of release 1.1 and lays out both
 levels again (HDR Moving-Pattern Renderer Specification, section 13). The
-review of release 1.1 and of the plan for release 1.2 raised the findings
-listed below.
+review of release 1.1 and of the plan for release 1.2 raised findings J to
+M, and the checks of the new enables found N. They are listed below.
 
 ==== ======== ============================================== ============================================ ==============================
 ID   Severity Failing case                                   Fix                                          Covered by
@@ -226,4 +226,10 @@ M    medium   Release 1.1's top closed at +0.9 ps setup      Both levels are lai
               a small change in extraction or libraries      release 1.0's (tile +24.4 and +14.6 ps, top  eco-1 (record of release
               would fail it.                                 +18.9 and +1.3 ps) and names the power that  1.2).
                                                              any thinner margin bought.
+N    medium   The first enable of ``edge_low_s06`` loaded    Under its enable the register takes what the ``make gating-proofs``
+              the sweep value at any slot load, so when a    present kind gives, as release 1.1 loads it  (evaluator_equivalence and
+              load turned a circle into a sweep the pixel    (section 13.3). Found by the bounded check   evaluator_cosimulation), and
+              three clocks later differed from release       of the evaluator against release 1.1.        the planted fault
+              1.1. The locked benches do not reach that                                                   gating_sweep_edge_kind.
+              pixel.
 ==== ======== ============================================== ============================================ ==============================

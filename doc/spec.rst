@@ -1300,19 +1300,33 @@ whose test enable is neither ``scan_en`` nor tied low.
 13.5 Proofs of the enables
 --------------------------
 
-``make gating-proofs`` proves each enable of section 13.3 with the formal
-tools against the RTL of release 1.1 (commit eb8f303), and fails unless
-every proof ends in a pass. Each proof is a miter of the two releases or of
-two copies of one unit, listed below.
+``make gating-proofs`` checks each enable of section 13.3 against the RTL
+of release 1.1 (commit eb8f303), whose units it takes from the repository
+under new names, and fails unless every job ends in a pass. An error, a
+time-out or an undecided proof is a failure. The jobs are listed below.
 
-========================= ======================================================================
-Proof                     Property
-========================= ======================================================================
-gamut_equivalence         ``result_valid`` equal at every clock, port and colour equal with it
-tile_feed_equivalence     tile coordinates and writes equal, address and data equal with a write
-table_bus_independence    the tables' outputs do not depend on address and data without a write
-evaluator_equivalence     the coverage of both releases equal once the pipeline has filled after
-                          a reset, with the slot's registers changing only after ``slot_load``
-========================= ======================================================================
+====================== ============================= =====================================================
+Job                    Kind                          Property
+====================== ============================= =====================================================
+gamut_equivalence      proof, miter of both releases ``result_valid`` equal at every clock, port and colour
+                                                     equal with it
+tile_feed_equivalence  proof, miter of both releases tile coordinates and writes equal, address and data
+                                                     equal with a write
+table_bus_independence proof, one table unit         without a write or a reset no table register and no
+                                                     slot load changes, and a reset clears every table
+evaluator_equivalence  proof, miter of both releases the coverage of both releases equal at every clock
+                                                     once the pipeline has filled after a reset, with each
+                                                     product cut to a value that equal operands share
+evaluator_cosimulation simulation, 200,000 clocks    both evaluators side by side on random pixels, runs of
+                                                     equal y and slot loads of every kind
+tile_equivalence       simulation, 200,000 clocks    both tiles side by side, with random address and data
+                                                     between writes and about 60 resets
+====================== ============================= =====================================================
 
-Its bad cases plant a wrong enable and must fail (``make gating-proofs-bad``).
+The evaluator's proof starts both releases with every register at zero.
+From an arbitrary start it stayed undecided after 13 minutes, so power-up
+states are checked by the two simulations alone, which start their
+registers at random values. Seven planted faults of the enables, among them
+the band-end enable that first took the sweep value at a kind change, must
+each fail the jobs listed for them (``make gating-proofs-bad``). Both targets
+run in CI and in ``make signoff``.

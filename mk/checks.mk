@@ -163,7 +163,7 @@ CI_STEPS := function-render_tile function-render_top model-tests \
             floorplan-check floorplan-check-bad reset-sim reset-sim-bad \
             check-floorplan-render_top-bad stage-table-bad measure-targets-bad \
             unit-cells-bad latency-table-bad check-views-bad tile-power-check-bad \
-            tile-ir-sources-bad power-report-bad correlate-bad
+            tile-ir-sources-bad power-report-bad correlate-bad gating-proofs gating-proofs-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -194,7 +194,7 @@ SIGNOFF_STEPS := reset-sim floorplan-check floorplan-check-bad \
                  unit-cells unit-cells-bad stage-table-bad scan-sim-render_tile-bad \
                  scan-sim-render_top-bad flat-timing-bad tile-power-check-bad \
                  tile-ir-sources-bad measure-targets-bad scan-report-bad power-report power-report-bad \
-                 correlate correlate-bad check-views handoff
+                 correlate correlate-bad gating-proofs gating-proofs-bad check-views handoff
 
 .PHONY: signoff signoff-render_tile signoff-render_top
 # SIGNOFF_FLAGS=--release applies the release bars.
