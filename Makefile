@@ -82,7 +82,7 @@ render_tile_SDC := constraints/render_tile.sdc
 # database: the stage's script and common.tcl, the level's settings and
 # margins, the constraints, and the level scripts that the stage sources.
 stage_scripts_floorplan   = $(wildcard $(addprefix flow/$(1)/,floorplan.tcl pins.tcl pdn.tcl))
-stage_scripts_scan_stitch = $(wildcard flow/$(1)/scan_stitch.tcl)
+stage_scripts_scan_stitch = $(wildcard flow/$(1)/scan_stitch.tcl) $($(1)_SCAN_INPUTS)
 stage_scripts_cts         = $(wildcard flow/$(1)/clock.tcl)
 flow_inputs  = flow/lib/common.tcl flow/lib/$(2).tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/margins.tcl) \
                $(call stage_scripts_$(2),$(1)) $($(1)_SDC) tools/tools.mk
@@ -147,7 +147,7 @@ flow_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM_DIR
 	FLOW_TECH_LEF="$(TECH_LEF)" FLOW_LEFS="$(CELL_LEFS) $($(1)_LEFS)" \
 	FLOW_LIBS_SLOW="$(LIBS_SLOW) $($(1)_LIBS_SLOW)" FLOW_LIBS_FAST="$(LIBS_FAST) $($(1)_LIBS_FAST)" \
 	FLOW_LIBS_TYPICAL="$(LIBS_TYPICAL) $($(1)_LIBS_TYPICAL)" \
-	FLOW_DONT_USE="$(LAYOUT_DONT_USE)"
+	FLOW_DONT_USE="$(LAYOUT_DONT_USE)" FLOW_TILE_CHAINS=$(BUILD)/render_tile/chain_lengths.txt
 
 # $(1) level, $(2) stage
 define stage_rules

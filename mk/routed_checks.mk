@@ -69,14 +69,15 @@ scan-sim-render_tile-bad scan-sim-render_top-bad: scan-sim-%-bad:
 	@echo "scan-sim-$*-bad: the bad case fails as expected"
 
 # The bad report is chains 0 and 1 of release 1.0's top report, which takes
-# the tile's chain 0 at 655 flops. Read with the build's tile report, chain 0
-# alone must fail on its stated length.
+# the tile's chain 0 at 655 flops. Read with the chain report of that tile
+# (tile_chains.txt, from the routed tile of run eco-1), chain 0 alone must
+# fail on its stated length.
 SCAN_REPORT_BAD := tests/cases/scan_report_bad
 
 .PHONY: scan-report-bad
 scan-report-bad:
 	@mkdir -p $(SCAN_SIM)/report-bad
-	@if $(PYTHON) scripts/scan_sim.py expect --tile $(TILE_CHAINS) --top $(SCAN_REPORT_BAD)/scan_chains.txt \
+	@if $(PYTHON) scripts/scan_sim.py expect --tile $(SCAN_REPORT_BAD)/tile_chains.txt --top $(SCAN_REPORT_BAD)/scan_chains.txt \
 	  --out $(SCAN_SIM)/report-bad/chains.json --cycles $(SCAN_SIM)/report-bad/cycles.args \
 	  > $(SCAN_SIM)/report-bad/expect.log 2>&1; then \
 	  cat $(SCAN_SIM)/report-bad/expect.log; echo "scan-report-bad: the bad case passed"; exit 1; fi

@@ -47,7 +47,12 @@ foreach line [split [read $listing] \n] {
   if {$name eq "" || [string match Found* $name]} {
     continue
   }
-  set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+  # An output that drives no net has nothing to annotate
+  set driven [get_nets -quiet -of_objects [get_pins $name]]
+  if {$driven eq "" || $driven eq "NULL"} {
+    continue
+  }
+  set net [$block findNet [get_full_name $driven]]
   if {$net eq "NULL" || [$net getWire] ne "NULL"} {
     incr unannotated
   }

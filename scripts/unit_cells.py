@@ -256,6 +256,34 @@ def attribute(ports, instances, cells, kept):
     owner = {}
     kinds = []
 
+    # Clock gates that synthesis makes from enables carry no unit in their
+    # names. Each takes the unit of the registers that its clock reaches.
+    clock_units = defaultdict(set)
+    for master, name, pins, line in instances:
+        cell = cells.get(master)
+        if cell is None or cell["kind"] != "register":
+            continue
+        units = [unit for pattern, unit in UNIT_PATTERNS if re.match(pattern, name)]
+        for pin, bits in pins.items():
+            data = cell["pins"].get(pin)
+            if data is not None and data["clock"] and len(units) == 1:
+                for net in bits:
+                    clock_units[net].add(units[0])
+
+    def gate_unit(name, pins, cell):
+        if any(re.match(pattern, name) for pattern, _ in UNIT_PATTERNS):
+            return unit_of(name, UNIT_PATTERNS)
+        units = set()
+        for pin, bits in pins.items():
+            data = cell["pins"].get(pin)
+            if data is not None and data["direction"] == "output":
+                for net in bits:
+                    units |= clock_units.get(net, set())
+        if len(units) != 1:
+            faults.append(f"clock gate {name} clocks registers of {len(units)} units")
+            return None
+        return units.pop()
+
     # Start and end points
     for index, (master, name, pins, line) in enumerate(instances):
         cell = cells.get(master)
@@ -263,8 +291,10 @@ def attribute(ports, instances, cells, kept):
             fail(f"line {line}: cell {master} is in no Liberty file")
         kind = cell["kind"]
         kinds.append(kind)
-        if kind in ("register", "gate"):
+        if kind == "register":
             owner[index] = unit_of(name, UNIT_PATTERNS)
+        elif kind == "gate":
+            owner[index] = gate_unit(name, pins, cell)
         for pin, bits in pins.items():
             data = cell["pins"].get(pin)
             if data is None or data["direction"] not in ("input", "output"):

@@ -86,6 +86,13 @@ tile-standin: $(TILE_STANDIN_DIR)/render_tile.lef $(TILE_STANDIN_DIR)/render_til
 # Synthesis and layout
 # =============================================================================
 
+# Lengths of the tile's chains, traced in the routed tile's netlist, which
+# the top's chain report states
+render_top_SCAN_INPUTS := $(BUILD)/render_tile/chain_lengths.txt
+
+$(BUILD)/render_tile/chain_lengths.txt: $(BUILD)/render_tile/final.v scripts/scan_sim.py
+	$(PYTHON) scripts/scan_sim.py lengths --netlist $< --out $@
+
 $(eval $(call synth_rules,render_top))
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,render_top,$(stage))))
 $(eval $(call finish_rules,render_top))

@@ -90,6 +90,20 @@ if {[llength $tile_faults] > 0} {
 # Chain lengths
 # =============================================================================
 
+# The report states each chain's length from the tile chains as traced in the
+# routed tile's netlist (FLOW_TILE_CHAINS). The balance below plans with
+# tile_chain_length, which may differ from them by a few flops.
+set tile_lengths [dict create]
+set file [open $::env(FLOW_TILE_CHAINS) r]
+while {[gets $file line] >= 0} {
+  if {[regexp {^chain (\d+) length (\d+)$} $line -> number length]} {
+    dict set tile_lengths $number $length
+  } elseif {![string match "#*" $line] && [string trim $line] ne ""} {
+    error "scan: unread line in $::env(FLOW_TILE_CHAINS): $line"
+  }
+}
+close $file
+
 # The pixel chains are balanced: every chain gets the same length, counting
 # a tile chain at the tile's longest. Chains 0 to 63 take the top flops that
 # this leaves after their two tile chains, and chains 64 to 70 the rest.
@@ -217,7 +231,12 @@ dict for {c exit} $tile_exits {
   set out_net [odb::dbNet_create $top $port_name]
   $port connect $out_net
 
-  set length [expr {$tile_part + [llength $order]}]
+  foreach tile_chain [list $low $high] {
+    if {![dict exists $tile_lengths $tile_chain]} {
+      error "scan: no traced length of tile chain $tile_chain in $::env(FLOW_TILE_CHAINS)"
+    }
+  }
+  set length [expr {[dict get $tile_lengths $low] + [dict get $tile_lengths $high] + [llength $order]}]
   puts $chain_file "chain $c clock pix_clk tile [$tile getName] chains $low $high top [llength $order] length $length"
   stitch $c $exit_net $order $out_net
 }
