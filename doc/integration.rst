@@ -84,6 +84,19 @@ of it. The top's netlist, SPEF, Liberty views, LEF, GDS and SDC files are
 new (section 2), and four of the top's scan chains have two more flops each
 (section 7).
 
+1.3 Release 1.2
+---------------
+
+Release 1.2 lowers power at the targets of release 1.1 (HDR Moving-Pattern
+Renderer Specification, section 13). Function, latency, throughput, the
+ports, the pins, the pin order, the outline, the clocks, the supplies and
+the power grid are those of release 1.1, so software and the link layer see
+no difference. Both levels are laid out again, so every view of both levels
+is new, and the scan chains have new lengths (section 7). Clock gates that
+synthesis makes from register enables pass the clock whenever ``scan_en``
+is 1, as the instantiated ones do, so the chains shift as before. The new
+power figures are given in section 6.
+
 2 Hand-off Views
 ================
 
@@ -228,16 +241,23 @@ are part of the top's load. The load is listed below.
 ================ ====== ========== =============== ============================================
 Load             Count  Each       Total           Basis
 ================ ====== ========== =============== ============================================
-render_tile      16     8.48 mW    135.7 mW        tile sign-off run clean-2, on its workload
+render_tile      16     6.95 mW    111.1 mW        tile sign-off run rel-1, on its workload
+                                                   (release 1.1: 8.48 mW each)
 SRAMs            8                 33.1 mW         typical-only views and fixed values, an
-                                                   estimate (run clean-2)
-top's own cells                    20.9 mW         top sign-off run clean-2
-block                              189.6 mW        top sign-off run clean-2, TT
+                                                   estimate (run rel-1)
+top's own cells                    11.2 mW         top sign-off run rel-1 (release 1.1: 20.9 mW)
+block                              155.4 mW        top sign-off run rel-1, TT (release 1.1:
+                                                   189.7 mW)
 ================ ====== ========== =============== ============================================
 
 Power is taken from the testbench workloads at full rate. The tile's figure
 comes from its own run, with every object slot in use, and the top's run
-counts each of the sixteen copies with it.
+counts each of the sixteen copies with it. From release 1.2 most registers
+that load only while tables load or on a valid entry sit behind clock
+gates, so the block draws less while it idles or blanks and more in a frame
+that loads every table. The workloads include table loads, and the figures
+above are their averages. The power of each class and unit is given in the
+record of run rel-1.
 
 6.2 IR drop
 -----------
@@ -249,8 +269,8 @@ as below.
 Part of the path                               Share of the supply  Judged by
 ============================================== ==================== ================================
 chip grid down to the top's M9 pins            not included         chip integration
-M9 pins to the tile landings, strip and SRAMs  2%                   run clean-2, 1.36% (9.54 mV)
-landings to the tile's cells                   1%                   run clean-2, 0.68% (4.75 mV)
+M9 pins to the tile landings, strip and SRAMs  2%                   run rel-1, 1.12% (7.82 mV)
+landings to the tile's cells                   1%                   run rel-1, 0.48% (3.35 mV)
 ============================================== ==================== ================================
 
 The tile's run is fed at the points where the top's stacks from M8 land on
@@ -270,32 +290,31 @@ views replace the abstract ones.
 
 The block has 72 full-scan chains on ``scan_in[71:0]`` and
 ``scan_out[71:0]``, enabled by ``scan_en``. Each chain holds flops of one
-clock domain. Release 1.1 adds its eight new flops to the top's
-pixel-domain chains in pairs, so four chains are two flops longer than in
-release 1.0, and every chain still passes its input to its output
-unchanged. The chains are listed below with their lengths in the delivered
-netlist.
+clock domain, and every chain passes its input to its output unchanged.
+Both levels were laid out again in release 1.2, so every chain has a new
+order and length. The tile has ten flops more than before, the enable
+flags of its evaluators. The chains are listed below with their lengths in
+the delivered netlist of release 1.2.
 
 ========== ============== ============== ====================================================
 Chains     Clock          Flops a chain  Content
 ========== ============== ============== ====================================================
-0 to 63    pix_clk        1,376 to 1,379 two chains of one tile (654 or 655 flops each), then
-                                         67 of the top's own flops, 69 in chains 6 and 24
-64 to 70   pix_clk        1,371 to 1,374 the top's own flops
+0 to 63    pix_clk        1,379 or 1,380 two chains of one tile (656 or 657 flops each), then
+                                         67 of the top's own flops
+64 to 70   pix_clk        1,372 or 1,373 the top's own flops
 71         ring_clk       86             the ring-domain flops
 ========== ============== ============== ====================================================
 
-The new flops of release 1.1 are in chains 6 (1,379 flops), 24 (1,378), 67
-(1,373) and 70 (1,374). A chain c below 64 has 1,376 flops where c mod 4 is
-0, because the tile's chain 0 has 654, and 1,377 otherwise.
+A chain c below 64 has 1,380 flops where c mod 4 is 3, because the tile's
+chain 7 has 657, and 1,379 otherwise.
 
 Chain c for c below 64 passes chains 2(c mod 4) and 2(c mod 4) + 1 of tile
 c div 4 (Interface Specification, section 1.1). Every clock gate takes
 ``scan_en`` as its test enable. ``scan_en`` must be 0 in functional
 operation. The chain order is the one in the delivered netlist. A shift
 simulation passes on all 72 chains of the top and all 8 of the tile (run
-clean-2, release 1.0). The result for release 1.1 is given in the record of
-run eco-1.
+rel-1, release 1.2). The clock gates that synthesis makes from register
+enables take ``scan_en`` as their test enable too.
 
 8 What Is Not Signed Off
 ========================
@@ -307,36 +326,41 @@ FF), and in which every project check passed. Release 1.1 comes from run
 eco-1 (commit fa226e2), one ``make signoff`` from a fresh clone that rebuilt
 release 1.0, made the change order with its repair round and gave SIGNOFF
 PASS at both levels with the release bars (top setup slack +0.9 ps at SS,
-hold slack +0.3 ps at FF). The items below lie outside sign-off or rest on
-estimates and samples.
+hold slack +0.3 ps at FF). Release 1.2 comes from run rel-1 (commit
+02f58d3), one ``make signoff`` from a fresh clone that laid out both
+levels again and gave SIGNOFF PASS at both with the release bars and the
+power goals (top setup slack +30.2 ps at SS, hold slack +10.4 ps at FF), and
+in which every step passed unaided. The items below lie outside sign-off or
+rest on estimates and samples.
 
 ==================================== ================================================================
 Item                                 State
 ==================================== ================================================================
 SRAM timing and power                the memories are abstract views with typical-only Liberty, so
                                      their timing at SS and FF and their power are estimates. The
-                                     worst setup path of run clean-2 starts at a curve store's read
-                                     data, and the top's IR drop counts the SRAMs' estimated power.
+                                     worst setup path of run clean-2 started at a curve store's read
+                                     data, and the top's IR drop and power count the SRAMs'
+                                     estimated power.
 DRC                                  the kit's flow deck only, on a sample of windows: 436 of 2,178
-                                     at the top and 36 of 104 at the tile (run clean-2). Four further
-                                     draws at the top and three at the tile passed too. No class of
-                                     error beyond a stock block's was found.
+                                     at the top and 36 of 104 at the tile (runs clean-2 and rel-1).
+                                     No class of error beyond a stock block's was found.
 RTL check                            some compare points rest on 20,000 random cycles rather than a
-                                     proof: 981 of 15,753 in the tile and 48 of 44,298 in the top
-                                     (run clean-2)
-top timing margins                   setup +0.9 ps at SS, on a path of the change in port 2's table
-                                     loader. Hold +0.3 ps at FF on the tile feed's transport
-                                     registers and +0.4 ps on scan hops of the register file (1.0:
-                                     +2.0 and +1.3 ps). The tile pins, memories and crossings keep
-                                     21 ps or more (Run eco-1, section 4).
+                                     proof: 969 of 15,783 in the tile and 48 of 44,322 in the top
+                                     (run rel-1)
+enables of release 1.2               proved against release 1.1 from a reset state; the
+                                     evaluator's proof starts from all registers at zero, and its
+                                     proof from an arbitrary start was undecided, so random power-up
+                                     states rest on two co-simulations of 200,000 clocks
+power                                the sign-off command's figures at TT on the testbench workloads,
+                                     without glitches; the SRAMs' share is an estimate
 dynamic IR drop and current density  not judged. Only the static drop is.
 antennas                             the kit has no antenna rules, so none are checked
 test patterns                        no ATPG has been run. The chains are checked by a shift
                                      simulation alone. The chain report of release 1.0 gave one
-                                     flop too many for chains 0, 4, ..., 60. That of release 1.1
-                                     takes each tile chain's length from the tile's netlist, and
-                                     the shift simulation fails on a report that states another
-                                     length.
+                                     flop too many for chains 0, 4, ..., 60. From release 1.1 the
+                                     report takes each tile chain's length from the tile's
+                                     netlist, and the shift simulation fails on a report that
+                                     states another length.
 clock skew to the link layer         outside the block, taken from the link layer's share
 chip grid drop                       outside the block's 3%
 ==================================== ================================================================

@@ -395,8 +395,10 @@ banks would then get no shift-mode hold repair.
 5.3 Clock gating and tree
 -------------------------
 
-Clock gates are ICGx1 cells behind a wrapper, with the test enable on
-``scan_en``. Scan is full, and every flop is an SDFH scan flop.
+Clock gates are ICGx1 cells, with the test enable on ``scan_en``. The RTL
+places those of the tile's tables and the top's register files behind a
+wrapper, and from release 1.2 synthesis makes one from every other register
+enable (section 13.4). Scan is full, and every flop is an SDFH scan flop.
 
 ``pix_clk`` enters at the centre of the south edge. The top's tree drives
 the sixteen tile clock pins, the strip registers and the SRAMs. Every path
@@ -405,10 +407,11 @@ so the top's tree balances the latency at the tile clock pins plus the
 tile's own insertion delay against the strip registers. The tile's insertion
 delay reaches the top through the tile's Liberty view.
 
-The trees as measured by the project's target script on the routed tile of
-run tile-s2 and the routed top of run top-s4 are given below. The top's
-figures run from the pin to every register, memory and tile register, with
-the tile's own insertion delay added at each tile pin.
+The trees of release 1.0 as measured by the project's target script on the
+routed tile of run tile-s2 and the routed top of run top-s4 are given
+below, and those of release 1.2 (run rel-1) after them. The top's figures
+run from the pin to every register, memory and tile register, with the
+tile's own insertion delay added at each tile pin.
 
 =========== ========= ====== ================== ========
 Level       Clock     Corner Insertion delay    Skew
@@ -420,6 +423,22 @@ render_top  pix_clk   FF     289.3 to 354.8 ps  65.5 ps
 render_top  ring_clk  SS     195.9 to 198.2 ps  2.3 ps
 render_top  ring_clk  FF     121.1 to 122.0 ps  0.9 ps
 =========== ========= ====== ================== ========
+
+=========== ========= ====== ================== ========
+Level       Clock     Corner Insertion delay    Skew
+=========== ========= ====== ================== ========
+render_tile pix_clk   SS     235.8 to 256.3 ps  20.5 ps
+render_tile pix_clk   FF     130.6 to 144.8 ps  14.1 ps
+render_top  pix_clk   SS     585.4 to 680.4 ps  95.0 ps
+render_top  pix_clk   FF     346.4 to 405.5 ps  59.1 ps
+render_top  ring_clk  SS     261.1 to 292.2 ps  31.1 ps
+render_top  ring_clk  FF     150.0 to 168.5 ps  18.5 ps
+=========== ========= ====== ================== ========
+
+In release 1.2 the tile's tree clusters up to 60 registers within 60 um on
+BUFx4 and BUFx8 leaves, and every gated register of both levels sits behind
+its gate and a tree of its own, which adds about 90 ps to the top's
+insertion delay.
 
 5.4 Resets
 ----------
@@ -937,9 +956,8 @@ make ci       every landing, about 20 minutes  sign-off lock, design and bench o
                                                early sign-off run on both levels, the tile floorplan check
                                                with its bad case, and the reset simulation with its bad
                                                case
-make signoff  outside CI                       both levels rebuilt from a clean checkout to GDS, release
-                                               1.1's change order on the rebuilt top (section 12), the
-                                               full sign-off run of each level, and the project's checks
+make signoff  outside CI                       both levels rebuilt from a clean checkout to GDS, the full
+                                               sign-off run of each level, and the project's checks
 ============= ================================ ============================================================
 
 The design is signed off when one ``make signoff`` run gives SIGNOFF PASS at
@@ -960,7 +978,8 @@ which were brought up stage by stage.
 
 Run clean-2 is release 1.0. The results of release 1.1, whose top is the
 routed top of release 1.0 after its change order, are given in the record
-of run eco-1.
+of run eco-1, and those of release 1.2, laid out again at both levels, in
+the record of run rel-1 (section 13).
 
 The results of release 1.0 are listed below. Figures of the top are the sign-off
 command's own, and the top's timing takes each tile through its Liberty
@@ -1047,13 +1066,14 @@ file and the table loaders of the top (sections 4.3 and 4.4). Latency,
 throughput, the ports, the tile and every other register are those of
 release 1.0.
 
-Release 1.0 is frozen. Its RTL, layout scripts and constraints are as they
-were at commit a74d5df, so make rebuilds its routed top, from which the
-change starts. The change is held in the two patches listed below.
-``make eco-source`` applies them to a copy of the RTL and the testbench in
-``build/eco/src``, and every step of release 1.1 reads that copy. The top's
-sign-off reads it through the design description of release 1.1
-(``eco/render_top.json``).
+Release 1.0 was frozen for the change. Its RTL, layout scripts and
+constraints were as they were at commit a74d5df, so make rebuilt its routed
+top, from which the change started. The change was held in the two patches
+listed below. ``make eco-source`` applied them to a copy of the RTL and the
+testbench in ``build/eco/src``, and every step of release 1.1 read that
+copy. The top's sign-off read it through the design description of release
+1.1 (``eco/render_top.json``). Release 1.2 merged both patches into
+``rtl/`` and ``tb/`` (section 13.1).
 
 =============================== ===========================================================
 Patch                           Content
@@ -1160,8 +1180,10 @@ grouped by the changed register whose old logic each one was, and no
 others. ``make signoff`` fails before the top's sign-off runs when the
 committed table differs from the one that the build's change report gives.
 
-The new logic has deliberate faults of its own, each a patch planted in the
-patched copy after the change (``make eco-source ECO_FAULT=PATCH``). Twelve
+The new logic has deliberate faults of its own. In release 1.1 each was a
+patch planted in the patched copy after the change (``make eco-source
+ECO_FAULT=PATCH``), and from release 1.2 each is planted in ``rtl/`` of a
+copy of the project. Twelve
 were written and kept among the test cases, and each made the bench fail
 when it was tried. The seven listed below are fault entries of the top's
 sign-off, and the run of the loads and hold cases must fail on each.
@@ -1229,8 +1251,8 @@ power-report``), the register clock pins took 3.72 of the tile's 8.48 mW and
 10.88 of the top's own 20.92 mW, and the clock buffers 2.08 and 6.66 mW.
 Of the tile's 5,239 registers, 2,290 table registers sat behind five gates.
 The other 2,949 were clocked on every edge, and 442 of them saw their data
-change in under 1% of the cycles of the tile workload, most of them on the
-y side of the coverage evaluators, which holds its values along a line. Of
+change in under 1% of the cycles of the tile workload, 334 of them in the
+coverage evaluators, whose y side holds its values along a line. Of
 the top's 13,980 registers, only the 5,420 of the register files were gated,
 and the table loaders, the tile feed's table bus and the gamut matrix were
 clocked on every edge while they work only while tables load. The record of

@@ -11,7 +11,10 @@ record of its own where it changed the design or the flow. Slack is at the
 slow corner (setup) and the worse of both corners (hold), in ps. Area is the
 standard-cell area without fill. Runs eco-s1 and eco-s2 are sign-off runs of
 the top's change order on the main build, before the clean run eco-1, and
-the change order's global routes keep their overflow by design (n/a).
+the change order's global routes keep their overflow by design (n/a). The
+pw runs are trials of release 1.2's power measures on working copies,
+judged by --only runs of sign-off (section 3 of the record). Run reh-1 wrote
+the record of figures with --record, and rel-1 is release 1.2.
 
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
 Run         Level       Commit      Stage reached  WNS    TNS    Hold  Overflow DRC   Area um2 Record
@@ -34,4 +37,13 @@ eco-s1      render_top  c805fda     sign-off FAIL, -166   -1729  n/a   n/a      
 eco-s2      render_top  fa226e2     sign-off PASS  +0.9   0      +0.3  n/a      0     10,600   eco_1.rst
 eco-1       render_tile fa226e2     sign-off PASS  +24.4  0      +14.6 0        0     5,032    eco_1.rst
 eco-1       render_top  fa226e2     sign-off PASS  +0.9   0      +0.3  n/a      0     10,600   eco_1.rst
+pw-c4       render_tile trial       power, timing  +21    0      +13   0        n/a   n/a      release_1_2.rst
+pw-t2       render_tile trial       sign-off FAIL  +21.3  0      +15.0 0        0     n/a      release_1_2.rst
+pw-t3       render_tile trial       power, timing  +38.4  0      +14.7 0        n/a   n/a      release_1_2.rst
+pw-g3       render_top  trial       power, timing  +7.4   0      +3.2  0        n/a   n/a      release_1_2.rst
+pw-s1       render_top  trial       sign-off FAIL  +28.0  0      -0.9  0        0     10,168   release_1_2.rst
+reh-1       render_tile a7ee5f8     sign-off PASS  +36.5  0      +15.6 0        0     5,004    release_1_2.rst
+reh-1       render_top  a7ee5f8     sign-off PASS  +30.2  0      +10.4 0        0     10,548   release_1_2.rst
+rel-1       render_tile 02f58d3   sign-off PASS  +36.5  0      +15.6 0        0     5,004    release_1_2.rst
+rel-1       render_top  02f58d3   sign-off PASS  +30.2  0      +10.4 0        0     10,548   release_1_2.rst
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
