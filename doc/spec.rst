@@ -1297,9 +1297,10 @@ The candidates listed below were not taken.
 Candidate                                    Outcome
 ============================================ ===================================================================
 empty slots and invalid pixels at the tile   the tile has no valid pin, and every slot of the tile workload is
-                                             filled, so a gate would save nothing there
-output and strip registers during blanking   they follow the tiles on every clock, so holding them would change
-                                             what the output pins show during blanking
+                                             filled, so a gate would save nothing on that workload
+output and strip registers during blanking   they take the tiles' outputs on every clock, and holding them
+                                             during blanking could make the output pins show other values
+                                             there than release 1.1 does; not attempted
 register widths                              not attempted; synthesis already removes bits that nothing reads
                                              or that equal another
 operand isolation of the multipliers         taken only where a register holds the operands (gamut matrix); the
