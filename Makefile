@@ -277,6 +277,8 @@ include mk/eco.mk
 # Hand-off views, view checks and the latency table
 include mk/handoff.mk
 
+include mk/docs.mk
+
 tile: views-render_tile picture-render_tile
 
 FORCE:

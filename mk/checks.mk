@@ -163,7 +163,8 @@ CI_STEPS := function-render_tile function-render_top model-tests \
             floorplan-check floorplan-check-bad reset-sim reset-sim-bad \
             check-floorplan-render_top-bad stage-table-bad measure-targets-bad \
             unit-cells-bad latency-table-bad check-views-bad tile-power-check-bad \
-            tile-ir-sources-bad power-report-bad correlate-bad gating-proofs gating-proofs-bad
+            tile-ir-sources-bad power-report-bad correlate-bad gating-proofs gating-proofs-bad \
+            check-rst check-rst-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -248,7 +248,9 @@ Figure                      tile flow      tile sign-off  top flow       top sig
 =========================== ============== ============== ============== ==============
 wire capacitance, all nets  25.04 pF       22.62 pF       157.66 pF      148.89 pF
 per net C, median (p5-p95)  1.156 (1.047-1.484) x         1.144 (1.001-1.540) x
+--------------------------- ----------------------------- -----------------------------
 per net R, median           0.979 x                       0.982 x
+--------------------------- ----------------------------- -----------------------------
 worst setup                 +29.0 ps       +36.5 ps       +31.5 ps       +30.2 ps
 worst hold                  +16.8 ps       +15.6 ps       +2.6 ps        +10.4 ps
 power, own cells            7.110 mW       6.946 mW       35.26 mW       35.04 mW

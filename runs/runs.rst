@@ -44,6 +44,6 @@ pw-g3       render_top  trial       power, timing  +7.4   0      +3.2  0        
 pw-s1       render_top  trial       sign-off FAIL  +28.0  0      -0.9  0        0     10,168   release_1_2.rst
 reh-1       render_tile a7ee5f8     sign-off PASS  +36.5  0      +15.6 0        0     5,004    release_1_2.rst
 reh-1       render_top  a7ee5f8     sign-off PASS  +30.2  0      +10.4 0        0     10,548   release_1_2.rst
-rel-1       render_tile 02f58d3   sign-off PASS  +36.5  0      +15.6 0        0     5,004    release_1_2.rst
-rel-1       render_top  02f58d3   sign-off PASS  +30.2  0      +10.4 0        0     10,548   release_1_2.rst
+rel-1       render_tile 02f58d3     sign-off PASS  +36.5  0      +15.6 0        0     5,004    release_1_2.rst
+rel-1       render_top  02f58d3     sign-off PASS  +30.2  0      +10.4 0        0     10,548   release_1_2.rst
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================

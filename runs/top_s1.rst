@@ -26,7 +26,7 @@ mutants       with no mutant on, run test=workload does not pass on     sign-off
               the RTL as Yosys reads it                                 a part-select of a signed
                                                                         typedef; the gamut now holds
                                                                         coefficients as plain bits
-drc           M6.W.2: 561 of 'Max. vertical width of M6 : 640nm'       M8-to-M5 stacks leave 1.6 um
+drc           M6.W.2: 561 of 'Max. vertical width of M6 : 640nm'        M8-to-M5 stacks leave 1.6 um
                                                                         M6 pads over the tiles
 drc           V7.M7.EN.1: 35 of 'Min. enclosure of V7 by M7 on at       stacks in the strip
               least two opposite sides : 11nm'

@@ -16,19 +16,19 @@ tile of run tile-s2 entered it as a hardened block. The verdict line was::
 
 The main figures of the top's runs are listed below.
 
-=================== ========== ========== ========== ===========
-Figure              top-s1     top-s2     top-s3     top-s4
-=================== ========== ========== ========== ===========
-setup slack (SS)    not run    +32.6 ps   passed     +18.9 ps
-hold slack (FF)     not run    +4.3 ps    passed     +1.3 ps
-port skew           not run    passed     passed     35.1 ps
-clock slew (TT)     not run    passed     passed     32.3 ps
-IR drop             not run    2.27% VDD  passed     1.36%
-DRC (judged rules)  596        0          not run    0
+=================== ========== ========== =========== ===========
+Figure              top-s1     top-s2     top-s3      top-s4
+=================== ========== ========== =========== ===========
+setup slack (SS)    not run    +32.6 ps   passed      +18.9 ps
+hold slack (FF)     not run    +4.3 ps    passed      +1.3 ps
+port skew           not run    passed     passed      35.1 ps
+clock slew (TT)     not run    passed     passed      32.3 ps
+IR drop             not run    2.27% VDD  passed      1.36%
+DRC (judged rules)  596        0          not run     0
 crossings           not run    not run    64 unlisted passed
-mutants             baseline   not run    passed     passed
-verdict             FAIL       FAIL       stopped    PASS
-=================== ========== ========== ========== ===========
+mutants             baseline   not run    passed      passed
+verdict             FAIL       FAIL       stopped     PASS
+=================== ========== ========== =========== ===========
 
 Power on the workload was 189.6 mW, of which 168.7 mW are the sixteen
 tiles at their own run's 8.48 mW and the SRAMs at their locked figures. The
