@@ -128,18 +128,19 @@ endef
 # =============================================================================
 
 # Each stage is one run of flow/lib/STAGE.tcl on the previous stage's database.
-STAGES := floorplan scan_swap global_place scan_stitch repair cts global_route detail_route fill final
+STAGES := floorplan scan_swap global_place scan_stitch spares repair cts global_route fill detail_route final
 
 stage_prev_floorplan    = $(BUILD)/synth/$(1)/$(1).v
 stage_prev_scan_swap    = $(BUILD)/$(1)/floorplan.odb
 stage_prev_global_place = $(BUILD)/$(1)/scan_swap.odb
 stage_prev_scan_stitch  = $(BUILD)/$(1)/global_place.odb
-stage_prev_repair       = $(BUILD)/$(1)/scan_stitch.odb
+stage_prev_spares       = $(BUILD)/$(1)/scan_stitch.odb
+stage_prev_repair       = $(BUILD)/$(1)/spares.odb
 stage_prev_cts          = $(BUILD)/$(1)/repair.odb
 stage_prev_global_route = $(BUILD)/$(1)/cts.odb
-stage_prev_detail_route = $(BUILD)/$(1)/global_route.odb
-stage_prev_fill         = $(BUILD)/$(1)/detail_route.odb
-stage_prev_final        = $(BUILD)/$(1)/fill.odb
+stage_prev_fill         = $(BUILD)/$(1)/global_route.odb
+stage_prev_detail_route = $(BUILD)/$(1)/fill.odb
+stage_prev_final        = $(BUILD)/$(1)/detail_route.odb
 
 # Environment of every layout run of level $(1)
 flow_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM_DIR) \
@@ -277,7 +278,11 @@ include mk/eco.mk
 # Hand-off views, view checks and the latency table
 include mk/handoff.mk
 
+# Document checks
 include mk/docs.mk
+
+# Decap cell figures from the kit's netlists
+include mk/spares.mk
 
 tile: views-render_tile picture-render_tile
 

@@ -17,6 +17,8 @@ import klayout.lay as lay
 # pattern (0 solid, 1 hollow, 2 dotted)
 LAYERS = [
     ("tap and fill", (1003, 0), 0xe6e6e6, 0xe6e6e6, 0),
+    ("decap",       (1004, 0), 0xd4e8cc, 0xd4e8cc, 0),
+    ("spare",       (1005, 0), 0xd0209a, 0x900060, 0),
     ("logic RVT",   (1000, 0), 0xb0b0b0, 0x909090, 0),
     ("logic LVT",   (1001, 0), 0x7fa7d9, 0x5f87b9, 0),
     ("logic SLVT",  (1002, 0), 0xe8915a, 0xc8713a, 0),
@@ -76,7 +78,11 @@ def build(layout, tile_master, memories):
             spec = (1010, 0)
         elif name in memories:
             spec = (1011, 0)
-        elif name.startswith(("TAPCELL", "FILLER", "DECAP")):
+        elif name.startswith("DECAP"):
+            spec = (1004, 0)
+        elif str(instance.property(1) or "").startswith("spare_i"):
+            spec = (1005, 0)
+        elif name.startswith(("TAPCELL", "FILLER")):
             spec = (1003, 0)
         else:
             threshold = name.rsplit("_", 1)[-1]
@@ -148,10 +154,10 @@ def main():
     # the tiles, memories and strip logic under the outline of the M8 and M9
     # mesh. Its wires across the tiles would hide the rest and are left out.
     if args.level == "tile":
-        shown = {"tap and fill", "logic RVT", "logic LVT", "logic SLVT", "strap M5"}
+        shown = {"tap and fill", "decap", "logic RVT", "logic LVT", "logic SLVT", "spare", "strap M5"}
     else:
-        shown = {"tap and fill", "logic RVT", "logic LVT", "logic SLVT", "tile", "memory",
-                 "mesh M8", "mesh M9"}
+        shown = {"tap and fill", "decap", "logic RVT", "logic LVT", "logic SLVT", "spare", "tile",
+                 "memory", "mesh M8", "mesh M9"}
     height = draw(layout, top, args.out, args.width, shown)
     print(f"picture: {args.out}, {args.width} x {height} pixels")
 

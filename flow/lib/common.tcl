@@ -59,6 +59,47 @@ foreach vt {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
+# Spare cells, one mix in every island of both levels: kind, master, count.
+# The kit has no two-input multiplexer, so AO22 with a spare inverter on the
+# select stands in for one.
+set spare_mix {
+  inv   INVx2_ASAP7_75t_R   2
+  buf2  BUFx2_ASAP7_75t_R   1
+  buf4  BUFx4_ASAP7_75t_R   1
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2  NOR2x1_ASAP7_75t_R  2
+  aoi21 AOI21x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  ao22  AO22x1_ASAP7_75t_R  1
+  xor2  XOR2x1_ASAP7_75t_L  1
+  flop  SDFHx1_ASAP7_75t_R  2
+}
+set site_width          0.054
+set row_height          0.270
+set spare_tie_low       TIELOx1_ASAP7_75t_R
+set spare_tie_high      TIEHIx1_ASAP7_75t_R
+set spare_clock_port    pix_clk
+set spare_island_width  4.320
+set spare_island_height 0.810
+set spare_lines         {}
+
+# Decap cells, widest first, with their capacitance in fF at the typical
+# corner (Decap and Filler Cells, section 1). DECAPx2b stands in for DECAPx2,
+# which is as wide and holds a little less. The fill stage places them in
+# bins of the given size, hottest first, up to the level's target.
+set decap_cells {
+  DECAPx10_ASAP7_75t_R 5.360
+  DECAPx6_ASAP7_75t_R  3.248
+  DECAPx4_ASAP7_75t_R  2.191
+  DECAPx2b_ASAP7_75t_R 1.175
+  DECAPx1_ASAP7_75t_R  0.560
+}
+set decap_bin           5.400
+set decap_activity      0.1
+set decap_target_ff     0.0
+
 source [file join $block_dir setup.tcl]
 
 # =============================================================================
@@ -99,6 +140,16 @@ proc flow_load {{corners {slow fast}}} {
   read_db $::env(FLOW_INPUT)
   read_sdc $::env(FLOW_SDC)
   flow_wire_values
+  flow_margins
+}
+
+# The port budgets count from a register whose clock arrives at the mean
+# arrival, and the constraints pick that register when they are read. Read
+# once the parasitics are in, they pick the register that sign-off picks.
+# Picked before, one top's stream input read +6.8 ps where sign-off read
+# -24.3 ps.
+proc flow_constraints_again {} {
+  read_sdc $::env(FLOW_SDC)
   flow_margins
 }
 

@@ -14,7 +14,10 @@ flow_load
 source [file join $block_dir clock.tcl]
 
 # The tree builder can leave a gated clock of ten registers or fewer without
-# a buffer, and sign-off fails such a net. Each gets one buffer of the tree.
+# a buffer, and sign-off fails such a net. Each gets one buffer of the tree,
+# named from the gate's name without its brackets and dots, because names
+# built from an escaped instance name came out of extraction as SPEF that the
+# timer can't read.
 set short_nets 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -24,21 +27,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$net eq "NULL"} {
     continue
   }
-  set sinks 0
+  set flops 0
   set buffered 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
-      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        incr sinks
-      } else {
-        set buffered 1
-      }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    } else {
+      set buffered 1
     }
   }
-  if {$sinks > 0 && $sinks <= 10 && !$buffered} {
-    set name [$inst getName]
-    insert_buffer -buffer_cell $clock_buffer -net [$net getName] \
-      -buffer_name ${name}_short -net_name ${name}_short_clock
+  if {$flops > 0 && $flops <= 10 && !$buffered} {
+    regsub -all {[^A-Za-z0-9]+} [$inst getName] _ base
+    insert_buffer -net [$net getName] -buffer_cell $clock_buffer \
+      -buffer_name ${base}_short_buffer -net_name ${base}_short_clock
     incr short_nets
   }
 }
@@ -48,18 +52,17 @@ puts "CTS: $short_nets short gated clocks buffered"
 # Repair
 # =============================================================================
 
-# Constraints again, now against the built tree
+# Constraints again, now against the built tree and its parasitics
 set clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-flow_margins
-
 estimate_parasitics -placement
+flow_constraints_again
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+flow_constraints_again
 report_clock_skew > [file join $report_dir cts.skew]
 report_clock_latency > [file join $report_dir cts.latency]
 flow_report 20

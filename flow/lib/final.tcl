@@ -18,6 +18,7 @@ write_spef [file join $build_dir final.spef]
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $build_dir final.spef]
 }
+flow_constraints_again
 
 # =============================================================================
 # Reports

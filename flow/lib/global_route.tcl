@@ -15,6 +15,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 global_route -congestion_report_file $congestion_file
 
 estimate_parasitics -global_routing
+flow_constraints_again
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -25,6 +26,7 @@ check_placement -verbose
 file delete -force $congestion_file
 global_route -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
+flow_constraints_again
 flow_report 20
 flow_report_thresholds
 flow_save

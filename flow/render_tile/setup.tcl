@@ -26,6 +26,34 @@ set tap_distance  25
 set scan_chains {pix_clk 8}
 
 # =============================================================================
+# Spares
+# =============================================================================
+
+# Six lines of four islands over the core: y, pitch
+set spare_lines {
+  {11.430 17.5365}
+  {32.130 17.5365}
+  {52.830 17.5365}
+  {73.530 17.5365}
+  {94.230 17.5365}
+  {114.930 17.5365}
+}
+
+# Islands that the lines keep, the spread limit in um and the areas whose
+# rows get no island, as checked
+set spare_islands      24
+set spare_max_distance 15.0
+set spare_bare_areas   {}
+
+# =============================================================================
+# Decoupling
+# =============================================================================
+
+# Decap: twice the switched capacitance per cycle, 13.3 pF from release
+# 1.2's 6.91 mW of dynamic power at 0.70 V and 1.0625 GHz
+set decap_target_ff   26500.0
+
+# =============================================================================
 # Placement and repair
 # =============================================================================
 

@@ -89,40 +89,6 @@ foreach clock_port {pix_clk ring_clk} {
 }
 
 # =============================================================================
-# Short gated clocks
-# =============================================================================
-
-# A gated clock of ten registers or fewer gets its buffer here, named from the
-# gate's name without its brackets and dots. Names built from the escaped
-# instance name came out of extraction as SPEF that the timer can't read.
-foreach inst [$db_block getInsts] {
-  if {![string match ICG* [master_of $inst]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set flops 0
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[string match SDFH* [master_of [$iterm getInst]]]} {
-      incr flops
-    } else {
-      set buffered 1
-    }
-  }
-  if {$flops > 0 && $flops <= 10 && !$buffered} {
-    regsub -all {[^A-Za-z0-9]+} [$inst getName] _ base
-    insert_buffer -net [$net getName] -buffer_cell $clock_buffer \
-      -buffer_name ${base}_short_buffer -net_name ${base}_short_clock
-  }
-}
-
-# =============================================================================
 # SRAMs onto the register tree
 # =============================================================================
 

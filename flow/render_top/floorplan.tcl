@@ -225,6 +225,14 @@ for {set q 0} {$q < 4} {incr q} {
     [lsort -unique [lindex $quarter_regs $q]]
 }
 
+# The north band is left to the buffers of the scan ports, which repair adds.
+# Global placement once put one table loader's registers there, 130 um from
+# the rest of its unit. A soft blockage keeps global placement out and lets
+# repair place buffers.
+set north_y [expr {$die_height - $north_band}]
+set north_blockage [odb::dbBlockage_create $db_block 0 [dbu $north_y] [dbu $die_width] [dbu $die_height]]
+$north_blockage setSoft
+
 # ============================================================================
 # Taps and power grid
 # ============================================================================

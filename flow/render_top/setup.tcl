@@ -71,8 +71,10 @@ set pattern_master      fakeram_256x64
 set curve_master        fakeram7_256x32
 set sram_port_regexp    {\[(\d+)\\?\]}
 set sram_halo           1.0
-# Gap between SRAM pairs, where the pins of two pairs face one logic channel
-set sram_pair_gap       [snap 15.0 $macro_grid_x]
+# Gap between SRAM pairs, where the pins of two pairs face one logic channel.
+# At 15 um the gap between pairs 3 and 4 took 2,678 crossing nets on 2,745
+# tracks in a layout of release 1.3, and global routing overflowed there.
+set sram_pair_gap       [snap 20.0 $macro_grid_x]
 
 set ring_node_pattern   {u_ring*}
 set ring_region_width   40.0
@@ -113,6 +115,47 @@ set pdn_strip_m8_count  [expr {int(($strip_height - $pdn_strip_m8_pitch / 4) / $
 # The kit leaves M8 and M9 without resistance, in ohm per square
 set pdn_m8_resistance   8.4e-3
 set pdn_m9_resistance   8.9e-3
+
+# ============================================================================
+# Spares
+# ============================================================================
+
+# Island lines where the top's logic lies: y, pitch, first and last x. Three
+# lines in the strip (the lowest runs under the SRAMs, the others stop at
+# their sides) and one in the channel between the tile rows. Candidates over
+# a macro are dropped. The gaps between SRAM pairs are filled to over 90%
+# with the memories' own logic, and an island there left the router unable
+# to close the wires above them. The north band holds only the buffers of
+# the scan ports, no gate or register. Neither gets an island, and their rows
+# are left out of the spread.
+set spare_lines {
+  {3.780   54.000  27.000  621.000}
+  {20.000  54.000  22.000  238.000}
+  {20.000  54.000  413.000 629.000}
+  {40.000  54.000  22.000  238.000}
+  {40.000  54.000  413.000 629.000}
+  {184.815 54.000  27.000  621.000}
+}
+
+# Islands that the lines keep, the spread limit in um and the areas whose
+# rows get no island, as checked
+set spare_islands       44
+set spare_max_distance  33.0
+set spare_bare_areas    {
+  {270.456 7.560 290.304 52.380}
+  {315.384 7.560 335.232 52.380}
+  {360.312 7.560 380.160 52.380}
+  {0.000 317.250 651.186 325.620}
+}
+
+# ============================================================================
+# Decoupling
+# ============================================================================
+
+# Decap: twice the switched capacitance per cycle of the top's own cells,
+# 21.2 pF from release 1.2's 11.05 mW of dynamic power at 0.70 V and
+# 1.0625 GHz. The tiles hold their own, and the SRAMs' is their makers'.
+set decap_target_ff   42500.0
 
 # ============================================================================
 # Placement and routing

@@ -1,0 +1,233 @@
+# =============================================================================
+# spares.tcl : spare cell islands for metal-only changes
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+flow_load
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {int(round($value * $::dbu))}]
+}
+
+# =============================================================================
+# Island centres
+# =============================================================================
+
+# Candidates lie on the level's island lines. A candidate is kept where rows
+# hold the whole island box and no macro or blockage covers it.
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [$row getBBox]
+}
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend keep_outs [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  lappend keep_outs [$blockage getBBox]
+}
+
+proc covered_by_rows {x1 y1 x2 y2} {
+  for {set y $y1} {$y < $y2} {incr y [um $::row_height]} {
+    set found 0
+    foreach box $::rows {
+      if {[$box xMin] <= $x1 && [$box xMax] >= $x2 && [$box yMin] <= $y && [$box yMax] > $y} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clear_of_keep_outs {x1 y1 x2 y2} {
+  foreach box $::keep_outs {
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set core [$block getCoreArea]
+set islands {}
+foreach line $spare_lines {
+  lassign $line y pitch x_first x_last
+  if {$x_first eq ""} {
+    set x_first [expr {double([$core xMin]) / $dbu + $pitch / 2.0}]
+    set x_last  [expr {double([$core xMax]) / $dbu}]
+  }
+  for {set x $x_first} {$x <= $x_last + 1e-6} {set x [expr {$x + $pitch}]} {
+    set x1 [um [expr {$x - $spare_island_width / 2.0}]]
+    set x2 [um [expr {$x + $spare_island_width / 2.0}]]
+    set y1 [um [expr {$y - $spare_island_height / 2.0}]]
+    set y2 [um [expr {$y + $spare_island_height / 2.0}]]
+    if {[covered_by_rows $x1 $y1 $x2 $y2] && [clear_of_keep_outs $x1 $y1 $x2 $y2]} {
+      lappend islands [list $x $y]
+    }
+  }
+}
+if {[llength $islands] == 0} {
+  error "spares: no island fits the level's island lines"
+}
+
+# =============================================================================
+# Cells
+# =============================================================================
+
+# Spare flops hang on the clock port's net, so the tree gives each one a leaf
+# like any register. They stay out of the scan chains, with scan enable, scan
+# input and data tied low.
+set clock_net [[$block findBTerm $spare_clock_port] getNet]
+if {$clock_net eq "NULL"} {
+  error "spares: no net on clock port $spare_clock_port"
+}
+
+proc new_inst {name master_name} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spares: no master $master_name"
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  if {$inst eq "NULL"} {
+    error "spares: can't create $name"
+  }
+  return $inst
+}
+
+# The island's cells stand in rows of about equal width around its centre.
+proc pack {insts x y} {
+  set width 0
+  foreach inst $insts {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set row_count [expr {int(ceil(double($width) / [um $::spare_island_width]))}]
+  set row_width [expr {int(ceil(double($width) / $row_count))}]
+  set site [um $::site_width]
+  set row_pitch [um $::row_height]
+  set row_y [expr {[um $y] - $row_count * $row_pitch / 2}]
+  set core_y [[$::block getCoreArea] yMin]
+  set row_y [expr {$core_y + (($row_y - $core_y) / $row_pitch) * $row_pitch}]
+  set left [expr {(([um $x] - $row_width / 2) / $site) * $site}]
+  set cursor $left
+  foreach inst $insts {
+    if {$cursor - $left >= $row_width} {
+      set cursor $left
+      incr row_y $row_pitch
+    }
+    $inst setLocation $cursor $row_y
+    $inst setPlacementStatus PLACED
+    incr cursor [[$inst getMaster] getWidth]
+  }
+}
+
+# An island whose centre lies in a placement region joins the region's group,
+# because legalizing moves other cells out of a region: at the top the ring
+# node's region and the output port registers' band pushed islands 13 um away.
+proc join_region {insts x y} {
+  foreach group [$::block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] <= [um $x] && [um $x] < [$box xMax] && [$box yMin] <= [um $y] && [um $y] < [$box yMax]} {
+        foreach inst $insts {
+          $group addInst $inst
+        }
+        return
+      }
+    }
+  }
+}
+
+set spare_cells {}
+set island_cells {}
+set spare_gates {}
+set tie_nets {}
+set index 0
+foreach centre $islands {
+  set island [format "spare_i%02d" $index]
+  set insts {}
+
+  set tie_lo [new_inst ${island}_tielo $spare_tie_low]
+  set tie_hi [new_inst ${island}_tiehi $spare_tie_high]
+  set low [odb::dbNet_create $block ${island}_lo]
+  [$tie_lo findITerm L] connect $low
+  lappend insts $tie_lo $tie_hi
+  lappend spare_gates $tie_lo $tie_hi
+  lappend tie_nets $low
+
+  foreach {kind master_name count} $spare_mix {
+    for {set n 0} {$n < $count} {incr n} {
+      set inst [new_inst ${island}_${kind}_$n $master_name]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $clock_net
+        } else {
+          $iterm connect $low
+        }
+      }
+      lappend insts $inst
+      if {![[$inst getMaster] isSequential]} {
+        lappend spare_gates $inst
+      }
+    }
+  }
+
+  pack $insts {*}$centre
+  join_region $insts {*}$centre
+  lappend spare_cells {*}$insts
+  lappend island_cells [llength $insts]
+  incr index
+}
+
+# =============================================================================
+# Legal places
+# =============================================================================
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Spares keep their places from here to the end. Repair may not size, buffer
+# or remove the gates and ties, or split the tie nets. The flops stay free,
+# because the tree builder stops at a flop that it may not touch.
+foreach inst $spare_cells {
+  $inst setPlacementStatus FIRM
+}
+foreach inst $spare_gates {
+  $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+
+# =============================================================================
+# Report
+# =============================================================================
+
+set file [open [file join $report_dir spares.rpt] w]
+puts $file "island x_um y_um cells"
+set index 0
+foreach centre $islands count $island_cells {
+  puts $file [format "spare_i%02d %.3f %.3f %d" $index {*}$centre $count]
+  incr index
+}
+close $file
+puts "SPARES: [llength $islands] islands, [llength $spare_cells] cells"
+
+flow_save
