@@ -115,11 +115,54 @@ floorplan-check-bad:
 	  --floorplan $(TILE_FLOORPLAN_BAD)/floorplan.tcl --lef $(TILE_FLOORPLAN_BAD)/cells.lef \
 	  > $(CHECKS)/floorplan_bad.log 2>&1; then \
 	  cat $(CHECKS)/floorplan_bad.log; echo "floorplan-check-bad: the bad case passed"; exit 1; fi
-	@for group in utilization macros pins "routing layers" taps scan; do \
+	@for group in utilization macros pins "routing layers" taps scan spares; do \
 	  grep -q "^FAIL $$group:" $(CHECKS)/floorplan_bad.log \
 	  || { cat $(CHECKS)/floorplan_bad.log; echo "floorplan-check-bad: no $$group failure"; exit 1; }; \
 	done
 	@echo "floorplan-check-bad: the bad case fails as expected ($$(grep -c '^FAIL' $(CHECKS)/floorplan_bad.log) failures)"
+
+# =============================================================================
+# Spare islands
+# =============================================================================
+
+# The generator plants the faults of tests/cases/spares_bad in a copy of the
+# level's layout, and every one must be named. The top's case needs the
+# routed top, so it runs with sign-off.
+SPARES_BAD := tests/cases/spares_bad
+
+SPARES_DEF_render_tile   := $(BUILD)/render_tile/repair.def
+SPARES_DEF_render_top    := $(LEVEL_DIR_render_top)/final.def
+SPARES_CHECK_render_tile  = scripts/check_tile_floorplan.py --chains $(BUILD)/render_tile/scan_chains.txt \
+                            $(addprefix --lef ,$(CELL_LEFS))
+SPARES_CHECK_render_top   = scripts/check_floorplan.py $(addprefix --lef ,$(CELL_LEFS) $(render_top_LEFS))
+
+.PHONY: spares-check-bad-render_tile spares-check-bad-render_top
+spares-check-bad-render_tile: $(BUILD)/render_tile/repair.odb
+spares-check-bad-render_top: $(LEVEL_DIR_render_top)/final.odb
+spares-check-bad-render_tile spares-check-bad-render_top: spares-check-bad-%:
+	@mkdir -p $(CHECKS)/spares_bad
+	@$(PYTHON) scripts/spares_bad_def.py $(SPARES_DEF_$*) $(SPARES_BAD)/$*.faults $(CHECKS)/spares_bad/$*.def \
+	  > $(CHECKS)/spares_bad/$*.log 2>&1 || { cat $(CHECKS)/spares_bad/$*.log; exit 1; }
+	@if $(PYTHON) $(SPARES_CHECK_$*) $(CHECKS)/spares_bad/$*.def >> $(CHECKS)/spares_bad/$*.log 2>&1; then \
+	  cat $(CHECKS)/spares_bad/$*.log; echo "spares-check-bad-$*: the bad case passed"; exit 1; fi
+	@for fault in "^FAIL spares: [0-9]+ islands in the layout, the settings give [0-9]+, missing spare_i" \
+	  "^FAIL spares: spread: the placeable point .* limit" \
+	  "^FAIL spares: spare_i01 holds 1 of kind xnor2, which the mix does not name" \
+	  "^FAIL spares: spare_i01 holds 0 xor2, the mix gives 1" \
+	  "^FAIL spares: spare_i02_nand2_1 is NAND2x2_ASAP7_75t_R, the mix gives NAND2x1_ASAP7_75t_R" \
+	  "^FAIL spares: spare_i03 holds 0 tiehi, the mix gives 1" \
+	  "^FAIL spares: spare_i04_inv_0 lies .* from the centre of spare_i04" \
+	  "^FAIL spares: spare_i05_nor2_0 A is on spare_i06_lo, not on spare_i05_lo" \
+	  "^FAIL spares: spare_i06_lo also reaches spare_i05_nor2_0 A, outside the island" \
+	  "^FAIL spares: spare_i07_flop_1 CLK is on scan_en, which comes from port scan_en, not from port pix_clk" \
+	  "^FAIL spares: spare_i08_flop_0 SI is on .*, not on spare_i08_lo" \
+	  "^FAIL spares: spare_i08_flop_0 QN is not open" \
+	  "^FAIL scan: chain [0-9]+ .*passes spare flop spare_i08_flop_0"; do \
+	  grep -Eq "$$fault" $(CHECKS)/spares_bad/$*.log \
+	  || { cat $(CHECKS)/spares_bad/$*.log; echo "spares-check-bad-$*: no line '$$fault'"; exit 1; }; \
+	done
+	@rm -f $(CHECKS)/spares_bad/$*.def
+	@echo "spares-check-bad-$*: the bad case fails as expected ($$(grep -c '^FAIL' $(CHECKS)/spares_bad/$*.log) failures)"
 
 # =============================================================================
 # Four-state reset simulation of the top
@@ -164,7 +207,7 @@ CI_STEPS := function-render_tile function-render_top model-tests \
             check-floorplan-render_top-bad stage-table-bad measure-targets-bad \
             unit-cells-bad latency-table-bad check-views-bad tile-power-check-bad \
             tile-ir-sources-bad power-report-bad correlate-bad gating-proofs gating-proofs-bad \
-            check-rst check-rst-bad
+            check-rst check-rst-bad spares-check-bad-render_tile scan-spare-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -190,12 +233,13 @@ ci:
 # leaves to the project. Outside CI.
 SIGNOFF_STEPS := reset-sim floorplan-check floorplan-check-bad \
                  check-floorplan-render_top check-floorplan-render_top-bad \
+                 spares-check-bad-render_tile spares-check-bad-render_top scan-spare-bad \
                  scan-sim-render_tile scan-sim-render_top stage-table measure-targets \
                  flat-timing tile-power-check latency-table latency-table-bad check-views-bad \
                  unit-cells unit-cells-bad stage-table-bad scan-sim-render_tile-bad \
                  scan-sim-render_top-bad flat-timing-bad tile-power-check-bad \
                  tile-ir-sources-bad measure-targets-bad scan-report-bad power-report power-report-bad \
-                 correlate correlate-bad gating-proofs gating-proofs-bad check-views handoff
+                 correlate correlate-bad gating-proofs gating-proofs-bad decap-cells-bad check-views handoff
 
 .PHONY: signoff signoff-render_tile signoff-render_top
 # SIGNOFF_FLAGS=--release applies the release bars.

@@ -32,13 +32,20 @@ scan_netlist_render_tile  = $(TILE_NETLIST)
 scan_netlist_render_top   = $(TOP_NETLIST)
 scan_chains_render_tile   = $(TILE_CHAINS)
 scan_chains_render_top    = $(TOP_CHAINS)
+scan_spares_render_tile   = --netlist $(1) --report $(TILE_CHAINS)
+scan_spares_render_top    = --netlist $(1) --report $(TOP_CHAINS) --tile-netlist $(TILE_NETLIST) --tile-report $(TILE_CHAINS)
 
-# $(1) level, $(2) run folder, $(3) netlist of the level
+# $(1) level, $(2) run folder, $(3) netlist of the level. The spare flops,
+# which the spare stage adds after stitching, are found by name in the
+# netlists and must stand on no chain.
 define scan_run
 	@rm -rf $(2) && mkdir -p $(2)
 	@$(PYTHON) scripts/scan_sim.py expect $(scan_expect_$(1)) --out $(2)/chains.json \
 	  --cycles $(2)/cycles.args > $(2)/expect.log || { cat $(2)/expect.log; exit 1; }
 	@cat $(2)/expect.log
+	@$(PYTHON) scripts/scan_sim.py spares $(call scan_spares_$(1),$(3)) --out $(2)/spares.json \
+	  > $(2)/spares.log || { cat $(2)/spares.log; exit 1; }
+	@cat $(2)/spares.log
 	@$(PYTHON) scripts/cell_models.py $(call scan_netlists_$(1),$(3)) $(addprefix --lib ,$(LIBS_SLOW)) \
 	  --out $(2)/cells.v > $(2)/models.log || { cat $(2)/models.log; exit 1; }
 	@cd $(2) && $(call sim_cmd,cells.v $(call scan_netlists_$(1),$(3)) $(scan_sources_$(1)) $(SCAN_BENCH),\
@@ -49,7 +56,8 @@ endef
 scan-sim-render_tile scan-sim-render_top: scan-sim-%:
 	$(call scan_run,$*,$(SCAN_SIM)/$*,$(scan_netlist_$*))
 	@$(PYTHON) scripts/scan_sim.py check --expect $(SCAN_SIM)/$*/chains.json --log $(SCAN_SIM)/$*/shift.log \
-	  > $(SCAN_SIM)/$*/verdict.log; status=$$?; grep -v '^pass' $(SCAN_SIM)/$*/verdict.log; exit $$status
+	  --spares $(SCAN_SIM)/$*/spares.json > $(SCAN_SIM)/$*/verdict.log; status=$$?; \
+	grep -v '^pass' $(SCAN_SIM)/$*/verdict.log; exit $$status
 
 # The bad case takes one flop out of a chain of the real netlist, which
 # leaves that chain one flop short and inverted, and every other chain whole.
@@ -59,7 +67,7 @@ scan-sim-render_tile-bad scan-sim-render_top-bad: scan-sim-%-bad:
 	  $$(cat tests/cases/scan_skip_$*.args) --out $(HERE)/$(SCAN_SIM)/$*-bad.v
 	$(call scan_run,$*,$(SCAN_SIM)/$*-bad,$(HERE)/$(SCAN_SIM)/$*-bad.v)
 	@if $(PYTHON) scripts/scan_sim.py check --expect $(SCAN_SIM)/$*-bad/chains.json \
-	  --log $(SCAN_SIM)/$*-bad/shift.log > $(SCAN_SIM)/$*-bad/verdict.log; then \
+	  --log $(SCAN_SIM)/$*-bad/shift.log --spares $(SCAN_SIM)/$*-bad/spares.json > $(SCAN_SIM)/$*-bad/verdict.log; then \
 	  echo "scan-sim-$*-bad: the bad case passed"; exit 1; fi
 	@grep -v '^pass' $(SCAN_SIM)/$*-bad/verdict.log
 	@chain=$$(sed 's/.*--chain \([0-9]*\).*/\1/' tests/cases/scan_skip_$*.args); \
@@ -86,6 +94,28 @@ scan-report-bad:
 	  || { cat $(SCAN_SIM)/report-bad/expect.log; echo "scan-report-bad: not chain 0 alone on its length"; exit 1; }
 	@grep '^FAIL' $(SCAN_SIM)/report-bad/expect.log
 	@echo "scan-report-bad: the bad case fails as expected"
+
+# The bad netlist is a tile of two chains whose spare flop spare_i00_flop_1
+# was put between the last two flops of chain 1 after stitching. The spare
+# flop left on its tie net must pass.
+SCAN_SPARE_BAD := tests/cases/scan_spare_bad
+
+.PHONY: scan-spare-bad
+scan-spare-bad:
+	@mkdir -p $(SCAN_SIM)
+	@rm -f $(SCAN_SIM)/spare-bad.json
+	@if $(PYTHON) scripts/scan_sim.py spares --netlist $(SCAN_SPARE_BAD)/netlist.v --report $(SCAN_SPARE_BAD)/scan_chains.txt \
+	  --out $(SCAN_SIM)/spare-bad.json > $(SCAN_SIM)/spare-bad.log 2>&1; then \
+	  cat $(SCAN_SIM)/spare-bad.log; echo "scan-spare-bad: the bad case passed"; exit 1; fi
+	@for fault in "takes its scan input from tables.palette.3." "reaches the scan input of compositor.base_s09.1." \
+	  "is on chain 1, link 3 of 4"; do \
+	  grep -q "^FAIL spare flop spare_i00_flop_1 $$fault" $(SCAN_SIM)/spare-bad.log \
+	  || { cat $(SCAN_SIM)/spare-bad.log; echo "scan-spare-bad: no line '$$fault'"; exit 1; }; \
+	done
+	@test "$$(grep -c '^FAIL' $(SCAN_SIM)/spare-bad.log)" = 3 \
+	  || { cat $(SCAN_SIM)/spare-bad.log; echo "scan-spare-bad: a fault beyond spare_i00_flop_1"; exit 1; }
+	@grep "^FAIL" $(SCAN_SIM)/spare-bad.log
+	@echo "scan-spare-bad: the bad case fails as expected"
 
 # =============================================================================
 # Stage table
@@ -203,17 +233,21 @@ measure-targets-bad:
 # =============================================================================
 
 # doc/top_cells.rst is written from the top's synthesized netlist, which is
-# read but not rebuilt. UNIT_CELLS_RUN names the run that laid it out.
+# read but not rebuilt. The spare cells, which the layout adds, are taken by
+# name from the top's routed netlist into a row of their own. UNIT_CELLS_RUN
+# names the run that laid it out.
 UNIT_CELLS          := $(CHECKS)/unit_cells
 UNIT_CELLS_BAD      := tests/cases/unit_cells_bad
 UNIT_CELLS_RUN      ?= $(RUN)
 UNIT_CELLS_NETLIST  ?= $(BUILD)/synth/render_top/render_top.v
 UNIT_CELLS_RECORD   ?= $(BUILD)/synth/render_top/render_top.registers.tsv
+UNIT_CELLS_SPARES   ?= $(LEVEL_DIR_render_top)/final.v
 
 .PHONY: unit-cells unit-cells-bad
 unit-cells:
 	@$(PYTHON) scripts/unit_cells.py --netlist $(UNIT_CELLS_NETLIST) --registers $(UNIT_CELLS_RECORD) \
-	  $(addprefix --lib ,$(LIBS_SLOW) $(render_top_LIBS_SLOW)) --run $(UNIT_CELLS_RUN) --out doc/top_cells.rst
+	  --spares $(UNIT_CELLS_SPARES) $(addprefix --lib ,$(LIBS_SLOW) $(render_top_LIBS_SLOW)) \
+	  --run "$(UNIT_CELLS_RUN)" --out doc/top_cells.rst
 
 # The bad netlist has a register of no unit, one missing from the record, a
 # net with two drivers and a loop. A statement that is not read and a

@@ -10,12 +10,14 @@ import subprocess
 import sys
 from collections import defaultdict
 
+from check_tile_floorplan import check_spares, read_spare_settings
+
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W": "R90", "FE": "MYR90", "FW": "MXR90"}
 SETTINGS = ["die_width", "die_height", "aspect_target", "aspect_tolerance", "tile_master", "tile_columns",
             "tile_rows", "tile_index_regexp", "tile_halo", "pattern_master", "curve_master", "sram_port_regexp",
             "sram_halo", "pin_order_file", "min_route_layer", "max_route_layer", "tile_blocked_layers",
             "max_utilization", "scan_tile_chains", "scan_pixel_chains", "scan_ring_chains", "scan_max_length",
-            "tile_chain_length", "sync_first_pattern", "strip_height"]
+            "tile_chain_length", "sync_first_pattern", "strip_height", "spare_islands", "spare_max_distance", "spare_bare_areas"]
 SPEC_CHANNEL = 10.0
 SPEC_TOP_LAYER = "M7"
 SPEC_SUPPLY_LAYERS = {"M8", "M9"}
@@ -31,12 +33,15 @@ class Failures:
 
 
 def read_settings(path):
-    script = f"source {{{path}}}\n" + "".join(f"puts [list [set {name}]]\n" for name in SETTINGS)
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
-    if result.returncode != 0:
+    script = f"source {{{path}}}\n" + "".join(f"puts [regsub -all {{\\s+}} [list [set {name}]] {{ }}]\n" for name in SETTINGS)
+    # tclsh goes on past an error in a script on its standard input, so the
+    # script is passed as a file.
+    result = subprocess.run(["tclsh", "/dev/stdin"], input=script, capture_output=True, text=True)
+    lines = result.stdout.splitlines()
+    if result.returncode != 0 or len(lines) != len(SETTINGS):
         sys.exit(f"check_floorplan: cannot read {path}: {result.stderr.strip()}")
     values = {}
-    for name, line in zip(SETTINGS, result.stdout.splitlines()):
+    for name, line in zip(SETTINGS, lines):
         line = line.strip()
         if line.startswith("{") and line.endswith("}"):
             line = line[1:-1]
@@ -127,12 +132,14 @@ def read_def(path):
             continue
         layer = re.search(r"LAYER\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry)
         place = re.search(r"(PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", entry)
+        direction = re.search(r"DIRECTION\s+(\S+)", entry)
         pin = {"layer": None, "x": None, "y": None}
         if layer and place:
             x0, y0, x1, y1 = (float(v) / units for v in layer.groups()[1:])
             pin = {"layer": layer.group(1),
                    "x": float(place.group(2)) / units + (x0 + x1) / 2,
                    "y": float(place.group(3)) / units + (y0 + y1) / 2}
+        pin["direction"] = direction.group(1) if direction else None
         design["pins"][match.group(1).replace("\\", "")] = pin
 
     for entry in statements(text, "BLOCKAGES"):
@@ -441,6 +448,7 @@ def trace_chains(design, settings, tiles, repeater_pins, fail):
     # Every chain that is not followed to its scan_out fails, with the net
     # where the trace stopped and the cells on it
     chains = {}
+    traced = defaultdict(list)
     for index in range(expected):
         start = pin_net.get(("PIN", f"scan_in[{index}]"))
         length, domains, last_flop, net, seen = 0, set(), None, start, set()
@@ -471,6 +479,7 @@ def trace_chains(design, settings, tiles, repeater_pins, fail):
             else:
                 length += 1
                 domains.add(clock_domain(c))
+                traced[c].append(index)
                 last_flop = c
                 last_link = f"flop {c}"
                 net = pin_net.get((c, "QN")) or pin_net.get((c, "Q"))
@@ -503,7 +512,42 @@ def trace_chains(design, settings, tiles, repeater_pins, fail):
             fail.add("scan", f"chain {index} is clocked by {sorted(str(d) for d in domains)}, expected {wanted}")
         if last_flop and re.fullmatch(settings["sync_first_pattern"].replace("*", ".*"), last_flop):
             fail.add("scan", f"chain {index} ends on the synchronizer stage {last_flop}")
+
+    # Spares on no chain, every other scan flop on exactly one
+    for name, indices in sorted(traced.items()):
+        if name.startswith("spare_"):
+            fail.add("scan", f"chain {indices[0]} passes spare flop {name}")
+    flops = [name for name, c in components.items() if c["master"].startswith("SDF") and not name.startswith("spare_")]
+    untraced = [name for name in flops if not traced.get(name)]
+    twice = [name for name in flops if len(traced.get(name, [])) > 1]
+    if untraced:
+        fail.add("scan", f"{len(untraced)} scan flops on no traced chain, first {untraced[0]}")
+    if twice:
+        fail.add("scan", f"{len(twice)} scan flops on more than one chain, first {twice[0]}")
     return chains
+
+
+# ============================================================================
+# Spare islands
+# ============================================================================
+
+def spare_layout(design, tiles, srams, sizes, lef_pins, row_height):
+    pin_net = {term: net for net, terms in design["nets"].items() for term in terms}
+    keep_outs = [box for kind, box in design["blockages"] if kind == "PLACEMENT"]
+    for component in {**tiles, **srams}.values():
+        box = macro_box(component, sizes)
+        west, south, east, north = component["halo"] or (0.0, 0.0, 0.0, 0.0)
+        keep_outs.append([box[0] - west, box[1] - south, box[2] + east, box[3] + north])
+    layout = {
+        "components": design["components"],
+        "nets": design["nets"],
+        "pin_net": pin_net,
+        "ports": {name: pin["direction"] for name, pin in design["pins"].items()},
+        "rows": [(x, y, x + int(count) * step, y + row_height) for x, y, count, _, step in design["rows"]],
+        "keep_outs": keep_outs,
+    }
+    cells = {master: {"size": sizes.get(master), "pins": lef_pins.get(master, {})} for master in set(sizes) | set(lef_pins)}
+    return layout, cells
 
 
 # ============================================================================
@@ -514,11 +558,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--setup", default="flow/render_top/setup.tcl")
+    parser.add_argument("--common", default="flow/lib/common.tcl", help="flow settings with the spare mix")
     parser.add_argument("--lef", action="append", default=[], help="LEF with macro and cell sizes")
     parser.add_argument("--no-scan", action="store_true", help="the DEF precedes scan stitching")
     args = parser.parse_args()
 
     settings = read_settings(args.setup)
+    spare = read_spare_settings(args.common)
     sizes, lef_pins = read_lef(args.lef)
     design = read_def(args.def_file)
     fail = Failures()
@@ -530,6 +576,8 @@ def main():
     utilization = check_utilization(design, settings, tiles, srams, sizes, fail)
     check_pins(design, settings, fail)
     check_layers(design, settings, fail)
+    layout, cells = spare_layout(design, tiles, srams, sizes, lef_pins, spare["row_height"])
+    spares = check_spares(layout, cells, spare, settings, repeaters(lef_pins), fail.add)
     if args.no_scan:
         print("check_floorplan: scan chains NOT checked (--no-scan)")
     else:
@@ -539,6 +587,7 @@ def main():
 
     print(f"check_floorplan: die {design['die'][2]:.3f} x {design['die'][3]:.3f} um, aspect {ratio:.3f}, "
           f"widest channel {channel:.3f} um, utilization {utilization:.3f}")
+    print(f"check_floorplan: spares {spares}")
     for item in fail.items:
         print(f"FAIL {item}")
     if fail.items:

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import re
 import subprocess
 import sys
@@ -25,7 +26,7 @@ UTILIZATION_BELOW = 0.06
 UTILIZATION_ABOVE = 0.02
 
 SETTINGS = ["target_utilization", "tap_distance", "min_route_layer", "max_route_layer",
-            "clock_route_layer", "scan_chains"]
+            "clock_route_layer", "scan_chains", "spare_islands", "spare_max_distance", "spare_bare_areas"]
 
 
 def layer_number(name):
@@ -39,12 +40,15 @@ def layer_number(name):
 
 def read_settings(setup):
     script = (f"source {{{setup}}}\n"
-              + "".join(f"puts [list [set {name}]]\n" for name in SETTINGS))
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
-    if result.returncode != 0:
+              + "".join(f"puts [regsub -all {{\\s+}} [list [set {name}]] {{ }}]\n" for name in SETTINGS))
+    # tclsh goes on past an error in a script on its standard input, so the
+    # script is passed as a file.
+    result = subprocess.run(["tclsh", "/dev/stdin"], input=script, capture_output=True, text=True)
+    lines = result.stdout.splitlines()
+    if result.returncode != 0 or len(lines) != len(SETTINGS):
         sys.exit(f"check_tile_floorplan: cannot read {setup}: {result.stderr.strip()}")
     values = {}
-    for name, line in zip(SETTINGS, result.stdout.splitlines()):
+    for name, line in zip(SETTINGS, lines):
         line = line.strip()
         if line.startswith("{") and line.endswith("}"):
             line = line[1:-1]
@@ -68,20 +72,43 @@ def read_floorplan(path):
 def read_lef_cells(paths):
     cells = {}
     for path in paths:
-        macro = None
+        macro, pin = None, None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                    cells[macro] = {"class": None, "size": None}
-                elif macro and words[:1] == ["CLASS"]:
+                    macro, pin = words[1], None
+                    cells[macro] = {"class": None, "size": None, "pins": {}}
+                elif not macro:
+                    continue
+                elif words[:1] == ["CLASS"] and pin is None:
                     cells[macro]["class"] = " ".join(words[1:]).rstrip(" ;")
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                elif len(words) >= 4 and words[0] == "SIZE" and pin is None:
                     cells[macro]["size"] = (float(words[1]), float(words[3]))
-                elif macro and words[:2] == ["END", macro]:
+                elif len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                    cells[macro]["pins"][pin] = {"direction": None, "use": "SIGNAL"}
+                elif pin and len(words) >= 2 and words[0] in ("DIRECTION", "USE"):
+                    cells[macro]["pins"][pin][words[0].lower()] = words[1]
+                elif words[:2] == ["END", pin]:
+                    pin = None
+                elif words[:2] == ["END", macro]:
                     macro = None
     return cells
+
+
+# Buffers and inverters: cells with exactly one signal input and one output.
+# A clock pin counts as an input, so a flop is never one.
+def repeaters(cells):
+    found = {}
+    for macro, cell in cells.items():
+        signal = {name: pin["direction"] for name, pin in cell["pins"].items()
+                  if pin["use"] not in ("POWER", "GROUND")}
+        inputs = [name for name, direction in signal.items() if direction == "INPUT"]
+        outputs = [name for name, direction in signal.items() if direction == "OUTPUT"]
+        if len(signal) == 2 and len(inputs) == 1 and len(outputs) == 1:
+            found[macro] = (inputs[0], outputs[0])
+    return found
 
 
 # ============================================================================
@@ -100,7 +127,8 @@ def read_def(path):
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [float(v) / units for v in
            re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
-    design = {"die": die, "rows": [], "components": [], "pins": {}, "blockages": 0, "special_layers": set()}
+    design = {"die": die, "rows": [], "components": [], "pins": {}, "blockages": 0, "keep_outs": [],
+              "nets": {}, "special_layers": set()}
 
     for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\S+)",
                              text, re.M):
@@ -126,13 +154,27 @@ def read_def(path):
             continue
         layer = re.search(r"LAYER\s+(\S+)", entry)
         place = re.search(r"(PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        direction = re.search(r"DIRECTION\s+(\S+)", entry)
         design["pins"][match.group(1)] = {
             "layer": layer.group(1) if layer else None,
             "x": float(place.group(2)) / units if place else None,
             "y": float(place.group(3)) / units if place else None,
+            "direction": direction.group(1) if direction else None,
         }
 
-    design["blockages"] = len(section(text, "BLOCKAGES"))
+    blockages = section(text, "BLOCKAGES")
+    design["blockages"] = len(blockages)
+    for entry in blockages:
+        if not re.match(r"-\s+PLACEMENT", entry):
+            continue
+        for rect in re.finditer(r"RECT\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry):
+            design["keep_outs"].append([float(v) / units for v in rect.groups()])
+
+    for entry in section(text, "NETS"):
+        match = re.match(r"-\s+(\S+)(.*)", entry, re.S)
+        if match:
+            terms = match.group(2).split("+")[0]
+            design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", terms)
 
     for entry in section(text, "SPECIALNETS"):
         for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+)\s", entry):
@@ -149,10 +191,12 @@ def read_chains(path):
             header = re.match(r"chain\s+(\d+)\s+clock\s+(\S+)\s+length\s+(\d+)", line)
             if header:
                 current = int(header.group(1))
-                chains[current] = {"clock": header.group(2), "length": int(header.group(3)), "flops": 0}
+                chains[current] = {"clock": header.group(2), "length": int(header.group(3)), "flops": 0, "names": []}
             elif current is not None and line.strip():
+                name = line.split()[1]
                 chains[current]["flops"] += 1
-                members[line.split()[1]] += 1
+                chains[current]["names"].append(name)
+                members[name] += 1
     return chains, members
 
 
@@ -277,12 +321,394 @@ def check_scan(design, settings, chains, members, fail):
     twice = [name for name, count in members.items() if count > 1]
     if twice:
         fail.append(f"scan: {len(twice)} flops stand on more than one chain, first {twice[0]}")
-    flops = {c["name"] for c in design["components"] if c["master"].startswith("SDF")}
-    listed = set(members)
+    spares = sorted(name for name in members if name.startswith("spare_"))
+    if spares:
+        fail.append(f"scan: {len(spares)} spare flops stand on chains of the chain report, first {spares[0]}")
+    flops = {c["name"] for c in design["components"] if c["master"].startswith("SDF") and not c["name"].startswith("spare_")}
+    listed = set(members) - set(spares)
     if flops != listed:
         fail.append(f"scan: {len(flops - listed)} scan flops on no chain and "
                     f"{len(listed - flops)} chain entries that are no scan flop")
     return lengths
+
+
+# The chains as the layout connects them, from each scan_in port through
+# the flops' SI and QN pins and any buffers and inverters between, to the
+# scan_out port of the same number. A flop's output also feeds its logic,
+# so a link on the net itself comes before one behind a repeater.
+def trace_layout_chains(design, cells, chains, fail):
+    components = {c["name"]: c for c in design["components"]}
+    nets, pin_net = design["nets"], design["pin_net"]
+    repeater_pins = repeaters(cells)
+
+    def next_link(net, port):
+        frontier, visited = [net], {net}
+        while frontier:
+            following = []
+            for current in frontier:
+                for c, p in nets.get(current, []):
+                    if (c, p) == ("PIN", port):
+                        return "end", None
+                    if c in components and p == "SI" and components[c]["master"].startswith("SDF"):
+                        return "link", c
+            for current in frontier:
+                for c, p in nets.get(current, []):
+                    through = repeater_pins.get(components[c]["master"]) if c in components else None
+                    after = pin_net.get((c, through[1])) if through and p == through[0] else None
+                    if after and after not in visited:
+                        visited.add(after)
+                        following.append(after)
+            frontier = following
+        return "lost", None
+
+    traced = defaultdict(list)
+    for index in range(SPEC_SCAN_CHAINS):
+        net = pin_net.get(("PIN", f"scan_in[{index}]"))
+        last, flops, seen = f"port scan_in[{index}]", [], set()
+        while True:
+            if net is None:
+                fail.append(f"scan: chain {index} in the layout stops at {last}, which drives no net")
+                break
+            if net in seen:
+                fail.append(f"scan: chain {index} in the layout loops back to net {net} after {last}")
+                break
+            seen.add(net)
+            kind, flop = next_link(net, f"scan_out[{index}]")
+            if kind == "end":
+                break
+            if kind == "lost":
+                fail.append(f"scan: chain {index} in the layout is lost after {last}: net {net} leads to "
+                            f"no scan input or scan_out[{index}]")
+                break
+            flops.append(flop)
+            traced[flop].append(index)
+            last = f"flop {flop}"
+            net = pin_net.get((flop, "QN")) or pin_net.get((flop, "Q"))
+
+        for flop in flops:
+            if flop.startswith("spare_"):
+                fail.append(f"scan: chain {index} in the layout passes spare flop {flop}")
+        listed = chains.get(index, {}).get("names", [])
+        if flops != listed:
+            position = next((n for n, (a, b) in enumerate(zip(flops, listed)) if a != b), min(len(flops), len(listed)))
+            found = flops[position] if position < len(flops) else "its end"
+            wanted = listed[position] if position < len(listed) else "its end"
+            fail.append(f"scan: chain {index} in the layout differs from the chain report at flop {position}: "
+                        f"{found}, the report gives {wanted}")
+
+    flops = [c["name"] for c in design["components"] if c["master"].startswith("SDF") and not c["name"].startswith("spare_")]
+    untraced = [name for name in flops if not traced.get(name)]
+    twice = [name for name in flops if len(traced.get(name, [])) > 1]
+    if untraced:
+        fail.append(f"scan: {len(untraced)} scan flops on no chain of the layout, first {untraced[0]}")
+    if twice:
+        fail.append(f"scan: {len(twice)} scan flops on more than one chain of the layout, first {twice[0]}")
+
+
+# ============================================================================
+# Spare islands
+# ============================================================================
+
+# Names of an island's cells: spare_iNN_KIND_N and the ties spare_iNN_tielo
+# and spare_iNN_tiehi. The top's check reads the same rules from here.
+SPARE_NAME = re.compile(r"spare_i(\d{2,})_(?:(tielo|tiehi)|([a-z][a-z0-9]*)_(\d+))")
+SPARE_COMMON = ("spare_mix", "spare_tie_low", "spare_tie_high", "spare_clock_port", "row_height")
+
+# An island packs 8.5 um of cells into two rows 4.3 um wide, and the
+# legalizer spreads it a little. A cell farther than 6 um from its island's
+# centroid has been moved apart.
+SPARE_ISLAND_RADIUS = 6.0
+SPARE_SAMPLE_STEP = 2.0
+
+# common.tcl reads the layout tool's environment, so only its plain set
+# commands of the spare settings are run. A line that tclsh cannot run, or
+# an unbalanced command, stops the read.
+READ_SPARE_SETTINGS = r"""
+set file [open $path]
+set text [read $file]
+close $file
+
+set command ""
+foreach line [split $text \n] {
+  append command $line \n
+  if {![info complete $command]} {
+    continue
+  }
+  if {[regexp {^\s*set\s+(\S+)\s} $command -> name] && $name in $names} {
+    eval $command
+  }
+  set command ""
+}
+if {[string trim $command] ne ""} {
+  error "$path: unbalanced command at the end of the file"
+}
+
+foreach name $names {
+  if {$name ne "spare_mix"} {
+    puts [list $name [set $name]]
+    continue
+  }
+  foreach entry [split $spare_mix \n] {
+    if {[string trim $entry] eq ""} {
+      continue
+    }
+    if {[catch {llength $entry} words] || $words != 3} {
+      error "spare_mix line '[string trim $entry]' is not a kind, master and count"
+    }
+    puts [list mix {*}$entry]
+  }
+}
+"""
+
+
+def read_spare_settings(path):
+    script = f"set path {{{path}}}\nset names {{{' '.join(SPARE_COMMON)}}}\n" + READ_SPARE_SETTINGS
+    result = subprocess.run(["tclsh", "/dev/stdin"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"spares: cannot read {path}: {(result.stderr.strip().splitlines() or ['tclsh failed'])[0]}")
+    spare = {"mix": []}
+    for line in result.stdout.splitlines():
+        mix = re.fullmatch(r"mix ([a-z][a-z0-9]*) (\w+) ([1-9]\d*)", line)
+        value = re.fullmatch(r"(\w+) (\w+|\d+\.\d+)", line)
+        if mix and mix.group(1) not in [kind for kind, _, _ in spare["mix"]] + ["tielo", "tiehi"]:
+            spare["mix"].append((mix.group(1), mix.group(2), int(mix.group(3))))
+        elif value and value.group(1) in SPARE_COMMON[1:] and value.group(1) not in spare:
+            spare[value.group(1)] = value.group(2)
+        else:
+            sys.exit(f"spares: cannot parse '{line}' of the spare settings in {path}")
+    if not spare["mix"] or len(spare) != len(SPARE_COMMON):
+        sys.exit(f"spares: {path} lacks spare settings, read {sorted(spare)}")
+    spare["row_height"] = float(spare["row_height"])
+    return spare
+
+
+def describe_terms(terms):
+    names = [f"port {p}" if c == "PIN" else f"{c} {p}" for c, p in terms]
+    more = f" and {len(names) - 4} more" if len(names) > 4 else ""
+    return ", ".join(names[:4]) + more
+
+
+# The net's root: the port it comes from through buffers, inverters and
+# clock gates, or None and the cell or fault where the trace stops
+def clock_root(net, layout, cells, repeater_pins):
+    components, pin_net = layout["components"], layout["pin_net"]
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        drivers = []
+        for c, p in layout["nets"].get(net, []):
+            if c == "PIN":
+                if layout["ports"].get(p) == "INPUT":
+                    drivers.append((c, p))
+            elif c in components:
+                pin = cells.get(components[c]["master"], {}).get("pins", {}).get(p, {})
+                if pin.get("direction") == "OUTPUT":
+                    drivers.append((c, p))
+        if len(drivers) != 1:
+            return None, f"net {net} has {len(drivers)} drivers"
+        c, p = drivers[0]
+        if c == "PIN":
+            return p, None
+        master = components[c]["master"]
+        if master.startswith("ICG") and p == "GCLK":
+            net = pin_net.get((c, "CLK"))
+        elif repeater_pins.get(master, (None, None))[1] == p:
+            net = pin_net.get((c, repeater_pins[master][0]))
+        else:
+            return None, f"net {net} is driven by {c} ({master})"
+    return None, "the trace ends on an open input" if net is None else f"the trace loops at net {net}"
+
+
+def open_spans(start, end, blocked):
+    spans = []
+    for low, high in blocked:
+        if high <= start or low >= end:
+            continue
+        if low > start:
+            spans.append((start, low))
+        start = max(start, high)
+    if start < end:
+        spans.append((start, end))
+    return spans
+
+
+# Every row is sampled along its centre line, at both ends of each open span
+# and at most SPARE_SAMPLE_STEP apart between them. Returns the worst
+# distance, its point and the island nearest to it.
+def spread(rows, keep_outs, centres, bare=()):
+    lines = defaultdict(list)
+    for x0, y0, x1, y1 in rows:
+        if any(bx0 <= x0 + 1e-6 and x1 <= bx1 + 1e-6 and by0 <= y0 + 1e-6 and y1 <= by1 + 1e-6
+               for bx0, by0, bx1, by1 in bare):
+            continue
+        lines[round((y0 + y1) / 2, 4)].append((x0, x1))
+    worst = (0.0, None, None)
+    for y, spans in sorted(lines.items()):
+        blocked = sorted((box[0], box[2]) for box in keep_outs if box[1] < y < box[3])
+        order = sorted(centres.items(), key=lambda item: abs(item[1][1] - y))
+        for x0, x1 in spans:
+            for start, end in open_spans(x0, x1, blocked):
+                steps = max(1, math.ceil((end - start) / SPARE_SAMPLE_STEP))
+                for step in range(steps + 1):
+                    x = start + (end - start) * step / steps
+                    nearest, island = math.inf, None
+                    for index, (cx, cy) in order:
+                        if abs(cy - y) >= nearest:
+                            break
+                        distance = math.hypot(cx - x, cy - y)
+                        if distance < nearest:
+                            nearest, island = distance, index
+                    if nearest > worst[0]:
+                        worst = (nearest, (x, y), island)
+    return worst
+
+
+# Areas whose rows get no island, as {x0 y0 x1 y1} boxes in um. A row counts
+# as bare only if it lies wholly inside one.
+def bare_areas(text):
+    boxes = re.findall(r"\{([^{}]*)\}", text)
+    if re.sub(r"\{[^{}]*\}", "", text).strip():
+        sys.exit(f"check_floorplan: cannot read spare_bare_areas '{text}'")
+    result = []
+    for box in boxes:
+        values = box.split()
+        if len(values) != 4:
+            sys.exit(f"check_floorplan: cannot read spare_bare_areas box '{box}'")
+        result.append(tuple(float(value) for value in values))
+    return result
+
+
+def report(fail, group, problems, limit=5):
+    for message in problems[:limit]:
+        fail(group, message)
+    if len(problems) > limit:
+        fail(group, f"{len(problems) - limit} more like the above")
+
+
+# layout: components {name: {master, x, y}}, nets {net: [(cell, pin)]},
+# pin_net {(cell, pin): net}, ports {name: direction}, rows and keep_outs
+# as boxes in um. cells: {master: {size, pins}}.
+def check_spares(layout, cells, spare, settings, repeater_pins, fail):
+    components, nets, pin_net = layout["components"], layout["nets"], layout["pin_net"]
+
+    # Islands by name
+    islands, strays = defaultdict(dict), []
+    for name in components:
+        if name.startswith("spare_"):
+            match = SPARE_NAME.fullmatch(name)
+            if match:
+                islands[match.group(1)][name] = match.group(2) or match.group(3)
+            else:
+                strays.append(name)
+    if strays:
+        fail("spares", f"{len(strays)} cells named spare_ fit no island's names, first {sorted(strays)[0]}")
+    if not islands:
+        fail("spares", "no spare island in the layout")
+        return "no islands"
+
+    # Mix of each island
+    wanted = {kind: (master, count) for kind, master, count in spare["mix"]}
+    wanted["tielo"] = (spare["spare_tie_low"], 1)
+    wanted["tiehi"] = (spare["spare_tie_high"], 1)
+    mix = []
+    for index, members in sorted(islands.items()):
+        kinds = defaultdict(list)
+        for name, kind in members.items():
+            kinds[kind].append(name)
+        for kind in sorted(set(kinds) | set(wanted)):
+            if kind not in wanted:
+                mix.append(f"spare_i{index} holds {len(kinds[kind])} of kind {kind}, which the mix does not name")
+                continue
+            master, count = wanted[kind]
+            if len(kinds[kind]) != count:
+                mix.append(f"spare_i{index} holds {len(kinds[kind])} {kind}, the mix gives {count}")
+            for name in sorted(kinds[kind]):
+                if components[name]["master"] != master:
+                    mix.append(f"{name} is {components[name]['master']}, the mix gives {master}")
+    report(fail, "spares", mix)
+
+    # Island count
+    expected = int(settings["spare_islands"])
+    if len(islands) != expected:
+        missing = [f"spare_i{n:02d}" for n in range(expected) if f"{n:02d}" not in islands]
+        extra = sorted(f"spare_i{index}" for index in islands if int(index) >= expected)
+        detail = "".join(f", {label} {' '.join(names[:6])}" for label, names in (("missing", missing), ("beyond", extra)) if names)
+        fail("spares", f"{len(islands)} islands in the layout, the settings give {expected}{detail}")
+
+    # Cells close to their island's centre
+    centres, widest, scattered = {}, 0.0, []
+    for index, members in sorted(islands.items()):
+        points = {}
+        for name in members:
+            component = components[name]
+            size = cells.get(component["master"], {}).get("size")
+            if component["x"] is None or size is None:
+                scattered.append(f"{name} is not placed or its master has no LEF size")
+                continue
+            points[name] = (component["x"] + size[0] / 2, component["y"] + size[1] / 2)
+        if not points:
+            continue
+        cx = sum(x for x, _ in points.values()) / len(points)
+        cy = sum(y for _, y in points.values()) / len(points)
+        centres[index] = (cx, cy)
+        for name, (x, y) in sorted(points.items()):
+            distance = math.hypot(x - cx, y - cy)
+            widest = max(widest, distance)
+            if distance > SPARE_ISLAND_RADIUS:
+                scattered.append(f"{name} lies {distance:.2f} um from the centre of spare_i{index} "
+                                 f"({cx:.2f}, {cy:.2f}), limit {SPARE_ISLAND_RADIUS} um")
+    report(fail, "spares", scattered)
+
+    # Spread over the placeable rows
+    limit = float(settings["spare_max_distance"])
+    bare = bare_areas(settings["spare_bare_areas"])
+    distance, point, island = spread(layout["rows"], layout["keep_outs"], centres, bare) if centres else (0.0, None, None)
+    if point is None:
+        fail("spares", "no placeable row to measure the spread on")
+    elif distance > limit:
+        fail("spares", f"spread: the placeable point ({point[0]:.2f}, {point[1]:.2f}) lies {distance:.2f} um "
+                       f"from the nearest island centre (spare_i{island}), limit {limit} um")
+
+    # Inputs on the island's own tie-low net, flop clocks on the clock port's
+    # tree, outputs open
+    port = spare["spare_clock_port"]
+    inputs, clocks, outputs = [], [], []
+    for index, members in sorted(islands.items()):
+        low = f"spare_i{index}_lo"
+        for name in sorted(members):
+            master = components[name]["master"]
+            pins = cells.get(master, {}).get("pins")
+            if not pins:
+                inputs.append(f"{name}: no LEF pins for {master}")
+                continue
+            for pin, info in sorted(pins.items()):
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((name, pin))
+                if info["direction"] == "INPUT" and (info["use"] == "CLOCK" or pin == "CLK"):
+                    root, problem = clock_root(net, layout, cells, repeater_pins)
+                    if root != port:
+                        source = f"which comes from port {root}" if root else problem
+                        clocks.append(f"{name} {pin} is on {net or 'no net'}, {source}, not from port {port}")
+                elif info["direction"] == "INPUT" and net != low:
+                    inputs.append(f"{name} {pin} is on {net or 'no net'}, not on {low}")
+                elif info["direction"] == "OUTPUT" and members[name] == "tielo":
+                    if net != low:
+                        outputs.append(f"{name} {pin} drives {net or 'no net'}, not {low}")
+                elif info["direction"] == "OUTPUT":
+                    others = [term for term in nets.get(net, []) if term != (name, pin)]
+                    if others:
+                        outputs.append(f"{name} {pin} is not open, it drives {describe_terms(others)}")
+        foreign = [(c, p) for c, p in nets.get(low, []) if c not in members]
+        if foreign:
+            inputs.append(f"{low} also reaches {describe_terms(foreign)}, outside the island")
+    for problems in (inputs, clocks, outputs):
+        report(fail, "spares", problems)
+
+    cell_count = sum(len(members) for members in islands.values())
+    where = f" at ({point[0]:.2f}, {point[1]:.2f})" if point else ""
+    return (f"{len(islands)} islands, {cell_count} cells, widest island {widest:.2f} um, "
+            f"worst spread {distance:.2f} um{where}")
 
 
 # ============================================================================
@@ -294,14 +720,17 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--chains", required=True, help="chain listing of the scan stitch")
     parser.add_argument("--setup", default="flow/render_tile/setup.tcl")
+    parser.add_argument("--common", default="flow/lib/common.tcl", help="flow settings with the spare mix")
     parser.add_argument("--floorplan", default="flow/render_tile/floorplan.tcl")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF")
     args = parser.parse_args()
 
     settings = read_settings(args.setup)
+    spare = read_spare_settings(args.common)
     floorplan = read_floorplan(args.floorplan)
     cells = read_lef_cells(args.lef)
     design = read_def(args.def_file)
+    design["pin_net"] = {term: net for net, terms in design["nets"].items() for term in terms}
     chains, members = read_chains(args.chains)
     fail = []
 
@@ -311,9 +740,26 @@ def main():
     check_layers(design, settings, fail)
     tap_gap = check_taps(design, settings, floorplan, cells, fail)
     lengths = check_scan(design, settings, chains, members, fail)
+    trace_layout_chains(design, cells, chains, fail)
+
+    layout = {
+        "components": {c["name"]: c for c in design["components"]},
+        "nets": design["nets"],
+        "pin_net": design["pin_net"],
+        "ports": {name: pin["direction"] for name, pin in design["pins"].items()},
+        "rows": [(r["x"], r["y"], r["x"] + r["count"] * r["step"], r["y"] + spare["row_height"]) for r in design["rows"]],
+        "keep_outs": design["keep_outs"] + [
+            [c["x"], c["y"], c["x"] + cells[c["master"]]["size"][0], c["y"] + cells[c["master"]]["size"][1]]
+            for c in design["components"]
+            if c["x"] is not None and (cells.get(c["master"], {}).get("class") or "").startswith("BLOCK")
+            and cells[c["master"]]["size"]],
+    }
+    spares = check_spares(layout, cells, spare, settings, repeaters(cells),
+                          lambda group, message: fail.append(f"{group}: {message}"))
 
     print(f"check_tile_floorplan: utilization {utilization:.3f}, {len(design['pins'])} signal pins, "
           f"widest tap gap {tap_gap:.2f} um, chains {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    print(f"check_tile_floorplan: spares {spares}")
     for item in fail:
         print(f"FAIL {item}")
     if fail:

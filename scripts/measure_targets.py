@@ -23,7 +23,9 @@ SLVT_MAX           = 0.35
 LATENCY_MAX        = 31
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
-CELL_LINE     = re.compile(r"^\s*(\w+)_ASAP7_75t_(R|L|SL)\s+\S.*?\(")
+CELL_LINE     = re.compile(r"^\s*(\w+)_ASAP7_75t_(R|L|SL)\s+(\\?\S+).*?\(")
+SPARE_CELL    = re.compile(r"spare_i\d+_")
+AREA_FIGURES  = ("core_area", "cell_area", "spare_area", "spare_cells", "decap_cells")
 
 rows = []
 
@@ -53,7 +55,7 @@ def read_figures(path):
                 continue
             if words[0] == "die" and len(words) == 5:
                 figures["die"] = [float(w) for w in words[1:]]
-            elif words[0] in ("core_area", "cell_area") and len(words) == 2:
+            elif words[0] in AREA_FIGURES and len(words) == 2:
                 figures[words[0]] = float(words[1])
             elif words[0] == "tile" and len(words) == 6:
                 figures["tiles"].append([float(w) for w in words[2:]])
@@ -74,7 +76,13 @@ def utilization(figures):
         missing("utilization", "render_tile", "no core or cell area")
         return
     value = figures["cell_area"] / figures["core_area"]
-    row("utilization, cells and taps over core", "render_tile", f"{100 * value:.1f}%",
+    if all(key in figures for key in ("spare_area", "spare_cells", "decap_cells")):
+        detail = (f"incl. {figures['spare_cells']:,.0f} spare cells, "
+                  f"{100 * figures['spare_area'] / figures['core_area']:.1f} points; "
+                  f"{figures['decap_cells']:,.0f} decap cells out")
+    else:
+        detail = "spare and decap cells not read"
+    row("utilization, cells, taps and spares over core", "render_tile", f"{100 * value:.1f}% ({detail})",
         f"{100 * UTILIZATION:.0f}% +/- {100 * UTILIZATION_BAND:.0f}",
         abs(value - UTILIZATION) <= UTILIZATION_BAND + 1e-9)
 
@@ -119,24 +127,30 @@ def outline(figures):
 # Thresholds
 # ============================================================================
 
+# Spare cells are placed cells of the level and count as such. Fill, tap and
+# decap cells are physical only and are left out. A hardened tile in the
+# top's netlist is no cell of the top.
 def thresholds(level, path):
+    target = "SLVT share of cells, fill, tap and decap out"
     counts = defaultdict(int)
+    spares = 0
     try:
         handle = open(path)
     except OSError:
-        missing("SLVT share of cells", level, f"no netlist {path}")
+        missing(target, level, f"no netlist {path}")
         return
     with handle:
         for line in handle:
             match = CELL_LINE.match(line)
             if match and not PHYSICAL_ONLY.match(match.group(1)):
                 counts[match.group(2)] += 1
+                spares += bool(SPARE_CELL.match(match.group(3).lstrip("\\")))
     total = sum(counts.values())
     if total == 0:
-        missing("SLVT share of cells", level, "no cells in the netlist")
+        missing(target, level, "no cells in the netlist")
         return
     share = counts["SL"] / total
-    row("SLVT share of cells", level, f"{100 * share:.1f}% ({counts['SL']:,} of {total:,})",
+    row(target, level, f"{100 * share:.1f}% ({counts['SL']:,} of {total:,} cells incl. {spares:,} spares)",
         f"{100 * SLVT_MAX:.0f}%", share <= SLVT_MAX)
 
 
@@ -153,19 +167,25 @@ def clocks(level, corner, figures, tile_figures):
         return
     for clock in sorted({clock for clock, kind in figures["sinks"]}):
         arrivals = []
+        sinks = sum(len(values) for (name, _), values in figures["sinks"].items() if name == clock)
+        spares = len(figures["sinks"].get((clock, "spare"), []))
         for (name, kind), values in figures["sinks"].items():
             if name != clock:
                 continue
             if kind != "tile":
                 arrivals += values
                 continue
-            inner = tile_figures["sinks"].get((clock, "register")) if tile_figures else None
+            inner = []
+            if tile_figures:
+                inner = [value for kind in ("register", "spare")
+                         for value in tile_figures["sinks"].get((clock, kind), [])]
             if not inner:
                 missing(f"{clock} tree, {corner}", level, "no tile insertion delay at this corner")
                 return
             arrivals += [value + min(inner) for value in values] + [value + max(inner) for value in values]
         low, high = min(arrivals), max(arrivals)
-        row(f"{clock} insertion delay, {corner}", level, f"{low:.1f} to {high:.1f} ps", "none, reported", True)
+        row(f"{clock} insertion delay, {corner}", level,
+            f"{low:.1f} to {high:.1f} ps ({sinks:,} sinks incl. {spares} spare flops)", "none, reported", True)
         row(f"{clock} skew, {corner}", level, f"{high - low:.1f} ps", "none, reported", True)
 
 

@@ -28,18 +28,34 @@ proc microns {value} {
 set die [$block getDieArea]
 puts $out "die [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]"
 
-# Cells and taps over the core, fillers left out
+# Cells, taps and spare cells over the core. Fillers and decaps are left
+# out, and the spares' share is written apart.
 set core [$block getCoreArea]
 set used 0.0
+set spare_used 0.0
+set spare_count 0
+set decap_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match DECAP* [$master getName]]} {
+    incr decap_count
+    continue
+  }
   if {[$master isFiller] || [$master isBlock]} {
     continue
   }
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set used [expr {$used + $area}]
+  if {[string match spare_i* [$inst getName]]} {
+    set spare_used [expr {$spare_used + $area}]
+    incr spare_count
+  }
 }
 puts $out "core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]"
 puts $out "cell_area [expr {$used / $dbu / $dbu}]"
+puts $out "spare_area [expr {$spare_used / $dbu / $dbu}]"
+puts $out "spare_cells $spare_count"
+puts $out "decap_cells $decap_count"
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "render_tile"} {
@@ -62,7 +78,8 @@ foreach bterm [$block getBTerms] {
 # =============================================================================
 
 # Late arrival of the rising edge, in ps, at each register, memory and tile
-# clock pin, grouped by the kind of sink.
+# clock pin, grouped by the kind of sink. Spare flops hang on the tree like
+# any register and are told apart by name.
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
@@ -71,6 +88,8 @@ foreach pin [all_registers -clock_pins] {
     set kind tile
   } elseif {[string match fakeram* $master]} {
     set kind memory
+  } elseif {[string match spare_i* [get_full_name $cell]]} {
+    set kind spare
   }
   foreach clock [get_property $pin clocks] {
     set arrival [get_property $pin arrival_max_rise]

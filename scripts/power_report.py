@@ -19,6 +19,11 @@ SUM_TOLERANCE_PCT = 0.5
 SPLIT_TOLERANCE_PCT = 0.1
 QUIET_FRACTION = 0.01
 
+# Spare cells are classed by instance name. At the top, a tile's spares are
+# part of the tile's own figure.
+SPARE = re.compile(r"spare_i\d+_")
+SPARES = "spare cells"
+
 
 def fail(message):
     raise SystemExit(f"POWER REPORT FAIL: {message}")
@@ -543,6 +548,13 @@ def main():
             if internal or switching or leakage:
                 fail(f"{name} ({cell}) has power in instances.tsv but no Liberty view")
             physical.add(name)
+    physical_kinds = defaultdict(int)
+    for name in physical:
+        cell = rows[name][0]
+        group = next((group for prefix, group in (("DECAP", "decap"), ("FILLER", "filler"), ("TAPCELL", "tap"))
+                      if cell.startswith(prefix)), "other")
+        physical_kinds[group] += 1
+    spares = {name for name in rows if SPARE.match(name) and name not in physical}
     macro_masters = {name for name, master in masters.items()
                      if name in macro_runs or name in macro_mw or name.startswith("fakeram")}
     register_masters = {name for name, master in masters.items()
@@ -557,7 +569,9 @@ def main():
     for name, (cell, internal, switching, leakage) in rows.items():
         if name in physical:
             continue
-        if name in clock_cells:
+        if name in spares:
+            key = SPARES
+        elif name in clock_cells:
             key = "clock gates" if masters[cell].clock_gate else "clock buffers"
         elif cell in register_masters:
             key = "registers"
@@ -611,7 +625,8 @@ def main():
                 records[fields[2]] = fields[0]
 
     # Clock network and gating
-    registers = sorted(name for name in leaf if instances[name][0] in register_masters)
+    registers = sorted(name for name in leaf if instances[name][0] in register_masters and name not in spares)
+    spare_flops = sorted(name for name in spares if instances[name][0] in register_masters)
     clock_roots = {port for port in clocks if port in ports}
     if len(clock_roots) != len(clocks):
         fail(f"clock sources {sorted(set(clocks) - clock_roots)} are not ports of the netlist")
@@ -654,15 +669,17 @@ def main():
         register_info[name] = dict(root=root, gate=gate, net=net, source=source,
                                    unit=unit_of(source, kind), stage=stage_of(source))
 
-    # Register clock-pin power
+    # Register clock-pin power, spare flops included
     full, clock_part = register_split(args, clock_pins, out)
-    if set(full) != set(registers) or set(clock_part) != set(registers):
-        fail(f"the register split covers {len(full)} registers, the netlist has {len(registers)}")
+    clocked = set(registers) | set(spare_flops)
+    if set(full) != clocked or set(clock_part) != clocked:
+        fail(f"the register split covers {len(full)} registers, the netlist has {len(registers)} "
+             f"and {len(spare_flops)} spare flops")
     split_full = sum(sum(values[:3]) for values in full.values())
-    table_full = sum(sum(rows[name][1:]) for name in registers)
+    table_full = sum(sum(rows[name][1:]) for name in clocked)
     if abs(split_full - table_full) > SPLIT_TOLERANCE_PCT / 100 * table_full:
         fail(f"the split session gives the registers {split_full * 1e3:.3f} mW, instances.tsv {table_full * 1e3:.3f} mW")
-    for name in registers:
+    for name in clocked:
         if sum(clock_part[name][:2]) > sum(full[name][:2]) * (1 + 1e-6) + 1e-12:
             fail(f"register {name}: clock-pin power exceeds its whole power")
 
@@ -705,6 +722,15 @@ def main():
     entry = classes["combinational"]
     class_rows.append(("combinational logic", entry[3], mw(entry[0]), mw(entry[1]), mw(entry[2]),
                        mw(entry[0] + entry[1] + entry[2])))
+    entry = classes.get(SPARES, [0.0, 0.0, 0.0, 0, 0.0])
+    spare_clock_internal = sum(clock_part[name][0] for name in spare_flops)
+    spare_clock_switching = sum(clock_part[name][1] for name in spare_flops)
+    spare_clock = spare_clock_internal + spare_clock_switching
+    class_rows.append(("spare cells: flop clock pins", len(spare_flops), mw(spare_clock_internal),
+                       mw(spare_clock_switching), mw(0), mw(spare_clock)))
+    class_rows.append(("spare cells: the rest", entry[3], mw(entry[0] - spare_clock_internal),
+                       mw(entry[1] - spare_clock_switching), mw(entry[2]),
+                       mw(entry[0] + entry[1] + entry[2] - spare_clock)))
     for key in sorted(k for k in classes if k.startswith("macro ")):
         entry = classes[key]
         master = key[6:]
@@ -725,13 +751,25 @@ def main():
         "(register_split.tcl in the output folder) that loads what power/power.tcl loads, clears the toggle "
         "density of every register pin but the clock pin (duty kept), and reports the registers again. "
         "The data side is the rest of the registers' internal and switching power, and their leakage. The "
-        "switching power of the clock nets, register clock pins included, is the driving buffers' and gates'."))
-    text.append(f"The split session gives the registers {split_full * 1e3:.3f} mW before the change, "
-                f"against {table_full * 1e3:.3f} mW in instances.tsv.\n")
+        "switching power of the clock nets, register clock pins included, is the driving buffers' and gates'. "
+        "Spare cells (instances spare_iNN_) are classed by name alone, in two rows: the clock-pin power of the "
+        "spare flops, found in the same session, and the rest of the spare cells' power, mostly leakage. They "
+        "are in no register, clock-pin or combinational row."))
+    text.append(f"The split session gives the registers and spare flops {split_full * 1e3:.3f} mW before the "
+                f"change, against {table_full * 1e3:.3f} mW in instances.tsv.\n")
+    spare_leakage = classes.get(SPARES, [0.0, 0.0, 0.0, 0, 0.0])[2]
+    text.append(f"The {len(spares):,} spare cells, {len(spare_flops)} of them flops, leak "
+                f"{spare_leakage * 1e6:.4f} uW in all, and the spare flops' clock pins take "
+                f"{spare_clock * 1e6:.3f} uW.\n")
+    others = f" and {physical_kinds['other']:,} other cells" if physical_kinds["other"] else ""
+    text.append(f"The {physical_kinds['decap']:,} decap cells (decap_<n>, DECAPx*) have no Liberty view, so "
+                f"sign-off's power leaves out their leakage, and so does every table of this report. The release "
+                f"record gives it apart. The {physical_kinds['filler']:,} filler and {physical_kinds['tap']:,} "
+                f"tap cells{others} have no Liberty view either and carry no power in instances.tsv.\n")
 
     # 2, 3 Units
     logic = {name for name in leaf if name not in clock_cells and instances[name][0] not in register_masters
-             and instances[name][0] not in macro_masters}
+             and instances[name][0] not in macro_masters and name not in spares}
     sinks = defaultdict(list)
     stage_sinks = defaultdict(list)
     for name, info in register_info.items():
@@ -751,6 +789,16 @@ def main():
             sinks["output ports"].append(port)
             stage_sinks["output ports"].append(port)
     shares = cone_shares(graph, instances, sinks, logic)
+
+    # Spare cells as one unit
+    spare_flop_power = sum(sum(rows[name][1:]) for name in spare_flops)
+    spare_gate_power = sum(sum(rows[name][1:]) for name in spares) - spare_flop_power
+    spare_gated = 0
+    for name in spare_flops:
+        nets = instances[name][1].get(clock_pins[instances[name][0]])
+        if not nets or nets[0] is None:
+            fail(f"spare flop {name} has no clock net")
+        spare_gated += trace(nets[0])[1] is not None
 
     def unit_rows(key_name, key_sinks, key_shares):
         totals = defaultdict(lambda: defaultdict(float))
@@ -776,6 +824,8 @@ def main():
                            int(entry["registers"] - entry["gated"]), mw(entry["clock_mw"]),
                            mw(entry["register_mw"]), mw(entry["logic_mw"]),
                            mw(entry["register_mw"] + entry["logic_mw"])))
+        result.append((SPARES, len(spare_flops), spare_gated, len(spare_flops) - spare_gated, mw(spare_clock),
+                       mw(spare_flop_power), mw(spare_gate_power), mw(spare_flop_power + spare_gate_power)))
         result.append(("no register or port reached", "", "", "", "", "", mw(unattributed), mw(unattributed)))
         return result
 
@@ -783,7 +833,8 @@ def main():
                "total mW"]
     cone_note = ("Logic is counted with the registers, macro inputs and output ports whose input cones hold it, "
                  "split evenly where a cell feeds several. Clock buffers and gates are left out (table 1). "
-                 "Registers mW is the registers' whole power, clock pins included.")
+                 "Registers mW is the registers' whole power, clock pins included. The spare cells row holds "
+                 "the spare flops as registers and the other spare cells as logic, and no cone passes them.")
     text.append(rst_table(f"2 Power by unit", columns, unit_rows("unit", sinks, shares), cone_note))
     if kind == "tile":
         stage_shares = cone_shares(graph, instances, stage_sinks, logic)
@@ -814,7 +865,9 @@ def main():
                 continue
             master = masters[instances[cell][0]]
             cap = master.capacitance.get(pin, 0.0)
-            if instances[cell][0] in register_masters:
+            if cell in spares:
+                clock_loads["spare flop clock pins"] += cap
+            elif instances[cell][0] in register_masters:
                 clock_loads["register clock pins"] += cap
             elif master.clock_gate:
                 clock_loads["clock gate inputs"] += cap
@@ -867,7 +920,9 @@ def main():
         "internal power at the present tree's rate per fF driven ("
         f"{buffer_internal_per_ff * 1e6:.4f} uW/fF) applied to the register clock-pin capacitance alone, so it "
         "assumes a tree with no wire, no clock gates and no buffer inputs to drive. It is a lower bound, not a "
-        "design. The registers' own clock-pin internal power is added on the last line, because no tree removes it."))
+        "design. The registers' own clock-pin internal power is added on the last line, because no tree removes it. "
+        f"The {len(spare_flops)} spare flops are not among the clocked registers, but the buffers' power includes "
+        "driving their clock pins."))
 
     # 5 Clocked without need
     quiet = defaultdict(lambda: [0, 0.0, 0.0, 0])
@@ -900,7 +955,9 @@ def main():
                         f"{info['gate'] or '-'}\t{info['clock']:.6g}\t{info['data']:.6g}\t{info['leakage']:.6g}\t"
                         f"{info['data_rate']:.4g}\n")
     print(report)
-    print(f"POWER REPORT PASS {args.level}: classes add up to {total * 1e3:.3f} mW against {expected * 1e3:.3f} mW")
+    print(f"POWER REPORT PASS {args.level}: classes add up to {total * 1e3:.3f} mW against {expected * 1e3:.3f} mW, "
+          f"{len(spares)} spare cells ({len(spare_flops)} flops) in a class of their own, "
+          f"{physical_kinds['decap']} decap cells without Liberty view and power")
 
 
 if __name__ == "__main__":

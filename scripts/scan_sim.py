@@ -128,60 +128,74 @@ def scan_width(text, path, port):
     return int(match.group(1)) + 1
 
 
-# Each chain from scan_in[k] through the flops' SI and QN to scan_out[k]. The
-# buffers and inverters between two links (port buffers, hold repair and the
-# chain's end cell) are passed. A flop's output also feeds its logic, so a
-# link on the net itself comes first, and two links at one depth are a fault.
-def trace_netlist(path):
+# Cells of a netlist with the loads and driver of every net, and its
+# buffers and inverters
+def read_graph(path):
     if not os.path.isfile(path):
         fail(f"cannot read {path}")
     instances, _ = read_netlist(path)
+    pins = defaultdict(dict)
+    loads = defaultdict(list)
+    drivers = {}
+    for name, (master, connections) in instances.items():
+        for pin, net in connections.items():
+            output = pin in OUTPUT_PINS
+            pins[master][pin] = {"direction": "OUTPUT" if output else "INPUT", "use": "SIGNAL"}
+            if net and output:
+                drivers[net] = (name, pin)
+            elif net:
+                loads[net].append((name, pin))
+    return {"instances": instances, "loads": loads, "drivers": drivers, "through": repeaters(pins)}
+
+
+# The next scan input or scan_out port behind a net. The buffers and
+# inverters between two links (port buffers, hold repair and the chain's end
+# cell) are passed. A flop's output also feeds its logic, so a link on the
+# net itself comes first, and two links at one depth are a fault.
+def next_link(graph, net):
+    instances, loads, through = graph["instances"], graph["loads"], graph["through"]
+    frontier, visited = [net], {net}
+    while frontier:
+        links = [name for current in frontier for name, pin in loads[current] if pin == "SI"]
+        ports = [current for current in frontier if re.fullmatch(r"scan_out\[\d+\]", current)]
+        if len(links) + len(ports) > 1:
+            return "branch", f"reaches {', '.join(ports + links)}"
+        if ports:
+            return "port", ports[0]
+        if links:
+            return "flop", links[0]
+        following = []
+        for current in frontier:
+            for name, pin in loads[current]:
+                master, connections = instances[name]
+                if master in through and pin == through[master][0]:
+                    after = connections.get(through[master][1])
+                    if after and after not in visited:
+                        visited.add(after)
+                        following.append(after)
+        frontier = following
+    return "lost", "reaches no scan input or scan_out port"
+
+
+# Each chain from scan_in[k] through the flops' SI and QN to scan_out[k],
+# with the flops that it passes. A chain that does not reach its own
+# scan_out keeps the flops found up to its fault.
+def trace_netlist(path, graph=None):
+    graph = graph or read_graph(path)
+    instances = graph["instances"]
     with open(path) as handle:
         text = handle.read()
     chains = scan_width(text, path, "scan_in")
     if scan_width(text, path, "scan_out") != chains:
         fail(f"{path}: scan_in and scan_out differ in width")
 
-    pins = defaultdict(dict)
-    loads = defaultdict(list)
-    for name, (master, connections) in instances.items():
-        for pin, net in connections.items():
-            output = pin in OUTPUT_PINS
-            pins[master][pin] = {"direction": "OUTPUT" if output else "INPUT", "use": "SIGNAL"}
-            if net and not output:
-                loads[net].append((name, pin))
-    through = repeaters(pins)
-
-    def next_link(net):
-        frontier, visited = [net], {net}
-        while frontier:
-            links = [name for current in frontier for name, pin in loads[current] if pin == "SI"]
-            ports = [current for current in frontier if re.fullmatch(r"scan_out\[\d+\]", current)]
-            if len(links) + len(ports) > 1:
-                return "branch", f"reaches {', '.join(ports + links)}"
-            if ports:
-                return "port", ports[0]
-            if links:
-                return "flop", links[0]
-            following = []
-            for current in frontier:
-                for name, pin in loads[current]:
-                    master, connections = instances[name]
-                    if master in through and pin == through[master][0]:
-                        after = connections.get(through[master][1])
-                        if after and after not in visited:
-                            visited.add(after)
-                            following.append(after)
-            frontier = following
-        return "lost", "reaches no scan input or scan_out port"
-
-    lengths, faults = {}, []
+    members, faults = {}, []
     for chain in range(chains):
         net, flops, last = f"scan_in[{chain}]", [], f"port scan_in[{chain}]"
+        members[chain] = flops
         while True:
-            kind, found = next_link(net)
+            kind, found = next_link(graph, net)
             if kind == "port" and found == f"scan_out[{chain}]":
-                lengths[chain] = len(flops)
                 break
             if kind == "port":
                 faults.append(f"chain {chain} ends at {found} after {last}")
@@ -197,21 +211,129 @@ def trace_netlist(path):
             else:
                 faults.append(f"chain {chain} {found} after {last} (net {net})")
             break
-    return lengths, faults
+    return members, faults
 
 
 def netlist_lengths(args):
-    found, faults = trace_netlist(args.netlist)
+    members, faults = trace_netlist(args.netlist)
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
-        fail(f"{args.netlist}: {len(faults)} of {len(found) + len(faults)} chains not traced")
+        fail(f"{args.netlist}: {len(faults)} of {len(members)} chains not traced")
+    found = {chain: len(flops) for chain, flops in members.items()}
     with open(args.out, "w") as out:
         out.write(f"# Generated by scripts/scan_sim.py lengths from {args.netlist}; do not edit.\n")
         for chain, length in sorted(found.items()):
             out.write(f"chain {chain} length {length}\n")
     print(f"scan_sim: {len(found)} chains traced in {args.netlist}, "
           f"{min(found.values())} to {max(found.values())} flops")
+
+
+# ============================================================================
+# Spare flops
+# ============================================================================
+
+# The spare stage runs after stitching and ties SI, SE and D of every spare
+# flop to its island's tie-low net, so no report lists them. A spare flop is
+# off the chains when a tie cell feeds its SI and its outputs reach no scan
+# input or scan_out port. Repair may not buffer the tie nets, so the cell
+# on a spare's SI must be the tie cell itself.
+SPARE_FLOP = re.compile(r"spare_i(\d+)_flop_\d+")
+TIE_CELL   = re.compile(r"TIE(HI|LO)x\w+_ASAP7_75t_(R|L|SL)")
+
+
+def spare_faults(graph, name):
+    instances, drivers = graph["instances"], graph["drivers"]
+    connections = instances[name][1]
+    faults = []
+    net = connections.get("SI")
+    driver = drivers.get(net) if net else None
+    if not net:
+        faults.append(f"spare flop {name} has no scan input net")
+    elif driver is None:
+        faults.append(f"spare flop {name} takes its scan input from {net}, which no cell drives")
+    elif not TIE_CELL.fullmatch(instances[driver[0]][0]):
+        faults.append(f"spare flop {name} takes its scan input from {driver[0]} ({driver[1]})")
+    for pin, net in sorted(connections.items()):
+        if pin not in OUTPUT_PINS or not net:
+            continue
+        kind, found = next_link(graph, net)
+        if kind in ("port", "flop"):
+            faults.append(f"spare flop {name} reaches the scan input of {found} from {pin}")
+        elif kind == "branch":
+            faults.append(f"spare flop {name} {found} from {pin}")
+    return faults
+
+
+# The spare flops of one level, and every scan flop of its netlist either
+# on a chain of its report or a spare flop by name. Chains are traced only
+# in a netlist whose chains do not pass macros.
+def level_spares(netlist, report, traced):
+    graph = read_graph(netlist)
+    flops = {name for name, (master, _) in graph["instances"].items() if master.startswith("SDF")}
+    spare = sorted(name for name in flops if SPARE_FLOP.fullmatch(name))
+    listed = {}
+    for chain, entry in read_report(report).items():
+        for member in entry["members"]:
+            listed[member.replace("\\", "")] = chain
+
+    faults = []
+    for name in spare:
+        faults += spare_faults(graph, name)
+        if name in listed:
+            faults.append(f"spare flop {name} is listed on chain {listed[name]} of {report}")
+    if traced:
+        members, _ = trace_netlist(netlist, graph)
+        for chain, names in sorted(members.items()):
+            for position, name in enumerate(names):
+                if SPARE_FLOP.fullmatch(name):
+                    faults.append(f"spare flop {name} is on chain {chain}, link {position + 1} of {len(names)}")
+
+    # Flop totals, spare flops taken out by name
+    design = flops - set(spare)
+    unlisted = sorted(design - listed.keys())
+    absent = sorted(listed.keys() - design)
+    if unlisted:
+        faults.append(f"{len(unlisted)} scan flops of {netlist} that are no spare are on no chain of {report}, "
+                      f"first {unlisted[0]}")
+    if absent:
+        faults.append(f"{len(absent)} flops on the chains of {report} are not in {netlist}, first {absent[0]}")
+    islands = len({SPARE_FLOP.fullmatch(name).group(1) for name in spare})
+    print(f"scan_sim: {netlist}: {len(flops):,} scan flops, {len(listed):,} on the chains of {report} "
+          f"and {len(spare)} spare flops in {islands} island{'' if islands == 1 else 's'}")
+    return spare, faults
+
+
+def spares(args):
+    if bool(args.tile_netlist) != bool(args.tile_report):
+        fail("--tile-netlist and --tile-report go together")
+    own, faults = level_spares(args.netlist, args.report, traced=not args.tile_netlist)
+    names = list(own)
+    if args.tile_netlist:
+        tile, tile_faults = level_spares(args.tile_netlist, args.tile_report, traced=True)
+        faults += tile_faults
+        with open(args.tile_netlist) as handle:
+            module = re.search(r"^\s*module\s+(\S+?)\s*\(", handle.read(), re.M)
+        if not module:
+            fail(f"{args.tile_netlist}: no module")
+        with open(args.netlist) as handle:
+            copies = [name.lstrip("\\") for name in
+                      re.findall(rf"^\s*{re.escape(module.group(1))}\s+(\S+)\s*\(", handle.read(), re.M)]
+        if not copies:
+            fail(f"{args.netlist} holds no instance of {module.group(1)}")
+        names += [f"{copy}/{name}" for copy in copies for name in tile]
+        print(f"scan_sim: {len(own)} spare flops of the level's own and {len(copies)} x {len(tile)} "
+              f"in the instances of {module.group(1)}")
+
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        fail(f"{len(faults)} faults of the spare flops")
+    if not names:
+        fail(f"{args.netlist} holds no spare flop (spare_iNN_flop_n)")
+    with open(args.out, "w") as out:
+        json.dump({"spare_flops": names}, out, indent=1)
+    print(f"scan_sim: {len(names)} spare flops, none in a chain")
 
 
 # ============================================================================
@@ -264,6 +386,10 @@ def diagnose(inputs, outputs):
 def check(args):
     table = json.load(open(args.expect))
     chains = table["chains"]
+    try:
+        spare = json.load(open(args.spares))["spare_flops"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"no spare flop list in {args.spares} ({error})")
     rows = read_log(args.log, len(chains))
     if len(rows) < table["cycles"]:
         fail(f"{args.log}: {len(rows)} cycles logged, {table['cycles']} needed")
@@ -288,7 +414,8 @@ def check(args):
         print(f"FAIL  chain {chain:2d}  {entry['clock']:8s}  length {length}: {cause}")
 
     verdict = "FAIL" if faults else "PASS"
-    print(f"SCAN SHIFT {verdict}: {len(chains) - faults} of {len(chains)} chains, {len(rows)} cycles")
+    print(f"SCAN SHIFT {verdict}: {len(chains) - faults} of {len(chains)} chains, {len(rows)} cycles, "
+          f"{len(spare)} spare flops, none in a chain")
     sys.exit(1 if faults else 0)
 
 
@@ -335,9 +462,18 @@ def main():
     command.add_argument("--out", required=True)
     command.set_defaults(run=netlist_lengths)
 
+    command = commands.add_parser("spares", help="spare flops by name, none on a chain")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--report", required=True, help="chain report of the same level")
+    command.add_argument("--tile-netlist", help="netlist of the tile that the level instantiates")
+    command.add_argument("--tile-report")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=spares)
+
     command = commands.add_parser("check", help="compare the shift log with the lengths")
     command.add_argument("--expect", required=True)
     command.add_argument("--log", required=True)
+    command.add_argument("--spares", required=True, help="spare flop list of the spares command")
     command.set_defaults(run=check)
 
     command = commands.add_parser("skip", help="write a netlist with one flop taken out of a chain")

@@ -13,6 +13,7 @@ from collections import defaultdict
 
 STAGE_PATTERN    = re.compile(r"_s(\d\d)(?:\[|$|\$|_)")
 REGISTER_PATTERN = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_(R|L|SL)$")
+SPARE_FLOP       = re.compile(r"spare_i\d+_flop_\d+")
 BUS_PATTERN      = re.compile(r"\[\d+\](\$\w*)?$")
 OUTPUT_PINS      = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
@@ -305,7 +306,7 @@ def basis_text(args, header, worst, worst_end, compared):
     return text
 
 
-def write_document(args, header, registers, synthesis, clones):
+def write_document(args, header, registers, synthesis, clones, spares):
     endpoints = [(name, register["end"]) for name, register in registers.items()
                  if register["end"] is not None]
     for name, register in sorted(registers.items()):
@@ -424,8 +425,10 @@ def write_document(args, header, registers, synthesis, clones):
         "Every register data input is an endpoint, counted in the stage that its",
         "register's suffix names. Registers without a suffix (table registers, the",
         "table bus and reset registers) are counted in the row marked none. The",
-        f"worst slack of each stage over the tile's {len(endpoints):,} register endpoints",
-        "is listed below.")
+        f"{len(spares)} spare flops of the layout (``spare_iNN_flop_n``) have their",
+        "inputs tied low and time no path, so they are left out of every table of",
+        "this document. The worst slack of each stage over the tile's",
+        f"{len(endpoints):,} register endpoints is listed below.")
     text += [rst_table(["Stage", "Endpoints", "Worst slack (ps)", "Worst endpoint"], stage_rows), "", ""]
 
     text += heading("3 Fanout", "=")
@@ -484,8 +487,8 @@ def write_document(args, header, registers, synthesis, clones):
                            [[f"``{name}``", registers[name]["leaves"], f"{slack:.1f}"]
                             for slack, name in candidates[:NEAREST_CLONE]]), ""]
         text += paragraph(
-            f"The routed tile holds the same {len(registers):,} registers under the same",
-            "names as the synthesized netlist, so none was cloned.")
+            f"Spare flops aside, the routed tile holds the same {len(registers):,} registers",
+            "under the same names as the synthesized netlist, so none was cloned.")
 
     for clone in clones:
         print(f"stage_table: clone {clone['clone']} of {clone['original']}, fanout {clone['before']} "
@@ -509,11 +512,18 @@ def main():
     header, registers, repeaters = read_registers(args.registers)
     if not repeaters:
         fail(f"{args.registers} names no buffer or inverter")
+
+    # Spare flops are added by the layout, off every path
+    spares = sorted(name for name in registers if SPARE_FLOP.fullmatch(name))
+    for name in spares:
+        del registers[name]
+    print(f"stage_table: {len(spares)} spare flops left out, {len(registers):,} registers timed")
+
     check_parasitics(args, header)
     instances, outputs = read_netlist(args.synth)
     synthesis = synthesis_fanout(instances, outputs, repeaters)
     clones = find_clones(registers, synthesis)
-    text, stage_rows, bus_rows = write_document(args, header, registers, synthesis, clones)
+    text, stage_rows, bus_rows = write_document(args, header, registers, synthesis, clones, spares)
     for row in stage_rows:
         print(f"stage {row[0]:>4}  endpoints {row[1]:>6}  worst {row[2]:>8} ps")
     print(f"worst {header['worst'][0]} ps, parasitics {header['parasitics']}")

@@ -20,6 +20,11 @@ MOTION = r"(motion_|moved_|working\[|slot_kind\[)"
 GLUE = "other and glue"
 SHARED = "unattributed (shared)"
 
+# Spare cells are placed by the layout after synthesis and named by island.
+# They belong to no unit and take no part in the cones.
+SPARE = re.compile(r"spare_i(\d+)_")
+SPARES = "spare cells"
+
 UNITS = [
     ("raster", 4, r"g_port\[\d+\]\.u_raster\."),
     ("stream loader", 1, r"u_stream_loader\."),
@@ -216,7 +221,7 @@ def read_netlist(path):
             fail(f"{path}:{start}: unparsed statement {body[:60]}")
         master, name, connections = match.groups()
         pins = {}
-        for connection in re.split(r", ?(?=\.)", connections.strip()):
+        for connection in re.split(r", ?(?=\.)", connections.strip()) if connections.strip() else []:
             pin_match = re.fullmatch(r"\.(\w+) ?\((.*)\)", connection.strip())
             if not pin_match:
                 fail(f"{path}:{start}: unparsed connection {connection[:60]}")
@@ -225,6 +230,14 @@ def read_netlist(path):
     if module != "ended":
         fail(f"{path}: no complete module")
     return ports, instances
+
+
+# Spare cells of a routed netlist, found by instance name alone
+def read_spares(path):
+    with open_text(path) as handle:
+        text = handle.read()
+    return [(master, name) for master, name in
+            re.findall(r"^\s*([A-Za-z]\w*)\s+(spare_i\d+_\w+)\s*\(", text, re.M)]
 
 
 def read_record(path):
@@ -290,6 +303,9 @@ def attribute(ports, instances, cells, kept):
         if cell is None:
             fail(f"line {line}: cell {master} is in no Liberty file")
         kind = cell["kind"]
+        if SPARE.match(name):
+            kind = "spare"
+            owner[index] = SPARES
         kinds.append(kind)
         if kind == "register":
             owner[index] = unit_of(name, UNIT_PATTERNS)
@@ -424,12 +440,14 @@ def main():
     parser.add_argument("--registers", required=True, help="register record of the same synthesis")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, once a file")
     parser.add_argument("--run", required=True, help="run that the netlist belongs to")
+    parser.add_argument("--spares", help="routed netlist of the same run, for its spare cells")
     parser.add_argument("--out", help="reStructuredText include to write")
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
     ports, instances = read_netlist(args.netlist)
     kept = read_record(args.registers)
+    spare_cells = read_spares(args.spares) if args.spares else []
     result = attribute(ports, instances, cells, kept)
     if faults or result is None:
         for fault in faults:
@@ -442,23 +460,44 @@ def main():
     # Rows
     rows = {unit: Counter() for unit, _, _ in UNITS}
     rows[SHARED] = Counter()
+    rows[SPARES] = Counter()
     macros = Counter()
     buffers_ties = 0
-    for index, (master, _, _, _) in enumerate(instances):
+    for index, (master, name, _, _) in enumerate(instances):
         if kinds[index] == "macro":
             macros[master] += 1
             continue
         row = rows[owner[index]]
         row["cells"] += 1
-        row[kinds[index]] += 1
+        row[cells[master]["kind"]] += 1
         row["area"] += cells[master]["area"] or 0.0
-        buffers_ties += is_buffer_or_tie(cells[master])
-    total = Counter()
-    for row in rows.values():
-        total.update(row)
-    own = total["cells"]
+        if kinds[index] != "spare":
+            buffers_ties += is_buffer_or_tie(cells[master])
+    own = sum(row["cells"] for row in rows.values())
     if own + sum(macros.values()) != len(instances):
         fail("the rows do not add up to the netlist's instances")
+
+    # Spare cells of the routed netlist
+    if spare_cells and rows[SPARES]["cells"]:
+        fail(f"both {args.netlist} and {args.spares} hold spare cells")
+    spare_source = args.spares if spare_cells else args.netlist
+    for master, name in spare_cells:
+        cell = cells.get(master)
+        if cell is None:
+            fail(f"{args.spares}: spare cell {name} is of {master}, which no Liberty file describes")
+        rows[SPARES]["cells"] += 1
+        rows[SPARES][cell["kind"]] += 1
+        rows[SPARES]["area"] += cell["area"] or 0.0
+    names = [name for master, name in spare_cells] or \
+            [name for index, (_, name, _, _) in enumerate(instances) if kinds[index] == "spare"]
+    islands = len({SPARE.match(name).group(1) for name in names})
+    spare = rows[SPARES]
+    design = Counter()
+    for unit, row in rows.items():
+        if unit != SPARES:
+            design.update(row)
+    total = design + spare
+    cell_count = total["cells"]
 
     copies = {unit: count for unit, count, _ in UNITS}
     table = []
@@ -467,27 +506,41 @@ def main():
             continue
         label = f"{unit} (x{copies[unit]})" if copies.get(unit, 1) > 1 else unit
         table.append([label, f"{row['register']:,}", f"{row['gate']:,}", f"{row['logic']:,}",
-                      f"{row['cells']:,}", f"{100.0 * row['cells'] / own:.1f}", f"{row['area']:,.1f}"])
+                      f"{row['cells']:,}", f"{100.0 * row['cells'] / cell_count:.1f}", f"{row['area']:,.1f}"])
     table.append(["total", f"{total['register']:,}", f"{total['gate']:,}", f"{total['logic']:,}",
-                  f"{own:,}", "100.0", f"{total['area']:,.1f}"])
+                  f"{cell_count:,}", "100.0", f"{total['area']:,.1f}"])
     text_table = rst_table(["Unit", "Registers", "Clock gates", "Logic cells", "Cells", "Share %",
                             "Area (um2)"], table)
 
     macro_list = ", ".join(f"{count} {master}" for master, count in macros.most_common())
     summary = (f"The synthesized netlist of run {args.run} holds {len(instances):,} instances: "
-               f"{macro_list}, and {own:,} cells of the top's own. Of these, {total['register']:,} "
-               f"are registers, {total['gate']:,} are clock gates and {buffers_ties} are buffers "
-               f"or tie cells. The cells are listed below by unit.")
-    cones = (f"Of the {total['logic']:,} logic cells, {rules['fan-out']:,} were counted by their "
-             f"fan-out cone and {rules['fan-in']:,} by their fan-in cone. The other "
+               f"{macro_list}, and {design['cells']:,} cells of the top's own. Of these, "
+               f"{design['register']:,} are registers, {design['gate']:,} are clock gates and "
+               f"{buffers_ties} are buffers or tie cells.")
+    if spare["cells"]:
+        where = "The layout of the same run adds" if spare_cells else "The netlist also holds"
+        summary += (f" {where} {spare['cells']:,} spare cells in {islands} islands, {spare['register']} "
+                    f"of them flops. They are found by their instance names (spare_iNN_) in "
+                    f"{spare_source}, form the spare cells row and are counted in no unit.")
+    else:
+        summary += (f" No spare cell (instance spare_iNN_) was found in {spare_source}, so the spare "
+                    f"cells row is empty.")
+    summary += (" Decap, filler and tap cells have no Liberty view and are not counted, nor are the "
+                "tiles' own cells, their spares included. The cells are listed below by unit.")
+    cones = (f"Of the {design['logic']:,} logic cells of the units, {rules['fan-out']:,} were counted by "
+             f"their fan-out cone and {rules['fan-in']:,} by their fan-in cone. The other "
              f"{rules['shared']:,} are in the unattributed row.")
+    origin = [f".. Generated by scripts/unit_cells.py (make unit-cells) from {args.netlist}",
+              f".. (sha256 {digest}...) and its register record. Do not edit."]
+    if args.spares:
+        origin[1] = f".. (sha256 {digest}...), its register record and the spare cells of"
+        origin.append(f".. {args.spares}. Do not edit.")
     text = [
         ".. " + "=" * 75,
         ".. top_cells.rst : synthesized cells of the top by unit",
         ".. " + "=" * 75,
         "",
-        f".. Generated by scripts/unit_cells.py (make unit-cells) from {args.netlist}",
-        f".. (sha256 {digest}...) and its register record. Do not edit.",
+        *origin,
         "",
         textwrap.fill(summary, 76),
         "",
@@ -500,7 +553,8 @@ def main():
         with open(args.out, "w") as handle:
             handle.write("\n".join(text))
     print(text_table)
-    print(f"{own:,} own cells, {len(instances):,} instances, netlist sha256 {digest}")
+    print(f"{design['cells']:,} own cells of the units, {spare['cells']:,} spare cells from {spare_source}, "
+          f"{len(instances):,} instances, netlist sha256 {digest}")
 
 
 if __name__ == "__main__":

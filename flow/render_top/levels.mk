@@ -107,7 +107,7 @@ $(BUILD)/render_top/floorplan.sum: $(render_top_VIEWS)
 
 # Holds the routed top to its floorplan, pins, layers and scan chains.
 $(BUILD)/render_top/floorplan_check.rpt: $(LEVEL_DIR_render_top)/final.odb scripts/check_floorplan.py \
-    flow/render_top/setup.tcl flow/render_top/pin_order.csv
+    scripts/check_tile_floorplan.py flow/lib/common.tcl flow/render_top/setup.tcl flow/render_top/pin_order.csv
 	python3 scripts/check_floorplan.py $(LEVEL_DIR_render_top)/final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(render_top_LEFS)) > $@.tmp \
 	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
@@ -119,7 +119,8 @@ check-floorplan-render_top: $(BUILD)/render_top/floorplan_check.rpt
 
 top: views-render_top picture-render_top
 
-# The committed bad floorplan must fail the same check. In the bad scan case
+# The committed bad floorplan must fail the same check, the spares group
+# included, because it holds no island. In the bad scan case
 # chains 1 (a gate on the chain) and 2 (an open flop output) must fail, while
 # chains 0 and 3 must still trace through a clock inverter and port buffers.
 SCAN_BAD_RPT := $(BUILD)/render_top/floorplan_scan_bad.rpt
@@ -131,6 +132,8 @@ check-floorplan-render_top-bad:
 	    --lef tests/cases/floorplan_bad/render_tile_size.lef --no-scan > $(BUILD)/render_top/floorplan_bad.rpt 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
+	@grep -q '^FAIL spares: no spare island' $(BUILD)/render_top/floorplan_bad.rpt \
+	  || { cat $(BUILD)/render_top/floorplan_bad.rpt; echo "check_floorplan: a top without spare islands passed"; exit 1; }
 	@grep -c '^FAIL' $(BUILD)/render_top/floorplan_bad.rpt | sed 's/$$/ faults found in the bad floorplan, as expected/'
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/scan_bad.def \
 	    --setup tests/cases/floorplan_bad/scan_setup.tcl $(addprefix --lef ,$(CELL_LEFS)) \
