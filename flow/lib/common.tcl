@@ -153,6 +153,24 @@ proc flow_constraints_again {} {
   flow_margins
 }
 
+# Timing repair removes buffers that it finds needless, and once took the
+# top's only buffer on ring_rst_n, which sign-off requires at every switching
+# port. The buffers that buffer_ports places are held from then on.
+proc flow_hold_port_buffers {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [regexp {^(input|output)\d+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # Layout-only timing margins of the level, if it has any. They go on top of
 # the constraints, so they are applied again after every read_sdc.
 proc flow_margins {} {

@@ -19,6 +19,12 @@ flow_constraints_again
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# A port whose buffer repair took gets one again: at the top, global
+# placement buffered ring_rst_n itself, so buffer_ports placed none there and
+# repair then removed the buffer that global placement had put in.
+buffer_ports -inputs -outputs
+flow_hold_port_buffers
 detailed_placement
 check_placement -verbose
 

@@ -14,20 +14,7 @@ flow_load
 # known cell whatever logic lies behind them
 buffer_ports -inputs -outputs
 
-# Setup repair removes buffers that it finds needless, and once took the top's
-# ring_rst_n buffer, which sign-off requires. The port buffers stay as placed.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [regexp {^(input|output)\d+$} [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-}
+flow_hold_port_buffers
 
 estimate_parasitics -placement
 repair_design
