@@ -752,7 +752,7 @@ def main():
         "density of every register pin but the clock pin (duty kept), and reports the registers again. "
         "The data side is the rest of the registers' internal and switching power, and their leakage. The "
         "switching power of the clock nets, register clock pins included, is the driving buffers' and gates'. "
-        "Spare cells (instances spare_iNN_) are classed by name alone, in two rows: the clock-pin power of the "
+        "Spare cells (instances ``spare_iNN_*``) are classed by name alone, in two rows: the clock-pin power of the "
         "spare flops, found in the same session, and the rest of the spare cells' power, mostly leakage. They "
         "are in no register, clock-pin or combinational row."))
     text.append(f"The split session gives the registers and spare flops {split_full * 1e3:.3f} mW before the "
@@ -762,7 +762,7 @@ def main():
                 f"{spare_leakage * 1e6:.4f} uW in all, and the spare flops' clock pins take "
                 f"{spare_clock * 1e6:.3f} uW.\n")
     others = f" and {physical_kinds['other']:,} other cells" if physical_kinds["other"] else ""
-    text.append(f"The {physical_kinds['decap']:,} decap cells (decap_<n>, DECAPx*) have no Liberty view, so "
+    text.append(f"The {physical_kinds['decap']:,} decap cells (``decap_<n>``, ``DECAPx*``) have no Liberty view, so "
                 f"sign-off's power leaves out their leakage, and so does every table of this report. The release "
                 f"record gives it apart. The {physical_kinds['filler']:,} filler and {physical_kinds['tap']:,} "
                 f"tap cells{others} have no Liberty view either and carry no power in instances.tsv.\n")

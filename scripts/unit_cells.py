@@ -520,10 +520,10 @@ def main():
     if spare["cells"]:
         where = "The layout of the same run adds" if spare_cells else "The netlist also holds"
         summary += (f" {where} {spare['cells']:,} spare cells in {islands} islands, {spare['register']} "
-                    f"of them flops. They are found by their instance names (spare_iNN_) in "
+                    f"of them flops. They are found by their instance names (``spare_iNN_*``) in "
                     f"{spare_source}, form the spare cells row and are counted in no unit.")
     else:
-        summary += (f" No spare cell (instance spare_iNN_) was found in {spare_source}, so the spare "
+        summary += (f" No spare cell (instance ``spare_iNN_*``) was found in {spare_source}, so the spare "
                     f"cells row is empty.")
     summary += (" Decap, filler and tap cells have no Liberty view and are not counted, nor are the "
                 "tiles' own cells, their spares included. The cells are listed below by unit.")
