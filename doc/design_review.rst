@@ -233,3 +233,58 @@ N    medium   The first enable of ``edge_low_s06`` loaded    Under its enable th
               1.1. The locked benches do not reach that                                                   gating_sweep_edge_kind.
               pixel.
 ==== ======== ============================================== ============================================ ==============================
+
+6 Review of Release 1.3
+=======================
+
+Release 1.3 adds spare cells and decoupling to both levels and lays them out
+again (HDR Moving-Pattern Renderer Specification, section 14). The review of
+release 1.2 raised findings O to Q, and R as an observation. The first top
+sign-off of this release found S and T, and the project's floorplan check
+found U. They are listed below.
+
+==== ======== ============================================== ============================================ ==============================
+ID   Severity Failing case                                   Fix                                          Covered by
+==== ======== ============================================== ============================================ ==============================
+O    low      Four run records did not parse as              The tables are realigned, every word and     ``make check-rst`` on every
+              reStructuredText ("Malformed table. Text in    figure kept. ``scripts/check_rst.py``        committed document, and
+              column margin"), so their tables did not       parses a document with docutils and fails    ``make check-rst-bad`` on a
+              render: the run table, the flow against        on any warning or error.                     committed malformed table,
+              sign-off table of release 1.2, and runs                                                     both in CI.
+              top-s1 and top-s4.
+P    high     Neither layout held a spare cell or a decap    Spare islands of one mix at both levels,     The floorplan checks (spares
+              cell, so no fix could be made in metal alone   created after global placement and kept      group, chains) with
+              after the base layers, and the fill stage      through repair, the tree and routing. Decap  ``make floorplan-check-bad``,
+              placed fillers only.                           cells ahead of the fillers, hottest bins     ``spares-check-bad-render_tile``
+                                                             first, up to twice the switched capacitance  and ``-render_top``, and the
+                                                             per cycle (section 14).                      release run of 1.3.
+Q    low      The buffering of short gated clocks was        One copy, in the clock tree stage of both    The release run of 1.3 (the
+              written twice, in the clock tree stage and in  levels, named from the gate's name without   tree stage log counts the
+              the top's clock script, so a change to one     its brackets and dots.                       buffered gates; sign-off's
+              could silently differ from the other.                                                       clocks check passes).
+S    high     The flow read the constraints before its       The stages after the tree read the           The release run of 1.3 (flow
+              parasitics, so the register from whose clock   constraints again once their parasitics are  against sign-off, record of
+              the port budgets count was picked on other     in (Specification, section 14.6).            release 1.3).
+              arrivals than sign-off's: in the first top of
+              release 1.3 the stream input
+              ``load_axis_tdata[26]`` read +6.8 ps in the
+              flow and -24.3 ps at sign-off. Found by this
+              release's first top sign-off.
+T    medium   Setup repair removed the input buffer of       The port buffers are marked dont_touch once  Sign-off's electrical check
+              ``ring_rst_n`` in the first top of release     placed, and the global routing stage runs    (port_buffers) in the release
+              1.3, and sign-off requires a buffer at every   ``buffer_ports`` again after its repairs     run of 1.3.
+              switching port. Global placement had buffered  (Specification, section 14.6).
+              the port itself, so ``buffer_ports`` had
+              placed none there.
+U    medium   In the layout of release 1.3, four cells of    Open. The island's centre is to move out of  ``check-floorplan-render_top``
+              the top's spare island spare_i12 (x 22, y 20)  the ring node's region, or the region is to  (spares group), which fails on
+              stand 15.1 um from its centre, against the     leave room for it, and the top is to be      it in run rel-2.
+              floorplan check's 6 um: the island joined the  laid out again.
+              ring node's region, which had no room near its
+              centre. Found by the project's own check in
+              runs reh-3 and rel-2.
+R    obs.     Release 1.2's gates raised the top's           No fix asked. The record of release 1.3      Record of release 1.3.
+              insertion delay to 585 to 680 ps at SS, over   gives its insertion delay and skew beside
+              60% of the period, with a pix_clk skew of      these, and what limits them.
+              95 ps (release 1.0: 465 to 594 ps, 128.5 ps).
+==== ======== ============================================== ============================================ ==============================

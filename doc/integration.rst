@@ -97,6 +97,18 @@ synthesis makes from register enables pass the clock whenever ``scan_en``
 is 1, as the instantiated ones do, so the chains shift as before. The new
 power figures are given in section 6.
 
+1.4 Release 1.3
+---------------
+
+Release 1.3 adds spare cells and decap cells to both levels, so that a
+later fix can be made in metal alone (HDR Moving-Pattern Renderer
+Specification, section 14). Function, latency, throughput, the ports, the
+pins, the pin order, the outline, the clocks, the supplies and the power
+grid are those of release 1.2, so software and the link layer see no
+difference. Both levels are laid out again, so every view of both levels is
+new and the scan chains have new orders. The spares, their names and their
+use are given in section 9.
+
 2 Hand-off Views
 ================
 
@@ -133,6 +145,11 @@ rebuild of the same commit gives the same digest. The GDS files of release
 1.0 carried their write dates, so the tile's GDS of release 1.1 has a digest
 other than the one in the manifest of release 1.0, although the tile is not
 laid out again.
+
+In release 1.3 every view of both levels is new but the pin order, the
+tile's LEF and the constraint sources of both levels. The top's LEF keeps
+its pins and outline, and its obstructions follow the new routing. The
+manifest of run rel-2 marks each file against release 1.2.
 
 The Liberty views are written one corner to a session, because with
 several corners loaded every view gets the slow corner's clock-to-output.
@@ -241,13 +258,13 @@ are part of the top's load. The load is listed below.
 ================ ====== ========== =============== ============================================
 Load             Count  Each       Total           Basis
 ================ ====== ========== =============== ============================================
-render_tile      16     6.95 mW    111.1 mW        tile sign-off run rel-1, on its workload
-                                                   (release 1.1: 8.48 mW each)
+render_tile      16     7.09 mW    113.5 mW        tile sign-off run rel-2, on its workload
+                                                   (release 1.2: 6.95 mW each)
 SRAMs            8                 33.1 mW         typical-only views and fixed values, an
-                                                   estimate (run rel-1)
-top's own cells                    11.2 mW         top sign-off run rel-1 (release 1.1: 20.9 mW)
-block                              155.4 mW        top sign-off run rel-1, TT (release 1.1:
-                                                   189.7 mW)
+                                                   estimate (run rel-2)
+top's own cells                    11.5 mW         top sign-off run rel-2 (release 1.2: 11.2 mW)
+block                              158.1 mW        top sign-off run rel-2, TT (release 1.2:
+                                                   155.4 mW)
 ================ ====== ========== =============== ============================================
 
 Power is taken from the testbench workloads at full rate. The tile's figure
@@ -257,7 +274,9 @@ that load only while tables load or on a valid entry sit behind clock
 gates, so the block draws less while it idles or blanks and more in a frame
 that loads every table. The workloads include table loads, and the figures
 above are their averages. The power of each class and unit is given in the
-record of run rel-1.
+record of run rel-2. The spare flops' clock pins take 0.061 mW in each tile
+and 0.113 mW at the top, and the decap cells, which these figures leave out,
+leak 1.41 uW for the block at TT.
 
 6.2 IR drop
 -----------
@@ -269,8 +288,8 @@ as below.
 Part of the path                               Share of the supply  Judged by
 ============================================== ==================== ================================
 chip grid down to the top's M9 pins            not included         chip integration
-M9 pins to the tile landings, strip and SRAMs  2%                   run rel-1, 1.12% (7.82 mV)
-landings to the tile's cells                   1%                   run rel-1, 0.48% (3.35 mV)
+M9 pins to the tile landings, strip and SRAMs  2%                   run rel-2, 1.14% (7.98 mV)
+landings to the tile's cells                   1%                   run rel-2, 0.47% (3.28 mV)
 ============================================== ==================== ================================
 
 The tile's run is fed at the points where the top's stacks from M8 land on
@@ -291,10 +310,9 @@ views replace the abstract ones.
 The block has 72 full-scan chains on ``scan_in[71:0]`` and
 ``scan_out[71:0]``, enabled by ``scan_en``. Each chain holds flops of one
 clock domain, and every chain passes its input to its output unchanged.
-Both levels were laid out again in release 1.2, so every chain has a new
-order and length. The tile has ten flops more than before, the enable
-flags of its evaluators. The chains are listed below with their lengths in
-the delivered netlist of release 1.2.
+Both levels were laid out again in release 1.3, so every chain has a new
+order, and the chains hold no spare flop. The chains are listed below with
+their lengths in the delivered netlist of release 1.3.
 
 ========== ============== ============== ====================================================
 Chains     Clock          Flops a chain  Content
@@ -306,14 +324,14 @@ Chains     Clock          Flops a chain  Content
 ========== ============== ============== ====================================================
 
 A chain c below 64 has 1,380 flops where c mod 4 is 3, because the tile's
-chain 7 has 657, and 1,379 otherwise.
+chain 7 has 657, and 1,379 otherwise. The lengths are those of release 1.2.
 
 Chain c for c below 64 passes chains 2(c mod 4) and 2(c mod 4) + 1 of tile
 c div 4 (Interface Specification, section 1.1). Every clock gate takes
 ``scan_en`` as its test enable. ``scan_en`` must be 0 in functional
 operation. The chain order is the one in the delivered netlist. A shift
 simulation passes on all 72 chains of the top and all 8 of the tile (run
-rel-1, release 1.2). The clock gates that synthesis makes from register
+rel-2, release 1.3). The clock gates that synthesis makes from register
 enables take ``scan_en`` as their test enable too.
 
 8 What Is Not Signed Off
@@ -330,8 +348,13 @@ hold slack +0.3 ps at FF). Release 1.2 comes from run rel-1 (commit
 02f58d3), one ``make signoff`` from a fresh clone that laid out both
 levels again and gave SIGNOFF PASS at both with the release bars and the
 power goals (top setup slack +30.2 ps at SS, hold slack +10.4 ps at FF), and
-in which every step passed unaided. The items below lie outside sign-off or
-rest on estimates and samples.
+in which every step passed unaided. Release 1.3 comes from run rel-2
+(commit 2e0832d), one ``make signoff`` from a fresh clone that laid
+out both levels again with spares and decaps and gave SIGNOFF PASS at both
+with the release bars and the power goals (top setup slack +35.9 ps at SS,
+hold slack +16.3 ps at FF). Every other step passed unaided but the top's
+floorplan check, which fails on one spare island (section 9). The items
+below lie outside sign-off or rest on estimates and samples.
 
 ==================================== ================================================================
 Item                                 State
@@ -342,18 +365,27 @@ SRAM timing and power                the memories are abstract views with typica
                                      data, and the top's IR drop and power count the SRAMs'
                                      estimated power.
 DRC                                  the kit's flow deck only, on a sample of windows: 436 of 2,178
-                                     at the top and 36 of 104 at the tile (runs clean-2 and rel-1).
+                                     at the top and 36 of 104 at the tile (runs clean-2, rel-1 and
+                                     rel-2).
                                      No class of error beyond a stock block's was found.
 RTL check                            some compare points rest on 20,000 random cycles rather than a
-                                     proof: 969 of 15,783 in the tile and 48 of 44,322 in the top
-                                     (run rel-1)
+                                     proof: 970 of 15,783 in the tile and 48 of 44,322 in the top
+                                     (run rel-2)
 enables of release 1.2               proved against release 1.1 from a reset state; the
                                      evaluator's proof starts from all registers at zero, and its
                                      proof from an arbitrary start was undecided, so random power-up
                                      states rest on two co-simulations of 200,000 clocks
 power                                the sign-off command's figures at TT on the testbench workloads,
                                      without glitches; the SRAMs' share is an estimate
-dynamic IR drop and current density  not judged. Only the static drop is.
+dynamic IR drop and current density  not judged. Only the static drop is, so what the decaps of
+                                     release 1.3 do for supply noise is not measured.
+spare cells                          checked for mix, places, ties and scan by the project's
+                                     floorplan checks; no fix has used one, and the metal-only
+                                     change order stage is written with the first change that
+                                     needs it
+decap cells                          no Liberty view, so their leakage (1.4 uW for the block at TT,
+                                     simulated from the kit's netlists) is outside the power
+                                     figures
 antennas                             the kit has no antenna rules, so none are checked
 test patterns                        no ATPG has been run. The chains are checked by a shift
                                      simulation alone. The chain report of release 1.0 gave one
@@ -364,3 +396,45 @@ test patterns                        no ATPG has been run. The chains are checke
 clock skew to the link layer         outside the block, taken from the link layer's share
 chip grid drop                       outside the block's 3%
 ==================================== ================================================================
+
+9 Spare Cells and Decoupling
+============================
+
+Each level holds islands of spare cells for metal-only fixes. An island
+holds 14 gates (two INVx2, BUFx2, BUFx4, two NAND2x1, two NOR2x1, AOI21x1,
+OAI21x1, AOI22x1, OAI22x1, AO22x1 and the LVT XOR2x1), two SDFHx1 flops, a
+TIELO and a TIEHI cell. The kit has no two-input multiplexer, so AO22 with
+an inverter on its select stands in for one. The islands are listed below.
+
+=========== ======= ============================================ ==================================
+Level       Islands Where                                        Count
+=========== ======= ============================================ ==================================
+render_tile 24      six rows of four over the whole core          432 cells in each of the 16 tiles
+render_top  44      the strip (three lines, under and beside the  792 cells
+                    SRAMs) and the channel between the tile rows
+=========== ======= ============================================ ==================================
+
+Every spare is named ``spare_iNN_KIND_N``, for example ``spare_i07_nand2_1``
+or ``spare_i07_flop_0``, with the island's ``spare_iNN_tielo``,
+``spare_iNN_tiehi`` and tie net ``spare_iNN_lo``. Inside a tile instance
+the names carry the instance's path. Every spare input is on its island's
+tie net and every output is open. The spare flops are clocked from the
+nearest leaf of ``pix_clk``, with data, scan input and scan enable tied
+low, and they are on no scan chain. A fix that uses a spare disconnects its
+inputs from the tie net, wires them and its output in metal, and leaves
+every cell, decap and filler in place. Sign-off then holds the changed
+layout to the released one with ``base_layers`` frozen (Specification,
+section 14.5). A fix in the tile is made in its master, so it reaches all
+sixteen instances, and needs a new tile view set and a new top.
+
+One island does not meet the plan. Four cells of the top's island
+``spare_i12`` (near x 22 um, y 20 um, in the ring node's region) stand
+15.1 um from its centre, where the plan allows 6 um. The island is whole and
+usable, but a fix drawing on it has longer wires.
+
+Decap cells fill about half of the tile's free sites and a tenth of the
+top's, hottest places first, and fillers the rest. They hold 26.5 pF in
+each tile and 42.5 pF in the top's own rows, twice each level's switched
+capacitance per cycle, and they leak 1.41 uW in all at TT. The decap cells have no
+Liberty view, so the power figures of section 6 leave them out.
+

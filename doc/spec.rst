@@ -611,8 +611,9 @@ The strip is 53.46 um tall. The SRAMs need less. Both SRAM types are
 so upright SRAMs with 1 um halos above the 5.4 um band of output port
 registers need 49.4 um. The eight SRAMs stand upright in the centre of the
 strip, mirrored in pairs so that their pins (M4, left edge) face the logic
-beside them, with 15 um between pairs where the pins of two pairs share one
-logic channel. The ring node takes a 40 um region at the west end.
+beside them, with 20 um between pairs (15 um up to release 1.2) where the
+pins of two pairs share one logic channel. The ring node takes a 40 um
+region at the west end.
 
 The first sizing gave the top's 17,000 estimated cells about a tenth of the
 strip. At 39,797 cells after synthesis (section 1), and more after hold
@@ -885,9 +886,11 @@ Check                     Target                           Level Fails when
 four-state reset          ``reset-sim``                    top   a control output is unknown from the third
 simulation                                                       edge after reset
 scan shift simulation     ``scan-sim-LEVEL``               both  a pattern shifted through any chain comes
-                                                                 out changed, or the top's chain report
+                                                                 out changed, the top's chain report
                                                                  states a chain length other than its
-                                                                 flops and tile chains add up to
+                                                                 flops and tile chains add up to, a spare
+                                                                 flop is on a chain, or a flop that is not
+                                                                 a spare is on none
 stage table               ``stage-table``                  tile  a stage has no routed worst setup slack, a
                                                                  cloned register lacks its fanouts, a register
                                                                  calls for a clone and has none, a table
@@ -906,6 +909,11 @@ tile floorplan and scan   ``floorplan-check``              tile  utilization, ke
                                                                  document
 top floorplan and scan    ``check-floorplan-render_top``   top   outline, pins, macro placement, layers or
                                                                  chains differ from this document
+spare islands (in both    ``spares-check-bad-LEVEL``       both  an island's mix, count, compactness,
+floorplan checks)                                                spread, ties or flop clocks differ from
+                                                                 section 14, or a spare flop is on a chain
+documents                 ``check-rst``                    all   a committed document gives a parser
+                                                                 warning or error
 top cells by unit         ``unit-cells``                   top   a register or clock gate belongs to no unit
                                                                  or is missing from the register record, a
                                                                  net has two drivers, the logic has a loop,
@@ -1353,3 +1361,245 @@ registers at random values. Seven planted faults of the enables, among them
 the band-end enable that first took the sweep value at a kind change, must
 each fail the jobs listed for them (``make gating-proofs-bad``). Both targets
 run in CI and in ``make signoff``.
+
+14 Release 1.3 Spare Cells and Decoupling
+=========================================
+
+14.1 Scope
+----------
+
+Release 1.3 lays both levels out again with spare cells and decap cells, so
+that a later fix can be made in metal alone once the base layers of the
+block are made. The RTL, the synthesized netlists, function, latency (24
+cycles on every lane), throughput, the pins and their order, the outline,
+the clocks, scan, the power grid and every target are those of release 1.2.
+Release 1.1's change order added 1,456 cells and removed 537 (section 12),
+which no spare budget could hold, so the spares are sized for the small
+fixes that follow a tape-out, not for a change of function.
+
+14.2 Spare cells
+----------------
+
+A metal-only fix rewires gates that stand ready in the base layers. Small
+fixes invert or gate a signal, add a term to a condition, select between two
+values, force a constant or add a register stage. Each level therefore holds
+islands of one mix, listed below. The kit has no two-input multiplexer, so
+an AO22 with one of the island's inverters on its select stands in for one.
+
+========= ===================== ===== ==============================================
+Kind      Master                Count Use in a fix
+========= ===================== ===== ==============================================
+inv       INVx2_ASAP7_75t_R     2     inversion, multiplexer select
+buf2      BUFx2_ASAP7_75t_R     1     delay or a short repeater
+buf4      BUFx4_ASAP7_75t_R     1     a longer or heavier net
+nand2     NAND2x1_ASAP7_75t_R   2     gating and AND terms
+nor2      NOR2x1_ASAP7_75t_R    2     gating and OR terms
+aoi21     AOI21x1_ASAP7_75t_R   1     a term added to a condition
+oai21     OAI21x1_ASAP7_75t_R   1     a term added to a condition
+aoi22     AOI22x1_ASAP7_75t_R   1     two-way selection, inverted
+oai22     OAI22x1_ASAP7_75t_R   1     two-way selection of OR terms
+ao22      AO22x1_ASAP7_75t_R    1     two-input multiplexer with an inv
+xor2      XOR2x1_ASAP7_75t_L    1     compare or invert under control
+flop      SDFHx1_ASAP7_75t_R    2     a register stage or a held bit
+tielo     TIELOx1_ASAP7_75t_R   1     ties the island's inputs, a constant 0
+tiehi     TIEHIx1_ASAP7_75t_R   1     a constant 1
+========= ===================== ===== ==============================================
+
+An island holds 14 gates, 2 flops and 2 tie cells, 18 cells in all. XOR2 is
+the LVT cell, because the RVT cell's fast view drops its A to Y arcs (the
+layout's own rule for every XOR2 and XNOR2). One island serves a fix of up
+to 14 gates and 2 flops within about 10 um of the change. Each level is
+meant to take a fix of up to 42 gates and 6 flops from the three islands
+nearest the change without new base layers. A larger fix needs new base
+layers, as release 1.1's did.
+
+The islands stand on lines across the placeable rows, and a candidate is
+dropped where a macro covers it. The counts and the spread are listed below.
+Spread is the largest distance from any point of a row to the centre of the
+nearest island, and the project's floorplan check holds each level to its
+limit.
+
+=========== ======= ===== ===================================================== ============
+Level       Islands Cells Lines (y in um, pitch in um)                          Spread limit
+=========== ======= ===== ===================================================== ============
+render_tile 24      432   six lines of four (y 11.43 to 114.93 every 20.7,      15 um
+                          pitch 17.54), over the whole core
+render_top  44      792   the strip at y 3.78 (under the SRAMs), 20 and 40,     33 um
+                          and the channel between the tile rows (y 184.8),
+                          all at a pitch of 54
+=========== ======= ===== ===================================================== ============
+
+The tile's spares are in each of its sixteen instances, since a fix in the
+tile is made in its master. They come to 1.3% of the tile's placed cells
+and 1.1% of the top's, within the 1 to 2% planned. The top's islands
+lie where its logic lies. The strip holds the units among the SRAMs, and
+the channel between the tile rows holds the tile-feed registers and
+repeaters. Three areas get none, and their rows are left out of the spread.
+The gaps between SRAM pairs are filled to over 90% with the memories'
+interface logic, and with an island in each the router could not close the
+wires above them. The north band holds only the buffers of the scan ports.
+The side channels between tile columns have no rows.
+
+Every spare input is tied low by the island's own TIELO cell, and every
+output but the tie's is left open. The TIEHI cell is left open for a fix
+that needs a constant 1. Spares are named ``spare_iNN_KIND_N`` (island NN
+from 00, for example ``spare_i07_nand2_1``), with ``spare_iNN_tielo``,
+``spare_iNN_tiehi`` and the tie net ``spare_iNN_lo``, so ``get_cells
+spare_i*`` finds them at either level, and inside a tile instance at the
+top. The layout flow lists each island's centre in its spares report.
+
+The spare flops hang on ``pix_clk``, so the tree gives each one a place on
+the nearest leaf like any register, and a fix that uses one needs no clock
+wiring. Their data, scan input and scan enable are tied low, and they stay
+out of the scan chains (the chains are stitched before the spares exist).
+Their clock pins cost power on every cycle (section 14.7). Tied clocks would
+cost nothing, but sign-off holds every register to a clock, and a later fix
+would have to route a clock to the flop.
+
+14.3 Decoupling
+---------------
+
+Decap cells are placed ahead of the fillers, first where switching is
+densest. Each level's target is twice its switched capacitance per cycle,
+which is the dynamic power of release 1.2's power sign-off (run rel-1, TT)
+over V squared times f. The ratio of 2 keeps a cycle's charge supplied
+from local capacitance while the grid answers, and it fills less than half
+of each level's free sites (section 14.7). The tiles hold their own decaps,
+so the top's target counts its own cells alone, and the SRAMs' decoupling is
+inside the macros.
+
+=========== ================ ==================== ===== =======
+Level       Dynamic power mW Switched C per cycle Ratio Target
+=========== ================ ==================== ===== =======
+render_tile 6.909            13.3 pF              2     26.5 pF
+render_top  11.054 (own)     21.2 pF              2     42.5 pF
+=========== ================ ==================== ===== =======
+
+The capacitance of each decap cell was simulated from the kit's cell
+netlists and device models, since the cells have no Liberty view (Decap and
+Filler Cells, section 1). DECAPx10 holds 5.36 fF in 0.321 um2 (16.7 fF/um2)
+and leaks 23.5 pA at TT, so a tile's 26.5 pF leaks about 0.1 uA. Because the
+cells have no Liberty view, sign-off's power does not count them, and the
+release record gives their leakage separately.
+
+The fill stage ranks bins of 5.4 um by the power of their cells at the
+typical corner (clocks at their periods, an activity of 0.1 on every data
+net). It fills the hottest bin's free sites first, widest cell first
+(DECAPx10, x6, x4, x2b and x1), until the target stands, and then fills
+every remaining site with fillers. In the tile the hottest bins hold about
+35 flops each, register banks with their clock pins, beside the full-adder
+arrays of the products. The stage runs after global routing and before detailed routing, because
+decap cells placed after routing can break spacing to the wires.
+
+14.4 Utilization
+----------------
+
+Spare cells are logic cells and count in the utilization, as sign-off
+counts them. Decaps and fillers are not counted. The tile's spares add
+about 0.8 points to its 58% target (section 14.7). This is within the point
+that the tile holds, so the tile's outline, and the top's with it, are
+those of release 1.2.
+
+14.5 Metal-only change orders
+-----------------------------
+
+A metal-only change order starts from the released routed database of the
+level, and its script is written with the change that needs it. It finds
+the islands nearest each changed net by the spares report or by a query of
+``spare_i*`` cells and their places. It disconnects each chosen spare's
+inputs from the island's tie net and connects them, and the spare's output,
+to the nets of the fix. A spare flop's clock is already on the tree. Then
+the router works on the touched nets alone: ``global_route
+-start_incremental``, ``odb::dbWire_destroy`` on each touched net,
+``global_route -end_incremental`` and ``detailed_route``. Every cell, decap
+and filler stays where it is. The change order writes its own database and
+views.
+
+Sign-off then compares the result with the released layout in a
+``[frozen]`` table:
+
+.. code-block:: toml
+
+   [frozen]
+   start  = "<released final DEF of the level>"
+   keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+   layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
+   reason = "metal-only change order on the spare islands"
+
+``base_layers`` holds every cell, decap and filler in its place. The
+``layers`` list names the layers that the fix may change, M1 to M5 and their
+vias at the tile and up to M7 at the top. ``equiv`` takes the resynthesized
+netlist of the changed RTL as ``files.synth``, and a spare that the fix uses
+is matched by its new function.
+
+14.6 Flow
+---------
+
+The spare stage runs after scan stitching, which follows global placement,
+so the chains are stitched before the spares exist. It finds the island
+centres on the level's lines, creates each island's cells in rows around its
+centre, ties their inputs and hangs the spare flops on ``pix_clk``, and then
+legalizes the whole placement. From there on the spares are fixed in place,
+and the gates, the tie cells and the tie nets are marked dont_touch, so
+repair neither sizes nor buffers them. The spare flops are left free of that
+mark, because the tree builder stops at a register that it may not touch.
+The RTL and the synthesized netlist do not change.
+
+The fill stage, with its decaps ahead of the fillers, now runs between
+global and detailed routing. The buffering of short gated clocks is done
+once, in the clock tree stage of both levels (it was also written in the
+top's own clock script). At the top, a soft placement blockage keeps global
+placement out of the north band, which repair then fills with the scan port
+buffers: in the first layouts of this release, global placement put one
+table loader's registers there, 130 um from the rest of the unit, and the
+clock tree grew by a third to reach them. The router stops once its count
+of violations no longer falls. The detailed routing stage then calls it up
+to twice more, each call going on from the wires of the last, because the
+wires above the SRAM pairs of the top have needed it.
+
+The gaps between SRAM pairs are 20 um wide, up from 15 um. In release 1.2
+global routing counted 2,525 nets across the edge of the gap between pairs
+3 and 4 against 2,750 tracks, and in a top of this release 2,678 against
+2,745, so global routing overflowed there. The wider gaps leave the outline,
+the pins and the strip as they were.
+
+Two faults of the flow came to light in the first top of this release, and
+both are mended at both levels. The port budgets count from a register
+whose clock arrives at the mean arrival, and the constraints pick that
+register when they are read. The flow read them before its parasitics, so
+it judged the port paths against another register than sign-off did: the
+stream input ``load_axis_tdata[26]`` read +6.8 ps in the flow and -24.3 ps
+at sign-off. The stages after the tree now read the constraints again once
+their parasitics are in. Setup repair also removed the input buffer of
+``ring_rst_n``, which sign-off requires at every switching port. Global
+placement had buffered that port itself, so the port had no buffer of
+``buffer_ports`` to hold. The port buffers are now marked dont_touch once
+placed, and the global routing stage runs ``buffer_ports`` again after its
+repairs, which puts back a buffer on any port that lost one.
+
+14.7 Results
+------------
+
+Run rel-2 laid out both levels with the spares and decaps of this
+section and gave SIGNOFF PASS at both, with the release bars and the power
+goals. The results are listed below, and the release record gives them
+beside release 1.2's.
+
+=============================== ======================== ========================
+Result                          render_tile              render_top
+=============================== ======================== ========================
+spares                          24 islands, 432 cells    44 islands, 792 cells
+                                (1.3% of 34,209 placed)  (1.1% of 73,906 placed)
+worst spread from an island     13.97 um (limit 15)      32.36 um (limit 33)
+decaps                          11,082 cells, 26.5 pF,   17,257 cells, 42.5 pF,
+                                48.3% of free sites      11.9% of free sites
+utilization                     58.7% (57.9% in 1.2)     not a target
+setup / hold                    +32.9 / +17.6 ps         +35.9 / +16.3 ps
+power, spare flops' clock pins  0.061 mW                 0.113 mW
+decap leakage at TT             0.08 uW                  0.13 uW
+=============================== ======================== ========================
+
+One island does not meet this section. Four cells of the top's island
+spare_i12, which stands in the ring node's region, were legalized 15.1 um
+from its centre, so the top's floorplan check fails on it (design review,
+finding U).

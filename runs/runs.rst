@@ -14,7 +14,12 @@ the top's change order on the main build, before the clean run eco-1, and
 the change order's global routes keep their overflow by design (n/a). The
 pw runs are trials of release 1.2's power measures on working copies,
 judged by --only runs of sign-off (section 3 of the record). Run reh-1 wrote
-the record of figures with --record, and rel-1 is release 1.2.
+the record of figures with --record, and rel-1 is release 1.2. The sp and tp
+runs are the first layouts of release 1.3 with spares and decaps, made
+stage by stage on the main build or a copy and judged at the flow's reports
+or by sign-off with an --out folder of its own (nosp is tp-6 without spares
+or decaps). Run reh-3 wrote the record of figures of release 1.3, and rel-2
+is release 1.3.
 
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
 Run         Level       Commit      Stage reached  WNS    TNS    Hold  Overflow DRC   Area um2 Record
@@ -46,4 +51,24 @@ reh-1       render_tile a7ee5f8     sign-off PASS  +36.5  0      +15.6 0        
 reh-1       render_top  a7ee5f8     sign-off PASS  +30.2  0      +10.4 0        0     10,548   release_1_2.rst
 rel-1       render_tile 02f58d3     sign-off PASS  +36.5  0      +15.6 0        0     5,004    release_1_2.rst
 rel-1       render_top  02f58d3     sign-off PASS  +30.2  0      +10.4 0        0     10,548   release_1_2.rst
+decap-1     cells       d02a6e5     ngspice, 54    n/a    n/a    n/a   n/a      n/a   n/a      Decap and Filler
+                                    figures                                                    Cells table
+sp-1        render_tile trial       sign-off PASS  +36.5  0      +17.2 0        0     5,073    release_1_3.rst
+tp-2        render_top  trial       final          -16.2  -27.9  +2.8  0        0     n/a      release_1_3.rst
+tp-3        render_top  trial       detail route   n/a    n/a    n/a   0        69    n/a      release_1_3.rst
+tp-5        render_top  trial       detail route   -47.2  -240.8 -6.8  0        97    n/a      release_1_3.rst
+tp-6        render_top  trial       sign-off FAIL  -24.7  n/a    +10.0 0        0     10,652   release_1_3.rst
+tp-7        render_top  trial       global route   n/a    n/a    n/a   yes      n/a   n/a      release_1_3.rst
+nosp        render_top  trial       final          +14.9  0      -2.8  0        0     n/a      release_1_3.rst
+tp-8        render_top  trial       detail route   -22.2  -351.5 -2.1  0        9     n/a      release_1_3.rst
+sp-2        render_tile trial       sign-off FAIL  +32.9  0      +17.6 0        0     5,075    release_1_3.rst
+tp-11       render_top  trial       global route   n/a    n/a    n/a   yes      n/a   n/a      release_1_3.rst
+reh-2       render_tile dbcb319     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_3.rst
+reh-2       render_top  dbcb319     sign-off FAIL, pass   0      pass  0        n/a   n/a      release_1_3.rst
+                                    cut
+tp-13       render_top  trial       final          +21.2  0      -3.9  0        0     n/a      release_1_3.rst
+reh-3       render_tile 5292464     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_3.rst
+reh-3       render_top  5292464     sign-off PASS  +35.9  0      +16.3 0        0     10,907   release_1_3.rst
+rel-2       render_tile 2e0832d     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_3.rst
+rel-2       render_top  2e0832d     sign-off PASS  +35.9  0      +16.3 0        0     10,907   release_1_3.rst
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
