@@ -282,7 +282,10 @@ U    medium   In the layout of release 1.3, four cells of    Open. The island's 
               floorplan check's 6 um: the island joined the  laid out again.
               ring node's region, which had no room near its
               centre. Found by the project's own check in
-              runs reh-3 and rel-2.
+              runs reh-3 and rel-2. A trial with that
+              island moved out of the region (tp-15) left
+              the south-west corner 44.8 um from an
+              island.
 R    obs.     Release 1.2's gates raised the top's           No fix asked. The record of release 1.3      Record of release 1.3.
               insertion delay to 585 to 680 ps at SS, over   gives its insertion delay and skew beside
               60% of the period, with a pix_clk skew of      these, and what limits them.

@@ -290,6 +290,14 @@ to lay the top out again (design review, finding U). It was found after the
 record run had started, and a new top with its record and release runs
 takes about two and a half hours, so it was not made in this release.
 
+After the release run, a trial on a copy (tp-15) started the island line at
+y 20 at x 45, outside the ring node's region. Every island then passed the
+compactness rule (widest 3.03 um), but the south-west corner of the strip
+was left 44.8 um from the nearest island against 33 um, and the flow's
+final hold read -1.5 ps. Moving one island is therefore not the whole fix:
+the islands near the ring node's region and the output band must be placed
+together with those regions.
+
 7 Not Checked
 =============
 

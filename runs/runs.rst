@@ -69,6 +69,7 @@ reh-2       render_top  dbcb319     sign-off FAIL, pass   0      pass  0        
 tp-13       render_top  trial       final          +21.2  0      -3.9  0        0     n/a      release_1_3.rst
 reh-3       render_tile 5292464     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_3.rst
 reh-3       render_top  5292464     sign-off PASS  +35.9  0      +16.3 0        0     10,907   release_1_3.rst
+tp-15       render_top  trial       final          +39.5  0      -1.5  0        0     n/a      release_1_3.rst
 rel-2       render_tile 2e0832d     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_3.rst
 rel-2       render_top  2e0832d     sign-off PASS  +35.9  0      +16.3 0        0     10,907   release_1_3.rst
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
