@@ -17,7 +17,8 @@ SETTINGS = ["die_width", "die_height", "aspect_target", "aspect_tolerance", "til
             "tile_rows", "tile_index_regexp", "tile_halo", "pattern_master", "curve_master", "sram_port_regexp",
             "sram_halo", "pin_order_file", "min_route_layer", "max_route_layer", "tile_blocked_layers",
             "max_utilization", "scan_tile_chains", "scan_pixel_chains", "scan_ring_chains", "scan_max_length",
-            "tile_chain_length", "sync_first_pattern", "strip_height", "spare_islands", "spare_max_distance", "spare_bare_areas"]
+            "tile_chain_length", "sync_first_pattern", "strip_height", "spare_islands", "spare_max_distance", "spare_bare_areas",
+            "ring_node_pattern", "ring_region_width", "output_band_height"]
 SPEC_CHANNEL = 10.0
 SPEC_TOP_LAYER = "M7"
 SPEC_SUPPLY_LAYERS = {"M8", "M9"}
@@ -328,6 +329,101 @@ def check_utilization(design, settings, tiles, srams, sizes, fail):
     return utilization
 
 
+# The ring node's registers stand in its region at the west end of the strip,
+# and each output port register in the south band of the quarter that holds
+# its pin, as the floorplan's placement regions put them. A register is found
+# from its pin through buffers and inverters: the floorplan finds it through
+# at most two, and the port buffer and hold repair add up to fourteen more
+# (ten on one path of release 1.3). Up to
+# release 1.3 the scan swap emptied the regions, and nothing saw it.
+def check_regions(design, settings, sizes, lef_pins, repeater_pins, fail):
+    components = design["components"]
+    pin_net = {}
+    for net, terms in design["nets"].items():
+        for term in terms:
+            pin_net[term] = net
+    die_width = float(settings["die_width"])
+    quarter = die_width / 4.0
+    band = float(settings["output_band_height"])
+    ring_box = [0.0, 0.0, float(settings["ring_region_width"]),
+                float(settings["strip_height"]) - float(settings["tile_halo"])]
+
+    def cell_box(name):
+        component = components[name]
+        if component["master"] not in sizes or component["x"] is None:
+            return None
+        width, height = sizes[component["master"]]
+        return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+    def outside(name, box):
+        cell = cell_box(name)
+        if cell is None:
+            return f"{name} ({components[name]['master']}) has no place or no LEF size"
+        if not covers(box, cell):
+            return (f"{name} at ({cell[0]:.2f}, {cell[1]:.2f}) lies outside its region "
+                    f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})")
+        return None
+
+    ring_pattern = re.compile(fnmatch_regexp(settings["ring_node_pattern"]))
+    ring = [n for n, c in components.items() if ring_pattern.fullmatch(n) and is_flop(c["master"])]
+    if not ring:
+        fail.add("regions", f"no ring node register matches {settings['ring_node_pattern']}")
+    ring_out = [problem for problem in (outside(n, ring_box) for n in sorted(ring)) if problem]
+    for problem in ring_out[:5]:
+        fail.add("regions", f"ring node register {problem}")
+    if len(ring_out) > 5:
+        fail.add("regions", f"{len(ring_out)} of {len(ring)} ring node registers lie outside its region")
+
+    def output_driver(net):
+        for c, p in design["nets"].get(net, []):
+            if c in components and lef_pins.get(components[c]["master"], {}).get(p, {}).get("direction") == "OUTPUT":
+                return c
+        return None
+
+    def port_register(port):
+        net = pin_net.get(("PIN", port))
+        for _ in range(17):
+            driver = output_driver(net) if net else None
+            if driver is None:
+                return None
+            master = components[driver]["master"]
+            if is_flop(master):
+                return driver
+            through = repeater_pins.get(master)
+            if not through:
+                return None
+            net = pin_net.get((driver, through[0]))
+        return None
+
+    outputs = sorted(n for n, pin in design["pins"].items()
+                     if re.match(r"out\d_", n) and pin["direction"] == "OUTPUT")
+    band_out, missing = [], []
+    for port in outputs:
+        register = port_register(port)
+        if register is None:
+            missing.append(port)
+            continue
+        x = design["pins"][port]["x"]
+        q = min(3, int(x / quarter)) if x is not None else 0
+        problem = outside(register, [q * quarter, 0.0, (q + 1) * quarter, band])
+        if problem:
+            band_out.append(f"{problem} (port {port})")
+    for port in missing[:5]:
+        fail.add("regions", f"no output port register found behind {port}")
+    if len(missing) > 5:
+        fail.add("regions", f"no output port register found behind {len(missing)} of {len(outputs)} output ports")
+    for problem in band_out[:5]:
+        fail.add("regions", f"output port register {problem}")
+    if len(band_out) > 5:
+        fail.add("regions", f"{len(band_out)} of {len(outputs)} output port registers lie outside their band")
+    return (f"{len(ring) - len(ring_out)} of {len(ring)} ring node registers in the region, "
+            f"{len(outputs) - len(band_out) - len(missing)} of {len(outputs)} output port registers in their bands")
+
+
+def fnmatch_regexp(pattern):
+    return "".join(".*" if ch == "*" else "." if ch == "?" else re.escape(ch) for ch in pattern)
+
+
 def check_pins(design, settings, fail):
     x0, y0, x1, y1 = design["die"]
     expected_edge = {}
@@ -388,11 +484,14 @@ def trace_chains(design, settings, tiles, repeater_pins, fail):
         for term in terms:
             pin_net[term] = net
 
+    # A clock is traced back through the tree to its port. With the regions
+    # in place the top's tree stood 22 cells deep (trial rg-1);
+    # the trace gives up at 64.
     def clock_domain(component_name, depth=0):
         master = components[component_name]["master"]
         clock_pin = "CLK" if (is_flop(master) or master.startswith("ICG")) else "A"
         net = pin_net.get((component_name, clock_pin))
-        if net is None or depth > 20:
+        if net is None or depth > 64:
             return None
         for c, p in design["nets"][net]:
             if c == "PIN":
@@ -578,6 +677,7 @@ def main():
     check_layers(design, settings, fail)
     layout, cells = spare_layout(design, tiles, srams, sizes, lef_pins, spare["row_height"])
     spares = check_spares(layout, cells, spare, settings, repeaters(lef_pins), fail.add)
+    regions = check_regions(design, settings, sizes, lef_pins, repeaters(lef_pins), fail)
     if args.no_scan:
         print("check_floorplan: scan chains NOT checked (--no-scan)")
     else:
@@ -588,6 +688,7 @@ def main():
     print(f"check_floorplan: die {design['die'][2]:.3f} x {design['die'][3]:.3f} um, aspect {ratio:.3f}, "
           f"widest channel {channel:.3f} um, utilization {utilization:.3f}")
     print(f"check_floorplan: spares {spares}")
+    print(f"check_floorplan: regions {regions}")
     for item in fail.items:
         print(f"FAIL {item}")
     if fail.items:

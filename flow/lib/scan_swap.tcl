@@ -26,7 +26,9 @@ if {$enable_net eq "NULL"} {
 # =============================================================================
 
 # The kit's scan flops have no reset pin, which is why the RTL resets
-# synchronously. The new cell takes the old one's name, threshold and drive.
+# synchronously. The new cell takes the old one's name, threshold, drive and
+# placement group: up to release 1.3 the top's regions lost every member
+# here, since they hold only registers.
 # SI stays open until the chains are stitched by location after placement.
 set swapped 0
 foreach inst [$top getInsts] {
@@ -37,6 +39,7 @@ foreach inst [$top getInsts] {
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
 
   set inst_name [$inst getName]
+  set group     [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -50,6 +53,9 @@ foreach inst [$top getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $enable_net
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   incr swapped
 }
 
@@ -110,6 +116,18 @@ if {$left > 0} {
   error "$left flops have no scan twin"
 }
 puts "SCAN_SWAP: $swapped flops swapped to SDFH"
+
+# A placement region that lost its registers would let them go anywhere.
+foreach group [$top getGroups] {
+  if {[$group getRegion] eq "NULL"} {
+    continue
+  }
+  set members [llength [$group getInsts]]
+  if {$members == 0} {
+    error "scan_swap: placement group [$group getName] has no member left"
+  }
+  puts "SCAN_SWAP: placement group [$group getName] holds $members cells"
+}
 
 global_connect
 flow_report_thresholds

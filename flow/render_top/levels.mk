@@ -120,20 +120,26 @@ check-floorplan-render_top: $(BUILD)/render_top/floorplan_check.rpt
 top: views-render_top picture-render_top
 
 # The committed bad floorplan must fail the same check, the spares group
-# included, because it holds no island. In the bad scan case
-# chains 1 (a gate on the chain) and 2 (an open flop output) must fail, while
-# chains 0 and 3 must still trace through a clock inverter and port buffers.
+# included, because it holds no island, and the regions group, because a
+# ring node register and an output port register stand outside their
+# regions. In the bad scan case chains 1 (a gate on the chain) and 2 (an
+# open flop output) must fail, while chains 0 and 3 must still trace through
+# a clock inverter and port buffers.
 SCAN_BAD_RPT := $(BUILD)/render_top/floorplan_scan_bad.rpt
 
 .PHONY: check-floorplan-render_top-bad
 check-floorplan-render_top-bad:
 	@mkdir -p $(BUILD)/render_top
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/top_bad.def \
-	    --lef tests/cases/floorplan_bad/render_tile_size.lef --no-scan > $(BUILD)/render_top/floorplan_bad.rpt 2>&1; then \
+	    --lef tests/cases/floorplan_bad/render_tile_size.lef $(addprefix --lef ,$(CELL_LEFS)) --no-scan \
+	    > $(BUILD)/render_top/floorplan_bad.rpt 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
 	@grep -q '^FAIL spares: no spare island' $(BUILD)/render_top/floorplan_bad.rpt \
 	  || { cat $(BUILD)/render_top/floorplan_bad.rpt; echo "check_floorplan: a top without spare islands passed"; exit 1; }
+	@grep -q '^FAIL regions: ring node register u_ring_node.count\[0\]' $(BUILD)/render_top/floorplan_bad.rpt \
+	  && grep -q '^FAIL regions: output port register u_output_registers.out_data\[0\]' $(BUILD)/render_top/floorplan_bad.rpt \
+	  || { cat $(BUILD)/render_top/floorplan_bad.rpt; echo "check_floorplan: registers outside their placement regions passed"; exit 1; }
 	@grep -c '^FAIL' $(BUILD)/render_top/floorplan_bad.rpt | sed 's/$$/ faults found in the bad floorplan, as expected/'
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/scan_bad.def \
 	    --setup tests/cases/floorplan_bad/scan_setup.tcl $(addprefix --lef ,$(CELL_LEFS)) \
