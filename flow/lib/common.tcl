@@ -83,6 +83,8 @@ set spare_tie_high      TIEHIx1_ASAP7_75t_R
 set spare_clock_port    pix_clk
 set spare_island_width  4.320
 set spare_island_height 0.810
+# Islands fixed before legalizing (spares.tcl); a level may set it
+set spare_pack_fixed    0
 set spare_lines         {}
 
 # Decap cells, widest first, with their capacitance in fF at the typical

@@ -131,6 +131,80 @@ proc pack {insts x y} {
   }
 }
 
+# With spare_pack_fixed set, the island's cells stand on the sites of the row
+# under them, in the row's orientation, clear of the cells that are already
+# fixed (taps, end caps and the islands packed before), and are fixed from
+# here, so that legalizing moves the logic around them and not them. Left
+# movable, four cells of one top island were legalized 15 um from its centre
+# in release 1.3. The tile's islands legalized within 2.84 um of their centres
+# and keep the movable packing, so that the tile's layout stays as released.
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    lappend fixed_boxes [$inst getBBox]
+  }
+}
+
+proc row_at {y x} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+      return $row
+    }
+  }
+  return ""
+}
+
+proc blocked {x1 y1 x2 y2} {
+  foreach box $::fixed_boxes {
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      return [$box xMax]
+    }
+  }
+  return ""
+}
+
+proc pack_fixed {insts x y} {
+  set width 0
+  foreach inst $insts {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set row_count [expr {int(ceil(double($width) / [um $::spare_island_width]))}]
+  set row_width [expr {int(ceil(double($width) / $row_count))}]
+  set site [um $::site_width]
+  set row_pitch [um $::row_height]
+  set row_y [expr {[um $y] - $row_count * $row_pitch / 2}]
+  set core_y [[$::block getCoreArea] yMin]
+  set row_y [expr {$core_y + (($row_y - $core_y) / $row_pitch) * $row_pitch}]
+  set row [row_at $row_y [um $x]]
+  if {$row eq ""} {
+    error "spares: no row at [expr {double($row_y) / $::dbu}] um under the island at $x, $y"
+  }
+  set origin [[$row getBBox] xMin]
+  set left [expr {$origin + (([um $x] - $row_width / 2 - $origin) / $site) * $site}]
+  set cursor $left
+  foreach inst $insts {
+    set cell_width [[$inst getMaster] getWidth]
+    if {$cursor - $left >= $row_width} {
+      set cursor $left
+      incr row_y $row_pitch
+      set row [row_at $row_y [um $x]]
+      if {$row eq ""} {
+        error "spares: no row at [expr {double($row_y) / $::dbu}] um under the island at $x, $y"
+      }
+    }
+    # Past any fixed cell in the way, to the next site
+    while {[set end [blocked $cursor $row_y [expr {$cursor + $cell_width}] [expr {$row_y + $row_pitch}]]] ne ""} {
+      set cursor [expr {$origin + (($end - $origin + $site - 1) / $site) * $site}]
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $cursor $row_y
+    $inst setPlacementStatus FIRM
+    lappend ::fixed_boxes [$inst getBBox]
+    incr cursor $cell_width
+  }
+}
+
 # An island whose centre lies in a placement region joins the region's group,
 # because legalizing moves other cells out of a region: at the top the ring
 # node's region and the output port registers' band pushed islands 13 um away.
@@ -188,7 +262,11 @@ foreach centre $islands {
     }
   }
 
-  pack $insts {*}$centre
+  if {$spare_pack_fixed} {
+    pack_fixed $insts {*}$centre
+  } else {
+    pack $insts {*}$centre
+  }
   join_region $insts {*}$centre
   lappend spare_cells {*}$insts
   lappend island_cells [llength $insts]
@@ -199,13 +277,26 @@ foreach centre $islands {
 # Legal places
 # =============================================================================
 
+set packed {}
+foreach inst $spare_cells {
+  lappend packed [$inst getLocation]
+}
+
 global_connect
 detailed_placement
 check_placement -verbose
 
-# Spares keep their places from here to the end. Repair may not size, buffer
-# or remove the gates and ties, or split the tie nets. The flops stay free,
-# because the tree builder stops at a flop that it may not touch.
+# Spares keep their places from here to the end: legalizing may not have
+# moved one. Repair may not size, buffer or remove the gates and ties, or
+# split the tie nets. The flops stay free, because the tree builder stops at
+# a flop that it may not touch.
+if {$spare_pack_fixed} {
+  foreach inst $spare_cells place $packed {
+    if {[$inst getLocation] ne $place} {
+      error "spares: legalizing moved [$inst getName] from $place to [$inst getLocation]"
+    }
+  }
+}
 foreach inst $spare_cells {
   $inst setPlacementStatus FIRM
 }

@@ -137,6 +137,11 @@ set spare_lines {
   {184.815 54.000  27.000  621.000}
 }
 
+# The top's islands are fixed before legalizing, which moves the logic
+# around them: left movable, one island in the ring node's region was pulled
+# 15 um apart in release 1.3's first layout (Specification, section 14.6).
+set spare_pack_fixed    1
+
 # Islands that the lines keep, the spread limit in um and the areas whose
 # rows get no island, as checked
 set spare_islands       44
