@@ -164,6 +164,39 @@ proc blocked {x1 y1 x2 y2} {
   return ""
 }
 
+# The first placement group whose region holds a point, or NULL
+proc region_group {x y} {
+  foreach group [$::block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return NULL
+}
+
+# The region boxes of every group but one that a box touches
+proc foreign_boxes {own x1 y1 x2 y2} {
+  set found {}
+  foreach group [$::block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL" || $group eq $own} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        lappend found $box
+      }
+    }
+  }
+  return $found
+}
+
 proc pack_fixed {insts x y} {
   set width 0
   foreach inst $insts {
@@ -176,6 +209,25 @@ proc pack_fixed {insts x y} {
   set row_y [expr {[um $y] - $row_count * $row_pitch / 2}]
   set core_y [[$::block getCoreArea] yMin]
   set row_y [expr {$core_y + (($row_y - $core_y) / $row_pitch) * $row_pitch}]
+
+  # An island in two overlapping regions (the ring node's and an output
+  # band at the top's south-west corner) would be illegal in the one that it
+  # does not join, so its rows move north past that region's box.
+  set own [region_group [um $x] [um $y]]
+  set x1 [expr {[um $x] - $row_width}]
+  set x2 [expr {[um $x] + $row_width}]
+  for {set tries 0} {$tries < 100} {incr tries} {
+    set boxes [foreign_boxes $own $x1 $row_y $x2 [expr {$row_y + ($row_count + 1) * $row_pitch}]]
+    if {[llength $boxes] == 0} {
+      break
+    }
+    set top 0
+    foreach box $boxes {
+      set top [expr {max($top, [$box yMax])}]
+    }
+    set row_y [expr {$core_y + (($top - $core_y + $row_pitch - 1) / $row_pitch) * $row_pitch}]
+  }
+
   set row [row_at $row_y [um $x]]
   if {$row eq ""} {
     error "spares: no row at [expr {double($row_y) / $::dbu}] um under the island at $x, $y"
@@ -299,6 +351,40 @@ if {$spare_pack_fixed} {
 }
 foreach inst $spare_cells {
   $inst setPlacementStatus FIRM
+}
+
+# A fixed spare must also lie wholly in its group's region and touch no other
+# region, which the legalizer's own check leaves to sign-off: an island where
+# two regions overlapped failed sign-off's placement check.
+set region_faults 0
+foreach inst $spare_cells {
+  set box [$inst getBBox]
+  set own [$inst getGroup]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set touches 0
+    set inside 0
+    foreach area [$region getBoundaries] {
+      if {[$area xMin] < [$box xMax] && [$area xMax] > [$box xMin]
+          && [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]} {
+        set touches 1
+      }
+      if {[$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax]
+          && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {($group eq $own && !$inside) || ($group ne $own && $touches)} {
+      puts "spares: [$inst getName] breaks region [$group getName]"
+      incr region_faults
+    }
+  }
+}
+if {$region_faults > 0} {
+  error "spares: $region_faults region faults of spare cells"
 }
 foreach inst $spare_gates {
   $inst setDoNotTouch 1
