@@ -14,17 +14,17 @@ render_tile,timed_endpoints,21126
 render_tile,wire_length_um,146725
 render_top,bench_latency_cycles,24
 render_top,bench_pixels_per_cycle,16
-render_top,cell_area_um2,10906.8
+render_top,cell_area_um2,10801.8
 render_top,core_area_um2,212039
 render_top,die_area_um2,212039
 render_top,excepted_endpoints,504
 render_top,exceptions,10
-render_top,hold_slack_ns,0.016285
+render_top,hold_slack_ns,0.010056
 render_top,max_delays_ns,0.941
-render_top,own_power_mw,11.5322
+render_top,own_power_mw,11.9227
 render_top,period_ns,0.941
-render_top,power_mw,158.083
-render_top,setup_slack_ns,0.035937
+render_top,power_mw,158.474
+render_top,setup_slack_ns,0.013041
 render_top,synth_cells,36215
 render_top,timed_endpoints,61232
-render_top,wire_length_um,860681
+render_top,wire_length_um,899013
