@@ -241,7 +241,9 @@ Release 1.3 adds spare cells and decoupling to both levels and lays them out
 again (HDR Moving-Pattern Renderer Specification, section 14). The review of
 release 1.2 raised findings O to Q, and R as an observation. The first top
 sign-off of this release found S and T, and the project's floorplan check
-found U. They are listed below.
+found U. Tracing U showed V, which dates from release 1.0. Both were fixed
+before the release run rel-3, which laid out the top again. They are listed
+below.
 
 ==== ======== ============================================== ============================================ ==============================
 ID   Severity Failing case                                   Fix                                          Covered by
@@ -276,16 +278,27 @@ T    medium   Setup repair removed the input buffer of       The port buffers ar
               switching port. Global placement had buffered  (Specification, section 14.6).
               the port itself, so ``buffer_ports`` had
               placed none there.
-U    medium   In the layout of release 1.3, four cells of    Open. The island's centre is to move out of  ``check-floorplan-render_top``
-              the top's spare island spare_i12 (x 22, y 20)  the ring node's region, or the region is to  (spares group), which fails on
-              stand 15.1 um from its centre, against the     leave room for it, and the top is to be      it in run rel-2.
-              floorplan check's 6 um: the island joined the  laid out again.
-              ring node's region, which had no room near its
-              centre. Found by the project's own check in
-              runs reh-3 and rel-2. A trial with that
+U    medium   In the first layout of release 1.3 (runs reh-3 At the top the spare stage packs each island ``check-floorplan-render_top``
+              and rel-2), four cells of the top's spare      on the sites of its rows, clear of fixed     (spares group) in run rel-3:
+              island spare_i12 (x 22, y 20) stood 15.1 um    cells, and fixes it before legalizing, which widest island 3.10 um.
+              from its centre, against the floorplan check's then moves the logic around it; the stage
+              6 um. The island had joined the ring node's    fails if a spare moved (Specification,
+              region, which held no other cell (finding V),  section 14.6). The tile keeps the movable
+              and legalizing moved its cells apart. Found by packing.
+              the project's own check. A trial with the
               island moved out of the region (tp-15) left
-              the south-west corner 44.8 um from an
-              island.
+              the south-west corner 44.8 um from an island.
+V    medium   The top's placement regions (the ring node at  The scan swap puts each new flop in the old  ``check-floorplan-render_top``
+              the west end and the output port registers in  one's group and fails on a region left       (regions group) in run rel-3
+              the 5.4 um band of their quarter,              without members (it fails on release 1.3's   and
+              Specification, section 7.4) held no cell from  swap). The top's floorplan check gets a      ``check-floorplan-render_top-bad``
+              release 1.0 on. They hold only registers, and  regions group: every ring node register in   (CI).
+              the scan swap made every flop anew without its its region and every output port register,
+              group, so the regions only kept other cells    traced from its pin, in its band, with a bad
+              out and the output port registers stood just   case for each.
+              north of the band. Found while tracing finding
+              U: the groups counted 174 and 588 registers in
+              the floorplan and none after the swap.
 R    obs.     Release 1.2's gates raised the top's           No fix asked. The record of release 1.3      Record of release 1.3.
               insertion delay to 585 to 680 ps at SS, over   gives its insertion delay and skew beside
               60% of the period, with a pix_clk skew of      these, and what limits them.

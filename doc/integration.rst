@@ -109,6 +109,18 @@ difference. Both levels are laid out again, so every view of both levels is
 new and the scan chains have new orders. The spares, their names and their
 use are given in section 9.
 
+Release 1.3 was first built by run rel-2, in which the top's floorplan check
+failed on one spare island. Run rel-3 built it again with the top laid out
+anew and the tile as in rel-2. In rel-3 the top's placement regions hold
+their registers for the first time (design review, finding V): the 588
+output port registers stand in the 5.4 um band along the south edge, each
+in the quarter of its pin, and the ring node's registers at the west end of
+the strip. Up to rel-2 these regions stood empty: of the 576 output data
+registers of rel-2, 340 stood within 10 um of the south edge and 148 more
+than 20 um from it, up to 184 um in the channel between the tile rows. The
+ports, their budgets and the pin order are unchanged. The views of rel-3
+replace those of rel-2.
+
 2 Hand-off Views
 ================
 
@@ -149,7 +161,9 @@ laid out again.
 In release 1.3 every view of both levels is new but the pin order, the
 tile's LEF and the constraint sources of both levels. The top's LEF keeps
 its pins and outline, and its obstructions follow the new routing. The
-manifest of run rel-2 marks each file against release 1.2.
+manifest of run rel-3 marks each file against release 1.2. Between rel-2 and
+rel-3 the tile's views are equal byte for byte, and of the top's only the
+LEF and the SDC source are.
 
 The Liberty views are written one corner to a session, because with
 several corners loaded every view gets the slow corner's clock-to-output.
@@ -258,12 +272,12 @@ are part of the top's load. The load is listed below.
 ================ ====== ========== =============== ============================================
 Load             Count  Each       Total           Basis
 ================ ====== ========== =============== ============================================
-render_tile      16     7.09 mW    113.5 mW        tile sign-off run rel-2, on its workload
+render_tile      16     7.09 mW    113.5 mW        tile sign-off run rel-3, on its workload
                                                    (release 1.2: 6.95 mW each)
 SRAMs            8                 33.1 mW         typical-only views and fixed values, an
-                                                   estimate (run rel-2)
-top's own cells                    11.5 mW         top sign-off run rel-2 (release 1.2: 11.2 mW)
-block                              158.1 mW        top sign-off run rel-2, TT (release 1.2:
+                                                   estimate (run rel-3)
+top's own cells                    11.9 mW         top sign-off run rel-3 (release 1.2: 11.2 mW)
+block                              158.5 mW        top sign-off run rel-3, TT (release 1.2:
                                                    155.4 mW)
 ================ ====== ========== =============== ============================================
 
@@ -274,8 +288,8 @@ that load only while tables load or on a valid entry sit behind clock
 gates, so the block draws less while it idles or blanks and more in a frame
 that loads every table. The workloads include table loads, and the figures
 above are their averages. The power of each class and unit is given in the
-record of run rel-2. The spare flops' clock pins take 0.061 mW in each tile
-and 0.113 mW at the top, and the decap cells, which these figures leave out,
+records of runs rel-2 (the tile) and rel-3 (the top). The spare flops' clock
+pins take 0.061 mW in each tile and 0.114 mW at the top, and the decap cells, which these figures leave out,
 leak 1.41 uW for the block at TT.
 
 6.2 IR drop
@@ -288,8 +302,8 @@ as below.
 Part of the path                               Share of the supply  Judged by
 ============================================== ==================== ================================
 chip grid down to the top's M9 pins            not included         chip integration
-M9 pins to the tile landings, strip and SRAMs  2%                   run rel-2, 1.14% (7.98 mV)
-landings to the tile's cells                   1%                   run rel-2, 0.47% (3.28 mV)
+M9 pins to the tile landings, strip and SRAMs  2%                   run rel-3, 1.14% (7.98 mV)
+landings to the tile's cells                   1%                   run rel-3, 0.47% (3.28 mV)
 ============================================== ==================== ================================
 
 The tile's run is fed at the points where the top's stacks from M8 land on
@@ -331,7 +345,7 @@ c div 4 (Interface Specification, section 1.1). Every clock gate takes
 ``scan_en`` as its test enable. ``scan_en`` must be 0 in functional
 operation. The chain order is the one in the delivered netlist. A shift
 simulation passes on all 72 chains of the top and all 8 of the tile (run
-rel-2, release 1.3). The clock gates that synthesis makes from register
+rel-3, release 1.3). The clock gates that synthesis makes from register
 enables take ``scan_en`` as their test enable too.
 
 8 What Is Not Signed Off
@@ -348,13 +362,16 @@ hold slack +0.3 ps at FF). Release 1.2 comes from run rel-1 (commit
 02f58d3), one ``make signoff`` from a fresh clone that laid out both
 levels again and gave SIGNOFF PASS at both with the release bars and the
 power goals (top setup slack +30.2 ps at SS, hold slack +10.4 ps at FF), and
-in which every step passed unaided. Release 1.3 comes from run rel-2
-(commit 2e0832d), one ``make signoff`` from a fresh clone that laid
-out both levels again with spares and decaps and gave SIGNOFF PASS at both
-with the release bars and the power goals (top setup slack +35.9 ps at SS,
-hold slack +16.3 ps at FF). Every other step passed unaided but the top's
-floorplan check, which fails on one spare island (section 9). The items
-below lie outside sign-off or rest on estimates and samples.
+in which every step passed unaided. Release 1.3 comes from run rel-3
+(commit 21a4054), one ``make signoff`` from a fresh clone that laid out
+both levels with spares and decaps and gave SIGNOFF PASS at both with the
+release bars and the power goals (top setup slack +13.0 ps at SS, hold
+slack +10.1 ps at FF), and in which every step passed unaided. Its first
+build, run rel-2 (commit 2e0832d), failed the top's floorplan check on one
+spare island and is superseded. The top's setup slack is 17.2 ps thinner
+than release 1.2's, for the cause given in the record of run rel-3
+(section 4). The items below lie outside sign-off or rest on estimates and
+samples.
 
 ==================================== ================================================================
 Item                                 State
@@ -365,12 +382,12 @@ SRAM timing and power                the memories are abstract views with typica
                                      data, and the top's IR drop and power count the SRAMs'
                                      estimated power.
 DRC                                  the kit's flow deck only, on a sample of windows: 436 of 2,178
-                                     at the top and 36 of 104 at the tile (runs clean-2, rel-1 and
-                                     rel-2).
+                                     at the top and 36 of 104 at the tile (runs clean-2, rel-1,
+                                     rel-2 and rel-3).
                                      No class of error beyond a stock block's was found.
 RTL check                            some compare points rest on 20,000 random cycles rather than a
                                      proof: 970 of 15,783 in the tile and 48 of 44,322 in the top
-                                     (run rel-2)
+                                     (runs rel-2 and rel-3)
 enables of release 1.2               proved against release 1.1 from a reset state; the
                                      evaluator's proof starts from all registers at zero, and its
                                      proof from an arbitrary start was undecided, so random power-up
@@ -427,10 +444,12 @@ layout to the released one with ``base_layers`` frozen (Specification,
 section 14.5). A fix in the tile is made in its master, so it reaches all
 sixteen instances, and needs a new tile view set and a new top.
 
-One island does not meet the plan. Four cells of the top's island
-``spare_i12`` (near x 22 um, y 20 um, in the ring node's region) stand
-15.1 um from its centre, where the plan allows 6 um. The island is whole and
-usable, but a fix drawing on it has longer wires.
+Every island meets the plan: its cells stand within 3.10 um of its centre
+at the top and 2.84 um in the tile, against the 6 um allowed. In rel-2
+four cells of the top's island ``spare_i12`` stood 15.1 um from its centre.
+The top's island ``spare_i00`` stands above the first output band (y 5.4 to
+5.9 um), where the ring node's region overlaps the band, rather than on its
+line at y 3.78 um.
 
 Decap cells fill about half of the tile's free sites and a tenth of the
 top's, hottest places first, and fillers the rest. They hold 26.5 pF in

@@ -613,7 +613,14 @@ registers need 49.4 um. The eight SRAMs stand upright in the centre of the
 strip, mirrored in pairs so that their pins (M4, left edge) face the logic
 beside them, with 20 um between pairs (15 um up to release 1.2) where the
 pins of two pairs share one logic channel. The ring node takes a 40 um
-region at the west end.
+region at the west end, and the output port registers a 5.4 um band along
+the south edge, each in the quarter of its pin. Both are placement regions
+that hold these registers. Up to the first layout of release 1.3 the scan
+swap dropped every register from its region, so the regions stood empty,
+kept other cells out, and the output port registers stood just north of
+their band (design review, finding V). From the release run rel-3 on, the
+registers stay in their regions, and the top's floorplan check holds them
+there.
 
 The first sizing gave the top's 17,000 estimated cells about a tenth of the
 strip. At 39,797 cells after synthesis (section 1), and more after hold
@@ -1539,7 +1546,19 @@ The spare stage runs after scan stitching, which follows global placement,
 so the chains are stitched before the spares exist. It finds the island
 centres on the level's lines, creates each island's cells in rows around its
 centre, ties their inputs and hangs the spare flops on ``pix_clk``, and then
-legalizes the whole placement. From there on the spares are fixed in place,
+legalizes the whole placement. At the top the islands are packed on the
+sites of their rows, clear of taps, end caps and the islands packed before,
+and fixed before legalizing, which then moves the logic around them; the
+stage fails if a spare moved. Left movable, four cells of the island
+spare_i12 in the ring node's region were legalized 15.1 um from its centre
+in the first layout of this release (design review, finding U). An
+island's rows move north past the region of any group that it does not
+join, since a cell in two regions is legal in neither: the ring node's
+region overlaps the first output band at the south-west corner, and the
+island spare_i00 there stands above the band (y 5.4 to 5.9 um) rather than
+on its line. The stage fails if a spare lies outside its group's region or
+in another. The tile keeps the movable packing, since its widest island came out at 2.84 um and
+its layout stays as released. From there on the spares are fixed in place,
 and the gates, the tie cells and the tie nets are marked dont_touch, so
 repair neither sizes nor buffers them. The spare flops are left free of that
 mark, because the tree builder stops at a register that it may not touch.
@@ -1581,25 +1600,31 @@ repairs, which puts back a buffer on any port that lost one.
 ------------
 
 Run rel-2 laid out both levels with the spares and decaps of this
-section and gave SIGNOFF PASS at both, with the release bars and the power
-goals. The results are listed below, and the release record gives them
-beside release 1.2's.
+section and gave SIGNOFF PASS at both, but the top's floorplan check failed
+on one island (design review, finding U). Run rel-3 laid the top out again
+with the islands fixed before legalizing and the placement regions holding
+their registers (finding V), and gave SIGNOFF PASS at both levels with the
+release bars and the power goals and every project check. The tile's layout
+is rel-2's. The results of rel-3 are listed below, and the release records
+give them beside release 1.2's.
 
 =============================== ======================== ========================
 Result                          render_tile              render_top
 =============================== ======================== ========================
 spares                          24 islands, 432 cells    44 islands, 792 cells
-                                (1.3% of 34,209 placed)  (1.1% of 73,906 placed)
-worst spread from an island     13.97 um (limit 15)      32.36 um (limit 33)
-decaps                          11,082 cells, 26.5 pF,   17,257 cells, 42.5 pF,
+                                (1.3% of 34,209 placed)  (1.1% of 72,270 placed)
+widest island                   2.84 um (limit 6)        3.10 um (limit 6)
+worst spread from an island     13.97 um (limit 15)      30.82 um (limit 33)
+decaps                          11,082 cells, 26.5 pF,   18,215 cells, 42.5 pF,
                                 48.3% of free sites      11.9% of free sites
 utilization                     58.7% (57.9% in 1.2)     not a target
-setup / hold                    +32.9 / +17.6 ps         +35.9 / +16.3 ps
-power, spare flops' clock pins  0.061 mW                 0.113 mW
+setup / hold                    +32.9 / +17.6 ps         +13.0 / +10.1 ps
+power, spare flops' clock pins  0.061 mW                 0.114 mW
 decap leakage at TT             0.08 uW                  0.13 uW
 =============================== ======================== ========================
 
-One island does not meet this section. Four cells of the top's island
-spare_i12, which stands in the ring node's region, were legalized 15.1 um
-from its centre, so the top's floorplan check fails on it (design review,
-finding U).
+The top's setup slack is 17.2 ps thinner than release 1.2's. With its
+regions holding their registers, global placement put the gamut unit into
+the channel between the tile rows, and the unit's path from its product
+registers to its result colour sets the slack (record of run rel-3,
+section 4).

@@ -6,6 +6,11 @@
 Run rel-2: Release 1.3, Spare Cells and Decoupling
 ==================================================
 
+Run rel-2 was the first build of release 1.3. It is superseded by run
+rel-3, which laid the top out again with findings U and V fixed (record of
+run rel-3). This record is kept as it was written, but for this note and
+the one at the end of section 6.
+
 1 Run
 =====
 
@@ -297,6 +302,10 @@ was left 44.8 um from the nearest island against 33 um, and the flow's
 final hold read -1.5 ps. Moving one island is therefore not the whole fix:
 the islands near the ring node's region and the output band must be placed
 together with those regions.
+
+Tracing the island afterwards showed that the ring node's region held none
+of its registers, since the scan swap had dropped them (finding V). Run
+rel-3 fixes both findings; its record gives the fix and the runs on the way.
 
 7 Not Checked
 =============

@@ -19,7 +19,11 @@ runs are the first layouts of release 1.3 with spares and decaps, made
 stage by stage on the main build or a copy and judged at the flow's reports
 or by sign-off with an --out folder of its own (nosp is tp-6 without spares
 or decaps). Run reh-3 wrote the record of figures of release 1.3, and rel-2
-is release 1.3.
+was its first build. The rg and fx runs are trials of the top's second
+layout of release 1.3 on copies of the main build, judged by the flow's
+reports or by ``--only timing`` runs of sign-off (timing only). Run reh-4
+was stopped once the top's placement check had failed; reh-5 wrote the
+top's new figures with --record, and rel-3 is release 1.3.
 
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
 Run         Level       Commit      Stage reached  WNS    TNS    Hold  Overflow DRC   Area um2 Record
@@ -72,4 +76,18 @@ reh-3       render_top  5292464     sign-off PASS  +35.9  0      +16.3 0        
 tp-15       render_top  trial       final          +39.5  0      -1.5  0        0     n/a      release_1_3.rst
 rel-2       render_tile 2e0832d     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_3.rst
 rel-2       render_top  2e0832d     sign-off PASS  +35.9  0      +16.3 0        0     10,907   release_1_3.rst
+rg-1        render_top  trial       timing only    +6.3   0      +8.3  0        n/a   n/a      release_1_3_rel_3.rst
+rg-2        render_top  trial       final          -24.0  -93.0  +4.9  0        n/a   n/a      release_1_3_rel_3.rst
+rg-3        render_top  trial       detail route   n/a    n/a    n/a   0        n/a   n/a      release_1_3_rel_3.rst
+fx-1        render_top  trial       timing only    +21.8  0      +9.5  0        n/a   n/a      release_1_3_rel_3.rst
+rg-4        render_top  trial       timing only    +23.8  0      +5.7  0        n/a   n/a      release_1_3_rel_3.rst
+reh-4       render_top  f2aab6a     sign-off FAIL, +23.8  0      +5.7  0        n/a   n/a      release_1_3_rel_3.rst
+                                    cut
+rg-5        render_top  trial       final          -16.0  -25.1  -0.7  0        0     n/a      release_1_3_rel_3.rst
+fx-2        render_top  trial       final          +20.4  0      -0.1  0        0     n/a      release_1_3_rel_3.rst
+rg-6        render_top  trial       detail route   n/a    n/a    n/a   0        12    n/a      release_1_3_rel_3.rst
+rg-7        render_top  trial       timing only    +13.0  0      +10.1 0        0     n/a      release_1_3_rel_3.rst
+reh-5       render_top  74add95     sign-off PASS  +13.0  0      +10.1 0        0     10,802   release_1_3_rel_3.rst
+rel-3       render_tile 21a4054     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_3_rel_3.rst
+rel-3       render_top  21a4054     sign-off PASS  +13.0  0      +10.1 0        0     10,802   release_1_3_rel_3.rst
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
