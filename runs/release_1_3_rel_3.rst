@@ -152,6 +152,8 @@ flat timing, func setup (SS)     +29.9 ps                +31.0 ps               
 flat timing, func hold (FF)      +7.9 ps                 +10.1 ps                +10.2 ps
 port skew, top, func / shift     28.0 ps                 33.1 / 33.1 ps          37.5 / 46.9 ps
 static IR drop                   tile 0.48%, top 1.12%   tile 0.47%, top 1.14%   tile 0.47%, top 1.14%
+tile placed cells, cell area     33,503, 5,004.3 um2     34,209, 5,074.9 um2     34,209, 5,074.9 um2
+tile utilization                 57.9%                   58.7%                   58.7%
 top placed cells, cell area      69,995, 10,548.1 um2    73,906, 10,906.8 um2    72,270, 10,801.8 um2
 top cells at synthesis           36,487                  36,215                  36,215
 SLVT share                       tile 7.8%, top 6.9%     tile 9.6%, top 6.2%     tile 9.6%, top 7.1%
