@@ -1557,8 +1557,9 @@ join, since a cell in two regions is legal in neither: the ring node's
 region overlaps the first output band at the south-west corner, and the
 island spare_i00 there stands above the band (y 5.4 to 5.9 um) rather than
 on its line. The stage fails if a spare lies outside its group's region or
-in another. The tile keeps the movable packing, since its widest island came out at 2.84 um and
-its layout stays as released. From there on the spares are fixed in place,
+in another. The tile keeps the movable packing, since its widest island
+came out at 2.84 um and its layout stays as released. From there on the
+spares are fixed in place,
 and the gates, the tie cells and the tie nets are marked dont_touch, so
 repair neither sizes nor buffers them. The spare flops are left free of that
 mark, because the tree builder stops at a register that it may not touch.
