@@ -533,6 +533,36 @@ module top_table_loader
     moved_value <= motion_sum;
   end
 
+  // A circle's radius word of a full load (P2: phase 1 of the slot's second
+  // group, while no moved word is due) goes out with bit 3 set. The tile
+  // clamps the edge distance to 16 times P2, which must reach 128 where the
+  // scale saturates (radius 8 or less); for a larger radius the clamp lies
+  // beyond the coverage's own limits, so a larger P2 changes nothing there.
+  // A word of radius 0 is followed by a write of kind 0 (none) in place of
+  // P3, whose data (r * r) is then zero. On the bus the radius word of 0 and
+  // that of 8 are alike, so radius_sent keeps the radius's own bit 3, taken
+  // from the object's register, as the word mux does. Between
+  // loads the word selects rest on the absent slot 3, which reads object 0,
+  // so radius_word also rises on words that are never written; a moved word
+  // that follows one must keep its field, hence the moved_valid term. The
+  // terms take their inputs where the metal-only change of release 1.4 can
+  // reach them in time.
+  logic [CFG_ADDR_BITS-1:0] bus_addr;
+  logic [CFG_DATA_BITS-1:0] bus_data;
+  logic                     radius_word;
+  logic                     radius_sent;
+  logic                     radius_zero;
+
+  assign bus_addr    = moved_valid ? CFG_OBJECT_BASE + 8'({moved_slot, SLOT_P0}) + 8'(moved_field) : word_addr;
+  assign bus_data    = moved_valid ? 32'(moved_value) : word_data;
+  assign radius_word = !moved_valid && word_group[4] && word_group[0] && phase == 2'd1
+                    && kind_all[word_object] == KIND_CIRCLE;
+  assign radius_zero = radius_sent && !moved_valid && cfg_data[11:4] == '0 && cfg_data[2:0] == '0;
+
+  always_ff @(posedge clk) begin
+    radius_sent <= radius_word && !param_all[word_object][2][3];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_write <= 1'b0;
@@ -540,14 +570,8 @@ module top_table_loader
     else begin
       cfg_write <= word_write || moved_valid;
     end
-    if (moved_valid) begin
-      cfg_addr <= CFG_OBJECT_BASE + 8'({moved_slot, SLOT_P0}) + 8'(moved_field);
-      cfg_data <= 32'(moved_value);
-    end
-    else begin
-      cfg_addr <= word_addr;
-      cfg_data <= word_data;
-    end
+    cfg_addr <= {bus_addr[7:3], bus_addr[2] && !radius_zero, bus_addr[1] && !radius_zero, bus_addr[0]};
+    cfg_data <= {bus_data[31:4], bus_data[3] || radius_word, bus_data[2:0]};
   end
 
 endmodule
