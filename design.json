@@ -70,7 +70,7 @@
       "+test=cdc_read",
       "+test=ringrst",
       "+test=bothrst",
-      "+test=edges",
+      "+test=edges,circles",
       "+test=raster",
       "+test=geometry",
       "+test=loads,hold"

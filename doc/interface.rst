@@ -203,6 +203,14 @@ The tile's pipeline has no reset. ``out_pixel`` is defined from
 tile while its tables change, by a write or a reset, may be computed from a
 mixture of old and new words.
 
+A circle covers as section 2.2 intends only with the circle values that the
+tile expects on its ``cfg_`` bus: P2 with bit 3 set, so at least 8 wherever
+SCALE is 2^20 - 1, and no slot of kind 2 with R2 = 0. The top sends every
+circle's P2 with bit 3 set and turns a circle of radius 0 into a slot of
+kind 0, so it never sends other circle values (section 6.2). With a P2 under
+8 and SCALE saturated, the clamp of e to 16 * P2 holds every pixel of the
+raster at a coverage of 128 - 16 * P2 or more.
+
 
 4 Raster and Pixel Ports
 ========================
@@ -369,9 +377,11 @@ Positions are signed, so an object can lie partly or wholly off the raster.
 
 Every accepted frame strobe starts a load of the port's four tiles. If COMMIT
 is set, the load is full: it takes the port's registers as they are, clears
-COMMIT and writes every table word. Otherwise it is a motion load: it moves
-each object by its velocity and writes each slot's P0 to P3. A load takes
-COMMIT, HOLD and the velocities as they are at its frame strobe (section 8).
+COMMIT and writes every table word except the P3 word of a circle of radius
+0, which it leaves as it was (section 6.2). Otherwise it is a motion load:
+it moves each object by its velocity and writes each slot's P0 to P3. A load
+takes COMMIT, HOLD and the velocities as they are at its frame strobe
+(section 8).
 
 Motion acts on the port's working positions, which a full load sets from
 OBJ_P0 to OBJ_P3. A motion load uses the slot order, kinds and circle values
@@ -407,10 +417,65 @@ acts only on that port's loads.
 
 A full load sorts the objects by priority, lowest first, and equal
 priorities by object number. The first goes to slot 0, which is blended
-first, so the last slot is on top. For a circle the load writes P3 = r * r
-(U16.8) and SCALE = ``min(floor((2^24 + r) / (2r)), 2^20 - 1)`` with r in
-1/16 pixel (r = 0 gives 2^20 - 1). Other kinds get SCALE = 0 and their P3 as
-given.
+first, so the last slot is on top. Objects other than circles get P0 to P3
+as given and SCALE = 0.
+
+A circle gets P0, P1, P3 = r * r (U16.8) and
+SCALE = ``min(floor((2^24 + r) / (2r)), 2^20 - 1)``, where w is the value of
+OBJ_P2 and r = w[11:0] is the radius in 1/16 pixel (r = 0 gives 2^20 - 1).
+SCALE saturates for r up to 8, and the tile clamps the edge distance to
+16 * P2, so the load sends every circle's radius word with bit 3 set, and
+the word after it as listed below.
+
+============ ====================== ==========================================
+Radius r     Radius word            Next word (data r * r)
+============ ====================== ==========================================
+1 to 4095    w with bit 3 set to P2 r * r to P3
+0            w with bit 3 set to P2 0 to the slot's KIND word instead of P3
+============ ====================== ==========================================
+
+For r = 0 the second KIND word follows the load's own, so the slot ends with
+kind 0 and P2 = w with bit 3 set, and that load leaves its P3 as it was. The
+kinds and working positions that motion loads use are the words written,
+with a working P3 of r * r, so every circle moves with P2 = w with bit 3 set.
+A circle of radius 0 is a slot of kind 0, which motion does not move. Its
+motion loads write P0 to P2 unchanged and P3 = 0.
+
+On the raster, a circle of radius 0 covers no pixel. At every radius from 0
+to 4095/16 pixel, no pixel whose centre lies more than one pixel outside the
+circle's edge is covered, that is where d > r + 16 with d the distance of
+the pixel's centre from the circle's centre in 1/16 pixel. Coverage never
+rises with d.
+
+From r = 9 the wider clamp changes no coverage. There k = SCALE is below
+2^20 - 1, and 16r * k lies within 8r of 2^27, so c is already 256 at
+e = 16r and 0 at e = -16r. A clamp at 16 * (r with bit 3 set) therefore
+gives the same c for every e, and at 16 * 4095 it still fits the tile's
+17-bit signed edge term.
+
+A circle of radius 1 to 8 is a dot. With SCALE = 2^20 - 1 and P2 = r + 8
+(P2 = 8 at r = 8), the clamp of section 2.2 does not act while the coverage
+is above 0, and the coverage reduces to::
+
+    c = max(128 + r*r - d*d, 0)           (d*d = dx*dx + dy*dy)
+
+The dot peaks at 128 + r * r, about half of full coverage, where a pixel's
+centre meets the circle's, and ends at d = sqrt(128 + r * r), 0.71 to 0.87
+pixel. It covers at most four pixels, and a dot centred on a pixel covers
+that pixel alone. Its figures are listed below.
+
+====== ========== =================
+r      Peak c     Extent (pixel)
+====== ========== =================
+1      129        0.71
+2      132        0.72
+3      137        0.73
+4      144        0.75
+5      153        0.77
+6      164        0.80
+7      177        0.83
+8      192        0.87
+====== ========== =================
 
 6.3 Gamut
 ---------

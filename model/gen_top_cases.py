@@ -13,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import curves  # noqa: E402
 from render_model import GAMUT_MATRICES, KIND_BOX, KIND_SWEEP, PORTS, RING_OK, Renderer, \
-    box_coverage, pack_pixel, segment_word, tile_pixel  # noqa: E402
+    box_coverage, curve_code, pack_pixel, segment_word, tile_pixel  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -1245,6 +1245,212 @@ def case_hold():
     return case
 
 
+# ============================================================================
+# Circles under one pixel
+# ============================================================================
+
+WHITE = (65535, 65535, 65535)
+
+
+def unpack_pixel(word):
+    return (word >> 24) & 0xFFF, (word >> 12) & 0xFFF, word & 0xFFF
+
+
+def pattern_code(words, palette, curve, x, y):
+    """Code of pixel (x, y) with no object, from the words streamed to a port.
+
+    GAMUT 2 leaves the palette as written, so the code is the curve's of the
+    palette colour that the pattern selects.
+    """
+    index = (words[(y % 64) * 4 + (x % 64) // 16] >> (4 * (x % 16))) & 0xF
+    return tuple(curve_code(curve, channel) for channel in palette[index])
+
+
+def circle_lines(case, ports, count, hblank, shown):
+    """COUNT line strobes on PORTS; SHOWN[port] gets (y, groups) of each line."""
+    h_active = case.model.register(ports[0], REG_H_ACTIVE)
+    for _ in range(count):
+        rows = {port: case.line_count[port] for port in ports}
+        case.strobe(lines=ports, expect={port: "line" for port in ports})
+        for port in ports:
+            shown[port].append((rows[port], case.expected[port][-1][3]))
+        case.wait(h_active + hblank)
+
+
+def check_circle_frame(case, port, lines, circles, background, boxes=()):
+    """Pixels of a frame that no circle may touch show the background.
+
+    CIRCLES holds (cx, cy, r) in 1/16 pixel. A pixel whose centre lies more
+    than one pixel outside every circle must equal BACKGROUND(x, y), so with
+    every radius 0 each pixel must. The pixel that holds the centre of a
+    circle of radius 1 or more must differ from it. BOXES holds opaque boxes
+    as ((x0, y0, x1, y1), pixel) in slot order. Such a pixel that a box
+    covers whole must equal the box's pixel instead, and one that a box
+    covers in part is not checked.
+    """
+    shown = {}
+    for y, groups in lines:
+        for group, word in enumerate(groups):
+            for lane in range(4):
+                shown[(4 * group + lane, y)] = unpack_pixel(word >> (36 * lane))
+    for (x, y), pixel in shown.items():
+        near = [radius for centre_x, centre_y, radius in circles
+                if radius and (16 * x + 8 - centre_x) ** 2 + (16 * y + 8 - centre_y) ** 2
+                <= (radius + 16) ** 2]
+        if near:
+            continue
+        wanted = background(x, y)
+        for (x0, y0, x1, y1), inside in boxes:
+            if x0 <= 16 * x and 16 * x + 16 <= x1 and y0 <= 16 * y and 16 * y + 16 <= y1:
+                wanted = inside
+            elif x0 < 16 * x + 16 and 16 * x < x1 and y0 < 16 * y + 16 and 16 * y < y1:
+                wanted = None
+        if wanted is not None and pixel != wanted:
+            raise AssertionError("%s: port %d pixel (%d, %d) is %s, not %s, at %d"
+                                 % (case.name, port, x, y, pixel, wanted, case.time))
+    for centre_x, centre_y, radius in circles:
+        where = (centre_x >> 4, centre_y >> 4)
+        if radius and where in shown and shown[where] == background(*where):
+            raise AssertionError("%s: port %d circle of r = %d at (%d, %d)/16 does not show"
+                                 % (case.name, port, radius, centre_x, centre_y))
+
+
+def case_circles():
+    """Circles of radius 0 to 40 sixteenths, the reported frame first.
+
+    The case ends with motion loads under a top circle of radius 0 and 8.
+    """
+    case = Case("circles", 8800, 14)
+    rng = case.random
+    ports = (0, 2)
+    h_active, v_active, hblank = 8, 10, 8
+    case.start()
+
+    # Port 0 as reported: one index, black, GAMUT 2; port 2 on four colours
+    patterns = {0: [0] * 256, 2: random_pattern(rng, 16, 4) + [0] * 192}
+    palettes = {0: [(0, 0, 0)], 2: palette_colors(4, 9)}
+    curve_sets = {0: [CURVE_SDR], 2: [CURVE_HLG]}
+    for port in ports:
+        case.load_pattern(port, patterns[port])
+        case.load_curves(port, curve_sets[port])
+
+    def background(port):
+        return lambda x, y: pattern_code(patterns[port], palettes[port],
+                                         curve_sets[port][0], x, y)
+
+    circles = {0: [circle(1600, 1600, 0, WHITE)],
+               2: [circle(16 * 5 + 5, 16 * 3 + 2, 0, WHITE),
+                   circle(16 * 15 + 8, 16 * 6 + 7, 0, (60000, 20000, 5000)),
+                   circle(16 * 25 + 11, 16 * 5 + 1, 0, (2000, 40000, 65535))]}
+    for port in ports:
+        case.write(address(port, REG_GAMUT), 2)
+        for entry, (red, green, blue) in enumerate(palettes[port]):
+            case.write(address(port, REG_PALETTE + 2 * entry), (red << 16) | green)
+            case.write(address(port, REG_PALETTE + 2 * entry + 1), blue)
+        for number, obj in enumerate(circles[port]):
+            case.write_object(port, number, obj, words=range(6))
+    case.write(address(0, REG_V_ACTIVE), 501)
+    case.write(address(2, REG_H_ACTIVE), h_active)
+    case.write(address(2, REG_V_ACTIVE), v_active)
+    for port in ports:
+        case.write(address(port, REG_CONTROL), 1)
+    case.stream_join()
+
+    def shapes(port):
+        return [(obj["p"][0], obj["p"][1], obj["p"][2]) for obj in circles[port]]
+
+    # The reported frame: a white circle of radius 0 at (100, 100) must
+    # leave pixel (500, 500) black. Short lines up to line 500 keep it brief.
+    case.strobe(frames=(0,), expect={0: "full"})
+    case.wait(VBLANK)
+    shown = {0: []}
+    for first, last, groups in ((0, 90, 1), (90, 111, 32), (111, 500, 1), (500, 501, 126)):
+        case.write(address(0, REG_H_ACTIVE), groups)
+        circle_lines(case, (0,), last - first, 1, shown)
+    check_circle_frame(case, 0, shown[0], shapes(0), background(0))
+    if shown[0][-1][0] != 500 or len(shown[0][-1][1]) != 126:
+        raise AssertionError("%s: the reported frame does not reach (500, 500)" % case.name)
+
+    # Every circle of radius 0 on both ports
+    circles[0] = [circle(16 * 6 + 8, 16 * 4 + 8, 0, WHITE),
+                  circle(16 * 16 + 3, 16 * 5 + 13, 0, (20000, 65535, 9000)),
+                  circle(16 * 26, 16 * 3, 0, (65535, 30000, 0))]
+    case.write(address(0, REG_H_ACTIVE), h_active)
+    case.write(address(0, REG_V_ACTIVE), v_active)
+    case.write_object(0, 0, circles[0][0], words=(3, 4))
+    for number in (1, 2):
+        case.write_object(0, number, circles[0][number], words=range(6))
+    case.write(address(0, REG_CONTROL), 1)
+
+    # Then radius 0 upward on object 0 of port 0, in another order on port
+    # 2, and back to 0 over a radius that the tiles keep
+    fixed = {0: {1: 15, 2: 16}, 2: {1: 9, 2: 40}}
+    radii = {0: [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 15, 16, 40, 0],
+             2: [0, 5, 2, 8, 0, 7, 1, 4, 6, 16, 9, 15, 40, 3]}
+    velocities = {0: (21, -13), 2: (-7, 5)}
+    for frame in range(len(radii[0]) + 2):
+        if 0 < frame < len(radii[0]):
+            for port in ports:
+                if frame == 1:
+                    for number, radius in fixed[port].items():
+                        circles[port][number]["p"] = circles[port][number]["p"][:2] + (radius, 0)
+                        case.write_object(port, number, circles[port][number], words=(5,))
+                circles[port][0]["p"] = circles[port][0]["p"][:2] + (radii[port][frame], 0)
+                case.write_object(port, 0, circles[port][0], words=(5,))
+                if frame == len(radii[0]) - 1:
+                    circles[port][0]["vx"], circles[port][0]["vy"] = velocities[port]
+                    case.write_object(port, 0, circles[port][0], words=(7,))
+                case.write(address(port, REG_CONTROL), 1)
+
+        # a frame without COMMIT moves object 0 by its velocity
+        if frame >= len(radii[0]):
+            for port in ports:
+                obj = circles[port][0]
+                obj["p"] = (obj["p"][0] + obj["vx"], obj["p"][1] + obj["vy"]) + obj["p"][2:]
+        load = "full" if frame < len(radii[0]) else "motion"
+        case.strobe(frames=ports, expect={port: load for port in ports})
+        case.wait(VBLANK)
+        shown = {port: [] for port in ports}
+        circle_lines(case, ports, v_active, hblank, shown)
+        for port in ports:
+            check_circle_frame(case, port, shown[port], shapes(port), background(port))
+
+    # Motion under a top circle of radius 0, then 8
+    #
+    # Between loads the loader's word selects rest on object 0, whose radius
+    # word of 0 or 8 must not readdress the first moved word (slot 0's P0, a
+    # moving box). That word meets it in one phase of four, so the frames
+    # take an odd number of cycles and four motion loads follow each full
+    # load. The box keeps object 1's colour.
+    top = circle(16 * 28 + 8, 16 * 7 + 8, 0, WHITE, priority=2)
+    mover = box(16 * 3, 16 * 1, 16 * 20 + 5, 16 * 5 + 3, circles[0][1]["color"], vx=5, vy=1)
+    case.write_object(0, 0, top, words=(0, 3, 4, 7))
+    case.write_object(0, 1, mover, words=(0, 3, 4, 5, 6, 7))
+    circles[0] = [top, circles[0][2]]
+    corners = mover["p"]
+    inside = tuple(curve_code(CURVE_SDR, channel) for channel in mover["color"])
+    for radius in (0, 8):
+        top["p"] = top["p"][:2] + (radius, 0)
+        case.write_object(0, 0, top, words=(5,))
+        case.write(address(0, REG_CONTROL), 1)
+        mover["p"] = corners
+        starts = []
+        for frame in range(5):
+            if frame:
+                starts.append(case.time)
+                step = (mover["vx"], mover["vy"]) * 2
+                mover["p"] = tuple(value + delta for value, delta in zip(mover["p"], step))
+            case.strobe(frames=(0,), expect={0: "motion" if frame else "full"})
+            case.wait(VBLANK)
+            shown = {0: []}
+            circle_lines(case, (0,), v_active, hblank, shown)
+            check_circle_frame(case, 0, shown[0], shapes(0), background(0),
+                               boxes=[(mover["p"], inside)])
+        if len({(start - starts[0]) % 4 for start in starts}) != 4:
+            raise AssertionError("%s: the motion loads miss a phase" % case.name)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "collide": case_collide,
@@ -1259,6 +1465,7 @@ BUILDERS = {
     "geometry": case_geometry,
     "loads": case_loads,
     "hold": case_hold,
+    "circles": case_circles,
 }
 
 

@@ -57,6 +57,9 @@ SLOT_KIND = 0
 SLOT_COLOR_RG = 1
 SLOT_COLOR_B = 2
 SLOT_P0 = 3
+SLOT_P1 = 4
+SLOT_P2 = 5
+SLOT_P3 = 6
 SLOT_SCALE = 7
 
 COVERAGE_FULL = 256
@@ -332,6 +335,22 @@ def circle_radius_sq(radius):
     return radius * radius
 
 
+def circle_words(radius_word):
+    """(slot field, data) of a circle's P2, P3 and SCALE words in a full load.
+
+    RADIUS_WORD is OBJ_P2, with the radius r in bits [11:0]. P2 always goes
+    out with bit 3 set, because the tile clamps the edge distance to 16 * P2
+    and SCALE saturates for r up to 8. For r = 0 the P3 word, whose data
+    r * r is 0, goes to the KIND field instead, so the slot takes kind 0 and
+    its P3 is not written.
+    """
+    radius = radius_word & 0xFFF
+    target = SLOT_KIND if radius == 0 else SLOT_P3
+    return [(SLOT_P2, (radius_word & 0xFFFFFF) | 0x8),
+            (target, circle_radius_sq(radius)),
+            (SLOT_SCALE, circle_scale(radius))]
+
+
 # ============================================================================
 # Register map
 # ============================================================================
@@ -385,10 +404,21 @@ def object_register(number, word):
 
 @dataclass
 class Working:
-    """Per-slot state that motion loads act on, set by a full load."""
+    """Per-slot state that motion loads act on, set by a full load.
+
+    kind and params follow the slot's words on the table bus, as the
+    loader's own copy does, so a word that a load does not send leaves them
+    as they were.
+    """
     kind: int = KIND_NONE
     params: list = field(default_factory=lambda: [0, 0, 0, 0])
     number: int = 0
+
+    def follow(self, word, data):
+        if word == SLOT_KIND:
+            self.kind = data & 0x3
+        elif SLOT_P0 <= word <= SLOT_P3:
+            self.params[word - SLOT_P0] = data & 0xFFFFFF
 
 
 class Renderer:
@@ -542,8 +572,9 @@ class Renderer:
         """Load started by an accepted frame strobe of PORT (section 6).
 
         Returns (tables, words): a copy of the port's tile tables after the
-        load and the cfg_ words (address, data) that the load writes into
-        each of the port's four tiles, in address order.
+        load and cfg_ words (address, data) in address order. For a motion
+        load they are the words that it writes into each of the port's four
+        tiles, for a full load every table word as the load leaves it.
 
         A motion load moves each slot by the kind and slot order that the
         last full load took and by the velocity that OBJ_VELOCITY holds at
@@ -591,16 +622,30 @@ class Renderer:
             blue = values.get(object_register(number, 2), 0)
             params = [values.get(object_register(number, 3 + i), 0)
                       for i in range(4)]
-            scale = 0
+            red, green, blue = gamut_convert(
+                (red_green >> 16, red_green & 0xFFFF, blue), gamut)
+            words = [(SLOT_COLOR_RG, (red << 16) | green),
+                     (SLOT_COLOR_B, blue),
+                     (SLOT_KIND, kind),
+                     (SLOT_P0, params[0]),
+                     (SLOT_P1, params[1])]
             if kind == KIND_CIRCLE:
-                radius = params[2] & 0xFFF
-                params[3] = circle_radius_sq(radius)
-                scale = circle_scale(radius)
-            color = gamut_convert((red_green >> 16, red_green & 0xFFFF, blue),
-                                  gamut)
-            tables.slots[slot_number] = Slot(kind, color, list(params), scale)
-            self.working[port][slot_number] = Working(kind, list(params),
-                                                      number)
+                words += circle_words(params[2])
+            else:
+                words += [(SLOT_P2, params[2]), (SLOT_P3, params[3]),
+                          (SLOT_SCALE, 0)]
+
+            # tiles and working copy both take the words as sent
+            base = CFG_OBJECT_BASE + CFG_OBJECT_WORDS * slot_number
+            working = self.working[port][slot_number]
+            working.number = number
+
+            # The circle terms put r * r into every slot's working P3 ahead
+            # of its words, and no word overwrites it for a circle of r = 0.
+            working.params[3] = circle_radius_sq(params[2] & 0xFFF)
+            for word, data in words:
+                tables.write(base + word, data)
+                working.follow(word, data)
         return tables.words()
 
     def _motion_load(self, port, held=False):
