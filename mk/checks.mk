@@ -84,15 +84,15 @@ views-placed-render_tile: $(TILE_PLACED_FILES)
 # Early constraint checks
 # =============================================================================
 
-# The tile on its placed DEF, the top on its synthesized netlist with the
-# placed tile's views
+# The tile on its placed DEF, the top on the synthesis of the fixed RTL with
+# the placed tile's views
 EARLY_render_tile  := $(BUILD)/render_tile/repair.def
-EARLY_render_top   := $(BUILD)/synth/render_top/render_top.v
+EARLY_render_top   := $(FIX_SYNTH)/render_top.v
 DEFINES_render_top := -D tile_views=$(TILE_PLACED_VIEWS)
 
 .PHONY: early-render_tile early-render_top
 early-render_tile: $(BUILD)/render_tile/checks.rpt
-early-render_top: $(BUILD)/synth/render_top/render_top.v $(TILE_PLACED_FILES)
+early-render_top: $(FIX_SYNTH)/render_top.v $(TILE_PLACED_FILES)
 early-render_tile early-render_top: early-%:
 	$(SIGNOFF) run $(CONFIG_$*) --early $(EARLY_$*) $(DEFINES_$*) --out $(CHECKS)/$*.early
 
@@ -134,7 +134,8 @@ SPARES_DEF_render_tile   := $(BUILD)/render_tile/repair.def
 SPARES_DEF_render_top    := $(LEVEL_DIR_render_top)/final.def
 SPARES_CHECK_render_tile  = scripts/check_tile_floorplan.py --chains $(BUILD)/render_tile/scan_chains.txt \
                             $(addprefix --lef ,$(CELL_LEFS))
-SPARES_CHECK_render_top   = scripts/check_floorplan.py $(addprefix --lef ,$(CELL_LEFS) $(render_top_LEFS))
+SPARES_CHECK_render_top   = scripts/check_floorplan.py --used $(LEVEL_DIR_render_top)/reports/circle_fix.spares \
+                            $(addprefix --lef ,$(CELL_LEFS) $(render_top_LEFS))
 
 .PHONY: spares-check-bad-render_tile spares-check-bad-render_top
 spares-check-bad-render_tile: $(BUILD)/render_tile/repair.odb
@@ -163,6 +164,51 @@ spares-check-bad-render_tile spares-check-bad-render_top: spares-check-bad-%:
 	done
 	@rm -f $(CHECKS)/spares_bad/$*.def
 	@echo "spares-check-bad-$*: the bad case fails as expected ($$(grep -c '^FAIL' $(CHECKS)/spares_bad/$*.log) failures)"
+
+# The committed layout misuses the spares that its list names, rewires one
+# that the list leaves out and adds bad tie-high nets. Every fault must be
+# named, the four spares that are used correctly must raise none, and a list
+# that names no spare or cannot be read must fail too.
+SPARES_USED_BAD := tests/cases/spares_used_bad
+SPARES_USED_LOG := $(CHECKS)/spares_used_bad
+
+.PHONY: spares-used-bad
+spares-used-bad:
+	@mkdir -p $(SPARES_USED_LOG)
+	@if $(PYTHON) scripts/check_floorplan.py $(SPARES_USED_BAD)/used_bad.def $(addprefix --lef ,$(CELL_LEFS)) \
+	  --no-scan --used $(SPARES_USED_BAD)/used.spares > $(SPARES_USED_LOG)/used.log 2>&1; then \
+	  cat $(SPARES_USED_LOG)/used.log; echo "spares-used-bad: the bad case passed"; exit 1; fi
+	@for fault in "used.spares line 15 cannot be parsed" \
+	  "used-spare row 11 \(spare_i01_xor2_0\) gives inv of spare_i01, the layout holds xor2 of spare_i01" \
+	  "used-spare row 12 \(spare_i01_nand2_7\) names a spare that is not in the layout" \
+	  "used-spare row 13 \(spare_i01_tiehi\) names the island's tiehi cell" \
+	  "used-spare row 14 \(spare_i01_ao22_0\) names the spare a second time" \
+	  "spare_i01_nand2_1 Y is open, and the change order uses" \
+	  "spare_i01_nor2_1 A is open, and the change order uses" \
+	  "spare_i01_aoi21_0 A2 is on fix_undriven, which nothing drives" \
+	  "spare_i01_oai21_0 A2 is on the tie net spare_i02_lo, not on spare_i01_lo or spare_i01_hi" \
+	  "spare_i01_aoi22_0 A2 is on the tie net const_low" \
+	  "spare_i02_nand2_0 A is on fix_word, not on spare_i02_lo" \
+	  "spare_i02_nand2_0 Y is not open" \
+	  "spare_i01_hi is driven by spare_i01_tiehi H, spare_i01_buf2_0 Y, not by spare_i01_tiehi alone" \
+	  "spare_i02_hi also reaches spare_i01_inv_1 A, outside the island" \
+	  "spare_i09_hi belongs to no island of the layout"; do \
+	  grep -Eq "^FAIL spares: .*$$fault" $(SPARES_USED_LOG)/used.log \
+	  || { cat $(SPARES_USED_LOG)/used.log; echo "spares-used-bad: no line '$$fault'"; exit 1; }; \
+	done
+	@! grep -E '^FAIL spares: spare_i01_(ao22_0|nand2_0|nor2_0|inv_0) ' $(SPARES_USED_LOG)/used.log \
+	  || { echo "spares-used-bad: a spare that is used correctly failed"; exit 1; }
+	@grep -q '^check_floorplan: spares: 10 used by the change order (1 island), 7 unused' $(SPARES_USED_LOG)/used.log \
+	  || { cat $(SPARES_USED_LOG)/used.log; echo "spares-used-bad: no count of the used spares"; exit 1; }
+	@if $(PYTHON) scripts/check_floorplan.py $(SPARES_USED_BAD)/used_bad.def $(addprefix --lef ,$(CELL_LEFS)) \
+	  --no-scan --used $(SPARES_USED_BAD)/empty.spares > $(SPARES_USED_LOG)/empty.log 2>&1 \
+	  || ! grep -q '^FAIL spares: the used-spare list names no spare' $(SPARES_USED_LOG)/empty.log; then \
+	  cat $(SPARES_USED_LOG)/empty.log; echo "spares-used-bad: an empty list was not named"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py $(SPARES_USED_BAD)/used_bad.def $(addprefix --lef ,$(CELL_LEFS)) \
+	  --no-scan --used $(SPARES_USED_BAD)/absent.spares > $(SPARES_USED_LOG)/absent.log 2>&1 \
+	  || ! grep -q 'cannot read the used-spare list' $(SPARES_USED_LOG)/absent.log; then \
+	  cat $(SPARES_USED_LOG)/absent.log; echo "spares-used-bad: an absent list was not named"; exit 1; fi
+	@echo "spares-used-bad: the bad case fails as expected ($$(grep -c '^FAIL spares' $(SPARES_USED_LOG)/used.log) spares failures)"
 
 # =============================================================================
 # Four-state reset simulation of the top
@@ -207,7 +253,7 @@ CI_STEPS := function-render_tile function-render_top model-tests \
             check-floorplan-render_top-bad stage-table-bad measure-targets-bad \
             unit-cells-bad latency-table-bad check-views-bad tile-power-check-bad \
             tile-ir-sources-bad power-report-bad correlate-bad gating-proofs gating-proofs-bad \
-            check-rst check-rst-bad spares-check-bad-render_tile scan-spare-bad
+            check-rst check-rst-bad spares-check-bad-render_tile scan-spare-bad spares-used-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -232,7 +278,8 @@ ci:
 # The whole run of each level, tile first, and the checks that the command
 # leaves to the project. Outside CI.
 SIGNOFF_STEPS := reset-sim floorplan-check floorplan-check-bad \
-                 check-floorplan-render_top check-floorplan-render_top-bad \
+                 check-floorplan-render_top check-floorplan-render_top-bad check-floorplan-render_top-unlisted \
+                 spares-used-bad tile-unchanged tile-unchanged-bad mask-diff frozen-layers-bad \
                  spares-check-bad-render_tile spares-check-bad-render_top scan-spare-bad \
                  scan-sim-render_tile scan-sim-render_top stage-table measure-targets \
                  flat-timing tile-power-check latency-table latency-table-bad check-views-bad \
@@ -247,7 +294,7 @@ SIGNOFF_FLAGS ?=
 
 signoff-render_tile: views-render_tile gds-render_tile
 	$(SIGNOFF) run $(CONFIG_render_tile) $(SIGNOFF_FLAGS)
-signoff-render_top: views-render_top gds-render_top
+signoff-render_top: circle-fix-views $(FIX_DIR)/final.gds $(FIX_SYNTH)/render_top.v
 	$(SIGNOFF) run $(CONFIG_render_top) $(SIGNOFF_FLAGS)
 
 # Each step is a make of its own, so that the top is read only once the tile

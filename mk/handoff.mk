@@ -92,7 +92,7 @@ handoff: check-views $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_VIEWS,$(le
 	cp $(call HANDOFF_VIEWS,render_top) $(HANDOFF)/render_top/
 	cp flow/render_top/pin_order.csv doc/stage_table.rst doc/latency_table.rst $(HANDOFF)/
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) \
-	  --previous runs/handoff_manifest_1_2.rst --previous-name "release 1.2 (run rel-1)" \
+	  --previous runs/handoff_manifest_1_3.rst --previous-name "release 1.3 (run rel-3)" \
 	  $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json) \
 	  --out $(HANDOFF)/manifest.rst
 	cp $(HANDOFF)/manifest.rst runs/handoff_manifest.rst

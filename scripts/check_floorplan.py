@@ -10,7 +10,7 @@ import subprocess
 import sys
 from collections import defaultdict
 
-from check_tile_floorplan import check_spares, read_spare_settings
+from check_tile_floorplan import SPARE_NAME, check_spares, read_spare_settings
 
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W": "R90", "FE": "MYR90", "FW": "MXR90"}
 SETTINGS = ["die_width", "die_height", "aspect_target", "aspect_tolerance", "tile_master", "tile_columns",
@@ -19,6 +19,7 @@ SETTINGS = ["die_width", "die_height", "aspect_target", "aspect_tolerance", "til
             "max_utilization", "scan_tile_chains", "scan_pixel_chains", "scan_ring_chains", "scan_max_length",
             "tile_chain_length", "sync_first_pattern", "strip_height", "spare_islands", "spare_max_distance", "spare_bare_areas",
             "ring_node_pattern", "ring_region_width", "output_band_height"]
+USED_COLUMNS = ["spare", "island", "kind", "port", "gate", "role", "distance_um"]
 SPEC_CHANNEL = 10.0
 SPEC_TOP_LAYER = "M7"
 SPEC_SUPPLY_LAYERS = {"M8", "M9"}
@@ -48,6 +49,27 @@ def read_settings(path):
             line = line[1:-1]
         values[name] = line
     return values
+
+
+# The change order's list of the spares it used, one tab-separated row each
+def read_used(path, fail):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        sys.exit(f"check_floorplan: cannot read the used-spare list {path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != USED_COLUMNS:
+        fail.add("spares", f"{path} does not begin with the header {' '.join(USED_COLUMNS)}")
+        return []
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if (len(fields) != len(USED_COLUMNS) or not all(fields) or not fields[3].isdigit()
+                or not re.fullmatch(r"\d+(\.\d+)?", fields[6])):
+            fail.add("spares", f"{path} line {number} cannot be parsed: '{line}'")
+            continue
+        rows.append({"spare": fields[0], "island": fields[1], "kind": fields[2], "line": number})
+    return rows
 
 
 def read_lef(paths):
@@ -660,6 +682,7 @@ def main():
     parser.add_argument("--common", default="flow/lib/common.tcl", help="flow settings with the spare mix")
     parser.add_argument("--lef", action="append", default=[], help="LEF with macro and cell sizes")
     parser.add_argument("--no-scan", action="store_true", help="the DEF precedes scan stitching")
+    parser.add_argument("--used", metavar="FILE", help="spares used by a change order (TSV)")
     args = parser.parse_args()
 
     settings = read_settings(args.setup)
@@ -667,6 +690,7 @@ def main():
     sizes, lef_pins = read_lef(args.lef)
     design = read_def(args.def_file)
     fail = Failures()
+    used = read_used(args.used, fail) if args.used else None
 
     ratio = check_outline(design, settings, fail)
     tiles, srams = check_macros(design, settings, sizes, fail)
@@ -676,7 +700,7 @@ def main():
     check_pins(design, settings, fail)
     check_layers(design, settings, fail)
     layout, cells = spare_layout(design, tiles, srams, sizes, lef_pins, spare["row_height"])
-    spares = check_spares(layout, cells, spare, settings, repeaters(lef_pins), fail.add)
+    spares = check_spares(layout, cells, spare, settings, repeaters(lef_pins), fail.add, used)
     regions = check_regions(design, settings, sizes, lef_pins, repeaters(lef_pins), fail)
     if args.no_scan:
         print("check_floorplan: scan chains NOT checked (--no-scan)")
@@ -688,6 +712,13 @@ def main():
     print(f"check_floorplan: die {design['die'][2]:.3f} x {design['die'][3]:.3f} um, aspect {ratio:.3f}, "
           f"widest channel {channel:.3f} um, utilization {utilization:.3f}")
     print(f"check_floorplan: spares {spares}")
+    if used is not None:
+        spare_cells = {name: SPARE_NAME.fullmatch(name) for name in design["components"] if SPARE_NAME.fullmatch(name)}
+        named = {row["spare"] for row in used if row["spare"] in spare_cells and spare_cells[row["spare"]].group(3)}
+        islands = {spare_cells[name].group(1) for name in named}
+        plural = "" if len(islands) == 1 else "s"
+        print(f"check_floorplan: spares: {len(named)} used by the change order ({len(islands)} island{plural}), "
+              f"{len(spare_cells) - len(named)} unused")
     print(f"check_floorplan: regions {regions}")
     for item in fail.items:
         print(f"FAIL {item}")

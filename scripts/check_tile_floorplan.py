@@ -410,8 +410,11 @@ def trace_layout_chains(design, cells, chains, fail):
 # ============================================================================
 
 # Names of an island's cells: spare_iNN_KIND_N and the ties spare_iNN_tielo
-# and spare_iNN_tiehi. The top's check reads the same rules from here.
+# and spare_iNN_tiehi, which drive spare_iNN_lo and, once a change order has
+# used the island, spare_iNN_hi. The top's check reads the same rules from
+# here.
 SPARE_NAME = re.compile(r"spare_i(\d{2,})_(?:(tielo|tiehi)|([a-z][a-z0-9]*)_(\d+))")
+TIE_NET = re.compile(r"spare_i(\d{2,})_(lo|hi)")
 SPARE_COMMON = ("spare_mix", "spare_tie_low", "spare_tie_high", "spare_clock_port", "row_height")
 
 # An island packs 8.5 um of cells into two rows 4.3 um wide, and the
@@ -578,6 +581,94 @@ def bare_areas(text):
     return result
 
 
+# Rows of the used-spare list against the layout. Returns the names that
+# stand in the layout as the rows give them.
+def check_used_names(used, components, fail):
+    problems, taken, seen = [], set(), set()
+    if not used:
+        fail("spares", "the used-spare list names no spare")
+    for row in used:
+        name = row["spare"]
+        where = f"used-spare row {row['line']} ({name})"
+        match = SPARE_NAME.fullmatch(name)
+        if name in seen:
+            problems.append(f"{where} names the spare a second time")
+            continue
+        seen.add(name)
+        if name not in components:
+            problems.append(f"{where} names a spare that is not in the layout")
+        elif not match:
+            problems.append(f"{where} names no cell of a spare island")
+        elif match.group(2):
+            problems.append(f"{where} names the island's {match.group(2)} cell, which is no spare")
+        elif row["island"] != f"spare_i{match.group(1)}" or row["kind"] != match.group(3):
+            problems.append(f"{where} gives {row['kind']} of {row['island']}, "
+                            f"the layout holds {match.group(3)} of spare_i{match.group(1)}")
+        else:
+            taken.add(name)
+    report(fail, "spares", problems)
+    return taken
+
+
+def net_drivers(net, layout, cells):
+    drivers = []
+    for c, p in layout["nets"].get(net, []):
+        if c == "PIN":
+            if layout["ports"].get(p) == "INPUT":
+                drivers.append((c, p))
+        elif c in layout["components"]:
+            pin = cells.get(layout["components"][c]["master"], {}).get("pins", {}).get(p, {})
+            if pin.get("direction") == "OUTPUT":
+                drivers.append((c, p))
+    return drivers
+
+
+# A used spare drives a net that reaches beyond it, has every input on a
+# driven net, and takes a constant only from its own island's ties.
+def used_spare_pins(name, pins, ties, layout, cells, spare):
+    components = layout["components"]
+    tie_masters = (spare["spare_tie_low"], spare["spare_tie_high"])
+    problems = []
+    for pin, info in sorted(pins.items()):
+        if info["use"] in ("POWER", "GROUND"):
+            continue
+        net = layout["pin_net"].get((name, pin))
+        drivers = net_drivers(net, layout, cells) if net else []
+        if info["direction"] == "INPUT":
+            tie = net and (TIE_NET.fullmatch(net)
+                           or any(c != "PIN" and components[c]["master"] in tie_masters for c, _ in drivers))
+            if net is None:
+                problems.append(f"{name} {pin} is open, and the change order uses {name}")
+            elif not drivers:
+                problems.append(f"{name} {pin} is on {net}, which nothing drives")
+            elif tie and net not in ties:
+                problems.append(f"{name} {pin} is on the tie net {net}, not on {ties[0]} or {ties[1]}")
+        elif info["direction"] == "OUTPUT":
+            others = [term for term in layout["nets"].get(net, []) if term != (name, pin)]
+            rivals = [term for term in drivers if term != (name, pin)]
+            if not others:
+                problems.append(f"{name} {pin} is open, and the change order uses {name}")
+            elif rivals:
+                problems.append(f"{name} {pin} shares {net} with the driver {describe_terms(rivals)}")
+    return problems
+
+
+# The island's tie-high net that a change order adds: driven by the island's
+# TIEHI alone and reaching only the island's cells
+def tie_high_net(index, members, layout, cells):
+    net = f"spare_i{index}_hi"
+    tie = f"spare_i{index}_tiehi"
+    problems = []
+    drivers = net_drivers(net, layout, cells)
+    if [c for c, _ in drivers] != [tie]:
+        found = describe_terms(drivers) if drivers else "nothing"
+        problems.append(f"{net} is driven by {found}, not by {tie} alone")
+    foreign = [(c, p) for c, p in layout["nets"][net] if c not in members]
+    if foreign:
+        problems.append(f"{net} also reaches {describe_terms(foreign)}, outside the island")
+    return problems
+
+
 def report(fail, group, problems, limit=5):
     for message in problems[:limit]:
         fail(group, message)
@@ -587,8 +678,9 @@ def report(fail, group, problems, limit=5):
 
 # layout: components {name: {master, x, y}}, nets {net: [(cell, pin)]},
 # pin_net {(cell, pin): net}, ports {name: direction}, rows and keep_outs
-# as boxes in um. cells: {master: {size, pins}}.
-def check_spares(layout, cells, spare, settings, repeater_pins, fail):
+# as boxes in um. cells: {master: {size, pins}}. used: None, or the rows of
+# a change order's used-spare list as {spare, island, kind, line}.
+def check_spares(layout, cells, spare, settings, repeater_pins, fail, used=None):
     components, nets, pin_net = layout["components"], layout["nets"], layout["pin_net"]
 
     # Islands by name
@@ -669,17 +761,24 @@ def check_spares(layout, cells, spare, settings, repeater_pins, fail):
         fail("spares", f"spread: the placeable point ({point[0]:.2f}, {point[1]:.2f}) lies {distance:.2f} um "
                        f"from the nearest island centre (spare_i{island}), limit {limit} um")
 
+    # Spares taken by a change order
+    taken = check_used_names(used, components, fail) if used is not None else set()
+
     # Inputs on the island's own tie-low net, flop clocks on the clock port's
     # tree, outputs open
     port = spare["spare_clock_port"]
-    inputs, clocks, outputs = [], [], []
+    inputs, clocks, outputs, wired, highs = [], [], [], [], []
     for index, members in sorted(islands.items()):
         low = f"spare_i{index}_lo"
+        high = f"spare_i{index}_hi"
         for name in sorted(members):
             master = components[name]["master"]
             pins = cells.get(master, {}).get("pins")
             if not pins:
                 inputs.append(f"{name}: no LEF pins for {master}")
+                continue
+            if name in taken:
+                wired += used_spare_pins(name, pins, (low, high), layout, cells, spare)
                 continue
             for pin, info in sorted(pins.items()):
                 if info["use"] in ("POWER", "GROUND"):
@@ -695,6 +794,8 @@ def check_spares(layout, cells, spare, settings, repeater_pins, fail):
                 elif info["direction"] == "OUTPUT" and members[name] == "tielo":
                     if net != low:
                         outputs.append(f"{name} {pin} drives {net or 'no net'}, not {low}")
+                elif info["direction"] == "OUTPUT" and members[name] == "tiehi" and used is not None and net == high:
+                    continue
                 elif info["direction"] == "OUTPUT":
                     others = [term for term in nets.get(net, []) if term != (name, pin)]
                     if others:
@@ -702,7 +803,14 @@ def check_spares(layout, cells, spare, settings, repeater_pins, fail):
         foreign = [(c, p) for c, p in nets.get(low, []) if c not in members]
         if foreign:
             inputs.append(f"{low} also reaches {describe_terms(foreign)}, outside the island")
-    for problems in (inputs, clocks, outputs):
+        if used is not None and high in nets:
+            highs += tie_high_net(index, members, layout, cells)
+    if used is not None:
+        for net in sorted(nets):
+            match = TIE_NET.fullmatch(net)
+            if match and match.group(2) == "hi" and match.group(1) not in islands:
+                highs.append(f"{net} belongs to no island of the layout")
+    for problems in (inputs, clocks, outputs, wired, highs):
         report(fail, "spares", problems)
 
     cell_count = sum(len(members) for members in islands.values())

@@ -2,19 +2,22 @@
 # render_top.toml : sign-off of the renderer top level
 # =============================================================================
 
-include = "signoff/render_top.limits.toml"
+include = ["signoff/render_top.limits.toml", "signoff/render_top.frozen.toml"]
 design = "design.json"
 
+# Release 1.4: the routed top of release 1.3 after the metal-only change order
+# of the circle fix. synth is the synthesis of the fixed RTL in rtl/.
+#
 # The tile's views. CI points tile_views at views of the placed tile
 # (-D tile_views=build/render_tile/views_placed), which have no GDS.
-# top_dir names the routed top to judge: the ECO stage reads the extraction
-# of its own layouts with -D top_dir=build/render_top/eco.
+# top_dir names the routed top to judge: build/render_top is release 1.3's,
+# which the change order starts from.
 [vars]
 tile_views = "build/render_tile/views"
-top_dir    = "build/render_top"
+top_dir    = "build/render_top/metal"
 
 [files]
-synth = "build/synth/render_top/render_top.v"
+synth = "build/synth/render_top_fix/render_top.v"
 def   = "$top_dir/final.def"
 gds   = "$top_dir/final.gds"
 
@@ -157,4 +160,25 @@ fails = "bench"
 [[fault]]
 name  = "hold_next_port"
 patch = "tests/cases/faults/hold_next_port.patch"
+fails = "bench"
+
+# =============================================================================
+# Faults of the circle fix
+# =============================================================================
+
+# The locked cases pass with any of them, so only the circles case can
+# catch them.
+[[fault]]
+name  = "circle_fix_removed"
+patch = "tests/cases/faults/circle_fix_removed.patch"
+fails = "bench"
+
+[[fault]]
+name  = "circle_zero_kept"
+patch = "tests/cases/faults/circle_zero_kept.patch"
+fails = "bench"
+
+[[fault]]
+name  = "circle_zero_on_moved"
+patch = "tests/cases/faults/circle_zero_on_moved.patch"
 fails = "bench"

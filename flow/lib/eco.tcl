@@ -714,9 +714,11 @@ proc eco_snapshot {} {
 # global router's incremental session that the caller opened, and checks
 # the whole layout. name names the reports. Sets ::eco_moved,
 # ::eco_resized, ::eco_touched and ::eco_destroyed.
-proc eco_route {name} {
+# Takes the wires off the nets that the change touched where they must be
+# routed anew. Sets ::eco_moved, ::eco_resized, ::eco_touched,
+# ::eco_stripped and ::eco_destroyed.
+proc eco_strip {} {
   set block [ord::get_db_block]
-  set report_dir $::report_dir
 
   # A net is routed again when its pins changed. A cell of the start that
   # took another threshold in its place keeps its footprint and pins, so its
@@ -784,6 +786,7 @@ proc eco_route {name} {
     }
   }
 
+  set ::eco_stripped $stripped
   set ::eco_destroyed 0
   dict for {net_name net} $stripped {
     set wire [$net getWire]
@@ -792,6 +795,13 @@ proc eco_route {name} {
       incr ::eco_destroyed
     }
   }
+
+}
+
+proc eco_route {name} {
+  set block [ord::get_db_block]
+  set report_dir $::report_dir
+  eco_strip
 
   # The global router's own rounds against overflow, and its timing-driven
   # choice of critical nets, took up parts of the wires of nets away from
@@ -822,6 +832,170 @@ proc eco_route {name} {
   foreach net $held_ports {
     $net clearSpecial
   }
+  set check_file [file join $report_dir ${name}_check.drc]
+  detailed_route -output_drc $check_file -check_only \
+    -bottom_routing_layer $::min_route_layer -top_routing_layer $::max_route_layer
+  set file [open $check_file r]
+  set violations [regexp -all {violation type} [read $file]]
+  close $file
+  if {$violations > 0} {
+    error "eco: $violations routing violations are left ($check_file)"
+  }
+}
+
+# =============================================================================
+# Metal-only routing
+# =============================================================================
+
+# Shapes of a net's wire above a routing level: layer, then box. A via
+# counts on its top and its bottom layer.
+proc eco_upper_shapes {net level} {
+  set wire [$net getWire]
+  set found {}
+  if {$wire eq "NULL"} {
+    return $found
+  }
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layers [list [$via getTopLayer] [$via getBottomLayer]]
+    } else {
+      set layers [list [$shape getTechLayer]]
+    }
+    foreach layer $layers {
+      if {[$layer getRoutingLevel] > $level} {
+        lappend found [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $found
+}
+
+# Boxes that cover box less window
+proc eco_box_minus {box window} {
+  lassign $box x1 y1 x2 y2
+  lassign $window u1 v1 u2 v2
+  if {$u1 >= $x2 || $u2 <= $x1 || $v1 >= $y2 || $v2 <= $y1} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$v1 > $y1} { lappend pieces [list $x1 $y1 $x2 $v1] }
+  if {$v2 < $y2} { lappend pieces [list $x1 $v2 $x2 $y2] }
+  set w1 [expr {max($v1, $y1)}]
+  set w2 [expr {min($v2, $y2)}]
+  if {$u1 > $x1} { lappend pieces [list $x1 $w1 $u1 $w2] }
+  if {$u2 < $x2} { lappend pieces [list $u2 $w1 $x2 $w2] }
+  return $pieces
+}
+
+# Holds the given nets as special nets, which the detailed router leaves
+# alone, and returns those it changed.
+proc eco_hold {nets} {
+  set held {}
+  foreach net $nets {
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+# Routes the nets that a metal-only change touched on top_layer and below,
+# and keeps every other wire as it is. Every other net is held while the
+# detailed router runs, because with guides alone it moved neighbours and
+# took the layers above for the change. A touched net with wire above
+# top_layer would be routed anew below it, so it waits for a second pass of
+# its own, with the layers above blocked but for windows over its own
+# shapes there. A check of the whole layout follows, and the stage fails on
+# any violation. Sets what eco_strip sets, and ::eco_upper.
+proc eco_route_metal {name top_layer} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set report_dir $::report_dir
+  eco_strip
+
+  # The shapes above are read before the global router ends its round,
+  # which takes parts of the touched nets' wires off.
+  set level [[$tech findLayer $top_layer] getRoutingLevel]
+  set ::eco_upper {}
+  set upper_shapes [dict create]
+  dict for {net_name net} $::eco_touched {
+    set shapes [eco_upper_shapes $net $level]
+    if {[llength $shapes] > 0} {
+      lappend ::eco_upper $net
+      dict set upper_shapes $net_name $shapes
+    }
+  }
+
+  global_route -end_incremental -congestion_iterations 0 -allow_congestion -critical_nets_percentage 0 \
+    -congestion_report_file [file join $report_dir $name.congestion]
+  set untouched {}
+  foreach net [$block getNets] {
+    if {![dict exists $::eco_touched [$net getName]]} {
+      lappend untouched $net
+    }
+  }
+  puts "eco: [dict size $::eco_touched] nets touched, [llength $::eco_upper] of them with wire above $top_layer"
+
+  # The edge rule and the antenna cure are off as in the functional ECO.
+  set_edge_spacing -off
+  set held [eco_hold [concat $untouched $::eco_upper]]
+  detailed_route -output_drc [file join $report_dir $name.drc] -skip_antennas \
+    -bottom_routing_layer $::min_route_layer -top_routing_layer $top_layer
+  foreach net $held {
+    $net clearSpecial
+  }
+
+  if {[llength $::eco_upper] > 0} {
+    set touched {}
+    dict for {net_name net} $::eco_touched {
+      if {$net ni $::eco_upper} {
+        lappend touched $net
+      }
+    }
+    set held [eco_hold [concat $untouched $touched]]
+    set die [$block getDieArea]
+    set bloat 100
+    set blocks {}
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= $level
+          || [$layer getRoutingLevel] > [[$tech findLayer $::max_route_layer] getRoutingLevel]} {
+        continue
+      }
+      set boxes [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+      foreach net $::eco_upper {
+        foreach shape [dict get $upper_shapes [$net getName]] {
+          lassign $shape layer_name x1 y1 x2 y2
+          if {$layer_name ne [$layer getName]} {
+            continue
+          }
+          set window [list [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
+          set pieces {}
+          foreach box $boxes {
+            set pieces [concat $pieces [eco_box_minus $box $window]]
+          }
+          set boxes $pieces
+        }
+      }
+      foreach box $boxes {
+        lappend blocks [odb::dbObstruction_create $block $layer {*}$box]
+      }
+    }
+    puts "eco: [llength $::eco_upper] nets routed with [llength $blocks] blockages above $top_layer"
+    detailed_route -output_drc [file join $report_dir ${name}_upper.drc] -skip_antennas \
+      -bottom_routing_layer $::min_route_layer -top_routing_layer $::max_route_layer
+    foreach obstruction $blocks {
+      odb::dbObstruction_destroy $obstruction
+    }
+    foreach net $held {
+      $net clearSpecial
+    }
+  }
+
   set check_file [file join $report_dir ${name}_check.drc]
   detailed_route -output_drc $check_file -check_only \
     -bottom_routing_layer $::min_route_layer -top_routing_layer $::max_route_layer

@@ -1,0 +1,1 @@
+fe5c252601810cb8b0b4c1164e7745d9276d60563be4b44f402ccd1558ffbec7
