@@ -279,7 +279,7 @@ ci:
 # leaves to the project. Outside CI.
 SIGNOFF_STEPS := reset-sim floorplan-check floorplan-check-bad \
                  check-floorplan-render_top check-floorplan-render_top-bad check-floorplan-render_top-unlisted \
-                 spares-used-bad tile-unchanged tile-unchanged-bad mask-diff frozen-layers-bad \
+                 spares-used-bad tile-unchanged tile-unchanged-bad mask-diff frozen-layers-bad spares-used-table \
                  spares-check-bad-render_tile spares-check-bad-render_top scan-spare-bad \
                  scan-sim-render_tile scan-sim-render_top stage-table measure-targets \
                  flat-timing tile-power-check latency-table latency-table-bad check-views-bad \

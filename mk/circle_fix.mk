@@ -184,3 +184,11 @@ mask-diff: $(FIX_DIR)/final.gds $(FIX_BASE)/final.gds $(FIX_DIR)/base.ok
 	  if [ -n "$$bad" ]; then cat $(MASK_DIFF)/layers.rpt; echo "mask-diff: held layers differ: $$bad"; exit 1; fi; \
 	  echo "mask-diff: layers that differ from release 1.3:"; awk '$$3 == "differs" || $$4 == "differs" { print "  " $$1 " " $$2 }' $(MASK_DIFF)/layers.rpt; \
 	  echo "mask-diff: held layers ($$held) equal release 1.3's"
+
+# The spares that the change order used, for the release record
+FIX_SPARES_TABLE := runs/release_1_4_spares.rst
+
+.PHONY: spares-used-table
+spares-used-table: $(FIX_DIR)/circle_fix.odb scripts/spares_used_table.py
+	$(PYTHON) scripts/spares_used_table.py --spares $(FIX_DIR)/reports/circle_fix.spares --run "$(RUN)" \
+	  --out $(FIX_SPARES_TABLE)

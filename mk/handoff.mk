@@ -9,7 +9,7 @@ HANDOFF_RUN    ?= $(RUN)
 # The commit is marked modified only for changes outside the documents that
 # the run itself writes.
 RUN_DOCUMENTS  := README.rst doc/stage_table.rst doc/top_cells.rst doc/latency_table.rst runs/handoff_manifest.rst \
-                  runs/signoff.csv
+                  runs/signoff.csv runs/release_1_4_spares.rst
 HANDOFF_COMMIT ?= $(shell git rev-parse --short=7 HEAD 2>/dev/null)$(shell git diff --quiet HEAD -- . \
                     $(addprefix ':!',$(RUN_DOCUMENTS)) 2>/dev/null || echo -modified)
 
