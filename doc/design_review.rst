@@ -299,6 +299,27 @@ V    medium   The top's placement regions (the ring node at  The scan swap puts 
               north of the band. Found while tracing finding
               U: the groups counted 174 and 588 registers in
               the floorplan and none after the swap.
+W    high     A circle under half a pixel tints every pixel  The four table loaders send every circle's   The top case circles (top
+              of its port: port 0, GAMUT 2, palette 0 black, radius word with bit 3 set, and a radius of  testbench, at RTL in CI and at
+              object 0 a white circle at (100, 100) with     0 turns the next word into kind 0 (Interface gate level in sign-off), the
+              OBJ_P2 = 0 gives pixel (500, 500) at 32768 per Specification, section 6.2). Made in metal   model-independent property
+              channel, and radii 0 to 7 a coverage of 128 -  on release 1.3's top with 108 spares         test of every radius 0 to 4095
+              16r everywhere. The tile clamps the edge       (Specification, section 15). A first         and of boxes and sweeps at
+              distance to 16 times P2 while the top          revision of the fix also cleared the field   their limits, and three
+              saturates the scale for radii up to 8. The     of a moved word in one motion load of four   planted faults that fail the
+              benches passed, because the model had the same when object 0 was a circle of radius 0 or 8; new case and pass the locked
+              formulas and every expected file came from it. the zero test now takes no moved word, and   cases. The sweep found no
+              Found by a reading of the RTL against the      the new case holds that case.                further fault in boxes or
+              Specification.                                                                              sweeps.
+X    medium   The Specification (section 14.5) read the      Section 14.5 reads the list as the layers    ``make frozen-layers-bad`` in
+              ``layers`` key of the frozen table as the      held as released, and the top's table holds  the release run of 1.4: one M6
+              layers that a fix may change, with M1 to M5 as V0 and V5 to M9. Sign-off's help and its     wire of the changed top moved
+              its example, while sign-off compares every     runs agree: with M6 to M9 listed a moved M6  by a track fails the top's own
+              listed layer. Configured so, the table would   wire failed and a moved M3 wire passed, and  table; ``mask-diff`` fails if
+              have held the layers that the fix uses and let the reverse with M1 to M5 listed. M1 is not  a held layer differs.
+              M6 to M9 change.                               held, because sign-off counts each new via
+                                                             to a cell pin as an M1 shape, although the
+                                                             M1 geometry does not change.
 R    obs.     Release 1.2's gates raised the top's           No fix asked. The record of release 1.3      Record of release 1.3.
               insertion delay to 585 to 680 ps at SS, over   gives its insertion delay and skew beside
               60% of the period, with a pix_clk skew of      these, and what limits them.

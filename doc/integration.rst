@@ -121,6 +121,28 @@ than 20 um from it, up to 184 um in the channel between the tile rows. The
 ports, their budgets and the pin order are unchanged. The views of rel-3
 replace those of rel-2.
 
+1.5 Release 1.4
+---------------
+
+Release 1.4 fixes one functional defect. A circle whose radius was under
+half a pixel (OBJ_P2 bits [11:0] from 0 to 7, in 1/16 pixel) tinted every
+pixel of its port, with a coverage of 128 - 16r. A circle of radius 0 now
+covers no pixel, a circle of radius 1 to 8 is a dot of at most about
+0.87 pixel radius, no pixel whose centre lies more than one pixel outside a
+circle's edge is covered, and coverage never rises with the distance from
+the centre (Interface Specification, section 6.2). Software that hid a
+marker by writing a radius of 0 now gets an empty slot, and a circle that
+grows from 0 shows as a dot from r = 1. Circles of radius 9 and more render
+as before.
+
+The fix is in the top's four table loaders, made in metal on release 1.3's
+routed top with 108 of its 792 spare cells (Specification, section 15).
+Every cell, decap and filler of the top stands where release 1.3 placed it,
+and only the wires and vias of M2 to M5 (V1 to V4) changed. The tile is
+unchanged: its GDS, LEF, Liberty, netlist and SPEF equal release 1.3's byte
+for byte. Pins, pin order, outline, clocks, scan chains, the power grid,
+latency (24 cycles on every lane) and throughput are those of release 1.3.
+
 2 Hand-off Views
 ================
 
@@ -397,9 +419,8 @@ power                                the sign-off command's figures at TT on the
 dynamic IR drop and current density  not judged. Only the static drop is, so what the decaps of
                                      release 1.3 do for supply noise is not measured.
 spare cells                          checked for mix, places, ties and scan by the project's
-                                     floorplan checks; no fix has used one, and the metal-only
-                                     change order stage is written with the first change that
-                                     needs it
+                                     floorplan checks; release 1.4's change order uses 108 at the
+                                     top, which the check holds to the rules of used spares
 decap cells                          no Liberty view, so their leakage (1.4 uW for the block at TT,
                                      simulated from the kit's netlists) is outside the power
                                      figures
@@ -431,11 +452,22 @@ render_top  44      the strip (three lines, under and beside the  792 cells
                     SRAMs) and the channel between the tile rows
 =========== ======= ============================================ ==================================
 
+Release 1.4 uses 108 of the top's spares (4 flops and 104 gates) from 12
+islands, 27 for each table loader, for the circle fix.
+Their inputs and outputs are on the fix's nets, and the tie-high cells of
+those 12 islands drive tie nets of their own (``spare_iNN_hi``). The
+top's floorplan check reads the change order's list of used spares. The
+islands left whole and the unused cells of the 12 remain for later fixes:
+684 cells at the top and every tile spare. The used islands are
+``spare_i08``, ``i14`` to ``i18``, ``i24`` to ``i29``, in the strip
+beside the table loaders, so a later fix near a loader draws on islands a
+little farther away.
+
 Every spare is named ``spare_iNN_KIND_N``, for example ``spare_i07_nand2_1``
 or ``spare_i07_flop_0``, with the island's ``spare_iNN_tielo``,
 ``spare_iNN_tiehi`` and tie net ``spare_iNN_lo``. Inside a tile instance
-the names carry the instance's path. Every spare input is on its island's
-tie net and every output is open. The spare flops are clocked from the
+the names carry the instance's path. Every unused spare input is on its
+island's tie net and every unused output is open. The spare flops are clocked from the
 nearest leaf of ``pix_clk``, with data, scan input and scan enable tied
 low, and they are on no scan chain. A fix that uses a spare disconnects its
 inputs from the tie net, wires them and its output in metal, and leaves

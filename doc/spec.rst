@@ -858,6 +858,9 @@ pixrst      R4, S3     pixel resets in mid-traffic and in the middle of a stream
 ringrst     R4         ring resets in each cycle of an access, with video running
 bothrst     R4         both resets at their minimum lengths, together, across an access
 edges       S2, S4     objects leaving by the left and top edges, an uncommitted object set
+circles     W          release 1.4: the failing frame of finding W, circles of radius 0 to 8
+                       and above on two ports, a radius written from 0 upward with COMMIT each
+                       frame, and object 0 at radius 0 and 8 over motion loads of every phase
 geometry    function   40 lines on every port with palettes just below a rounding step of each
                        gamut row, a test curve with every shift, boxes with odd 1/16 edges and
                        non-zero blue in every slot moving across all lanes
@@ -870,11 +873,13 @@ hold        U1         release 1.1: HOLD on some ports while others move, new ve
 =========== ========== ==========================================================================
 
 The loads and hold cases share one simulation (``+test=loads,hold``), in
-which the hold case follows the loads case. Each case of such a run starts
-as a run does, with both resets asserted, the ring clock stopped and nothing
-expected. Sign-off's bench check (``make function-render_top``) therefore
-makes twelve runs for the thirteen cases, and its gate-level check makes the
-same twelve on the synthesized and on the final netlist. Release 1.0 had no
+which the hold case follows the loads case, and so do the edges and circles
+cases (``+test=edges,circles``), because sign-off takes at most twelve
+runs. Each case of such a run starts as a run does, with both resets
+asserted, the ring clock stopped and nothing expected. Sign-off's bench
+check (``make function-render_top``) therefore makes twelve runs for the
+fourteen cases, and its gate-level check makes the same twelve on the
+synthesized and on the final netlist. Release 1.0 had no
 hold case. In its run top-s4 all 12 bench runs and all 24 gate-level runs
 passed, and the workload case measured 24 cycles on every lane and group
 and 16.00 pixels per cycle.
@@ -1530,14 +1535,19 @@ Sign-off then compares the result with the released layout in a
    [frozen]
    start  = "<released final DEF of the level>"
    keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-   layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
+   layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
    reason = "metal-only change order on the spare islands"
 
 ``base_layers`` holds every cell, decap and filler in its place. The
-``layers`` list names the layers that the fix may change, M1 to M5 and their
-vias at the tile and up to M7 at the top. ``equiv`` takes the resynthesized
-netlist of the changed RTL as ``files.synth``, and a spare that the fix uses
-is matched by its new function.
+``layers`` list names the layers that must stay as released, every shape
+of their wires, vias and fill: here the layers above M5 and V4, so that a
+fix routes on M1 to M5 and their vias. The list was first read the other
+way round, as the layers that a fix may change. Sign-off compares every
+listed layer, and a bad case settles the reading: a wire of a held layer
+moved by one track fails (section 15.5, design review, finding X).
+``equiv`` takes the resynthesized netlist of the changed RTL as
+``files.synth``, and a spare that the fix uses is matched by its new
+function.
 
 14.6 Flow
 ---------
@@ -1629,3 +1639,198 @@ regions holding their registers, global placement put the gamut unit into
 the channel between the tile rows, and the unit's path from its product
 registers to its result colour sets the slack (record of run rel-3,
 section 4).
+
+
+15 Release 1.4 Circle Fix
+=========================
+
+15.1 Defect
+-----------
+
+A circle whose radius is under half a pixel tinted every pixel of its port.
+The tile clamps a circle's edge distance e to 16 times P2 (Interface
+Specification, section 2.2), and the top saturates the circle's scale k at
+2^20 - 1 for a radius of 8 or less (1/16 pixel). With the clamp under 128 the
+coverage no longer reached 0, and every pixel of the raster took a coverage
+of 128 - 16r: 128 at r = 0 and 16 at r = 7. The benches passed because the
+model had the same formulas and every expected file came from it (design
+review, finding W).
+
+15.2 Fix
+--------
+
+The fix is made in the four table loaders of the top, so the tile's masks
+and views stay as released. The rule that a user sees, and the circle values
+that the tile expects at its pins, are stated in the Interface
+Specification (sections 3 and 6.2). The loader gets three terms, listed
+below.
+
+=============== ====================================================================
+Term            Function
+=============== ====================================================================
+radius_word     the word mux is on a circle's radius word: phase 1 of an object's
+                second group, no moved word due, and the kind of the word's object
+                is 2; bit 3 of the table bus register's next word is then set
+radius_sent     a register: radius_word, and bit 3 of the object's radius is 0
+radius_zero     radius_sent, no moved word due, and bits [11:4] and [2:0] of the word
+                in the table bus register are 0; address bits [2:1] of the next word
+                are then cleared, so P3 becomes KIND with data r * r = 0
+=============== ====================================================================
+
+For a radius of 9 or more the wider clamp changes no coverage, and the
+locked cases regenerate byte for byte. Between loads the word selects rest
+on the absent slot 3, which reads object 0, so radius_word also rises on
+words that are never written. The moved-word term of radius_zero keeps such
+a rise from clearing the field of a moved word that follows it, which one
+motion load in four would otherwise have met.
+
+15.3 Change order
+-----------------
+
+The fix is made in metal on the routed top of release 1.3, with every cell,
+decap and filler of it in place. Each loader takes 26 gates and one flop from
+three spare islands. The gates and their roles are listed below. d, q and a
+stand for the table bus register's next data, its data outputs and its next
+address, and a name ending in _low is the inverse, as registers drive it.
+
+============ ===================================== ===============================
+Gate         Inputs                                Role
+============ ===================================== ===============================
+word         word_full, circle                     NAND: a full-load word of a
+                                                   circle
+phase        phase 0, phase 1 low                  NAND: phase 1
+radius       word, phase                           NOR: radius_word
+radius_n     radius                                inverter
+gated        an early input of d3's gate, radius_n AND (AO22): forces d3 to 1
+bit_3_o      object o not selected, radius bit 3   NOR, one for each object
+             low of object o
+clear_01,    bit_3_0, bit_3_1; bit_3_2, radius_n   NOR, NOR
+clear_2
+sent_next    clear_01, clear_2                     AND (AO22): radius_sent's input
+sent         sent_next                             spare flop: radius_sent
+bits_n       q_low of a pair of bits               NAND, five pairs of bits 11 to 1
+bits_0       q0_low, moved_valid low               AND (AO22)
+clear_11_8,  bits_11, bits_9; bits_7, bits_5       NOR, NOR
+clear_7_4
+sent_clear   bits_2, sent                          NOR
+zero_a,      sent_clear, bits_0; clear_11_8,       NAND, NAND: radius_zero low
+zero_b       clear_7_4
+address_n    zero_b, zero_a, a_n (n = 2, 1)        OAI21 and an inverter each:
+                                                   address bit n of the next word
+============ ===================================== ===============================
+
+The inputs word_full (no moved word and a word group above 15 and odd),
+circle (the kind of the word's object is 2), phase 0 and 1 and the object
+selects are nets of the release 1.3 netlist, found by their logic function
+from the registers (``flow/lib/eco_taps.py``). Bit 3 is forced through an
+input of the gate that drives the register's input: of the inputs that
+force it to 1 alone, through inverters and nets of one load, the one with
+the most slack on the base's own extraction takes the AND gate, so the late
+data path keeps its cells and wires. The island's own tie cells give the
+constant inputs of gates that stand in for a NAND or NOR, and the AO22
+stands in for an AND with its second pair tied low.
+
+The islands are taken by a query of the ``spare_i*`` cells and their
+places: first the island nearest the gated gate, then the two nearest the
+centre of the loader's cells that the fix reads, nearest pairs first over
+all loaders and each island once. They are listed below with their distance
+(Manhattan, um) from that gate or centre.
+
+====== ================== ================== ==================
+Loader Island a           Island b           Island c
+====== ================== ================== ==================
+0      spare_i15, 20.9    spare_i24, 39.6    spare_i14, 44.0
+1      spare_i17, 17.4    spare_i27, 29.8    spare_i08, 52.4
+2      spare_i26, 23.6    spare_i25, 25.7    spare_i16, 48.3
+3      spare_i18, 23.5    spare_i28, 27.3    spare_i29, 44.2
+====== ================== ================== ==================
+
+Island a holds the radius word, the gated input, the flop and the address
+outputs, b the radius bit 3 of the word's object and c the zero test of the
+bus register's data. 108 spares are used in 12 islands (4 flops and 104
+gates) and 684 are left in 32 islands and in the unused cells of the 12.
+The nets that the fix cuts are the gated input of each loader's bit 3
+gate, the address inputs of bits 2 and 1 of its bus register, and the spare
+inputs that leave the islands' tie nets. The new nets are the fix's own and
+the islands' tie-high nets.
+
+The fix routes on M2 to M5 and their vias (V1 to V4). V5 to V9, M6 to M9 and
+the layers below M2 keep their geometry, so the tiles' crossings on M6 and
+M7 and the supply layers keep their masks. The record of the release run gives
+the GDS layers that differ from release 1.3's, measured by
+``scripts/gds_layer_diff.py``.
+
+15.4 Flow
+---------
+
+The layout stages build release 1.3's top from its own RTL: the table
+loader of release 1.3 is kept in ``eco/release_1_3/``, and the rest of the
+RTL is unchanged. The change order (``make circle-fix``) then runs the steps
+listed below.
+
+=========== =================================================================
+Step        Work
+=========== =================================================================
+base        the base top's GDS digest must equal run rel-3's
+            (``eco/release_1_3/render_top.gds.sha256``), or the stage fails
+taps        the fix's input nets, found by their logic function in the base
+            netlist; a register output with wire above M5 is taken from a
+            buffered copy where one exists
+islands     three a loader, by query
+rewiring    each spare's inputs leave the tie net for the fix's nets, its
+            output drives a net of its own, and the gated input and the two
+            address inputs move to the fix's outputs; the stage fails if a
+            cell moved, changed master, came or went
+routing     the touched nets alone: wires taken off nets that lost a pin,
+            incremental global routing on M2 to M5, and detailed routing on
+            M2 to M5 with every other net held as a special net, which the
+            router leaves alone; a touched net with wire above M5 waits for
+            a pass of its own behind blockages, which keeps it off other
+            places of the upper layers but not on its exact shapes, so the
+            taps avoid such nets (none is left in this change); then a
+            check of the whole layout that fails on any violation
+final       extraction, netlist, DEF and reports in ``build/render_top/metal``
+views       GDS, LEF, Liberty at each corner, SDC and the picture, as for a
+            level
+=========== =================================================================
+
+With guides on M2 to M5 alone, and every net free, the detailed router took
+M6 and M7 for the fix's branches and moved other nets there: 673 shapes
+on M6 and M7 changed in a trial. With M5 as its top and every net free it
+took the 10,185 nets with wire above M5 as unrouted.
+
+15.5 Sign-off
+-------------
+
+The top's sign-off configuration reads the changed top
+(``top_dir = build/render_top/metal``), the synthesis of the fixed RTL as
+``files.synth``, and the frozen table ``signoff/render_top.frozen.toml``,
+which is listed below.
+
+.. code-block:: toml
+
+   [frozen]
+   start  = "build/render_top/final.def"
+   keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+   layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+
+The start is the base that the digest check holds to release 1.3. M1 is not
+held, although its geometry does not change: the fix's new vias to cell pins
+(VIA12) lie within the pins' M1 shapes, and sign-off counts each of them as
+an M1 shape (211 in trial cf-1). ``equiv``
+proves the final netlist against the synthesis of the fixed RTL, and
+``rtl`` against the fixed RTL. ``make frozen-layers-bad`` moves one M6 wire
+of the changed top by a track and runs the same table on it, which must
+fail on M6. Three faults of the fix are planted in the RTL of a copy of the
+project (``circle_fix_removed``, ``circle_zero_kept`` and
+``circle_zero_on_moved``), and the bench must fail on each. The locked
+cases alone pass on each of them, so the new case is the one that catches
+them.
+
+The release run adds these project checks: ``tile-unchanged`` holds the
+tile's GDS, LEF, Liberty, netlist and SPEF to release 1.3's digests, with a
+bad case of one altered digest; ``mask-diff`` compares the base and the
+changed top's GDS layer by layer and fails if a held layer differs; the
+top's floorplan check takes the rewired spares from the change order's
+report (``--used``) and holds them to the rules of used spares, with a bad
+case of misused spares in CI and a run without the list that must fail.
