@@ -192,3 +192,13 @@ FIX_SPARES_TABLE := runs/release_1_4_spares.rst
 spares-used-table: $(FIX_DIR)/circle_fix.odb scripts/spares_used_table.py
 	$(PYTHON) scripts/spares_used_table.py --spares $(FIX_DIR)/reports/circle_fix.spares --run "$(RUN)" \
 	  --out $(FIX_SPARES_TABLE)
+
+# A close-up of loader 0's fix: its wires by layer, the spares used and the
+# islands around the loader
+$(FIX_DIR)/circle_fix_p0.png: $(FIX_DIR)/final.odb scripts/fix_picture.py
+	$(PICTURE_PYTHON) scripts/fix_picture.py $(FIX_DIR)/final.def $@ --spares $(FIX_DIR)/reports/circle_fix.spares \
+	  --prefix circle_fix_p0_ --window 120,5,200,55 \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(render_top_LEFS)) > $(FIX_DIR)/logs/fix_picture.log 2>&1 \
+	  || { tail -20 $(FIX_DIR)/logs/fix_picture.log; exit 1; }
+
+circle-fix-picture: $(FIX_DIR)/circle_fix_p0.png

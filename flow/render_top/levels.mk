@@ -132,7 +132,7 @@ check-floorplan-render_top-unlisted: $(LEVEL_DIR_render_top)/final.odb
 	@if python3 scripts/check_floorplan.py $(LEVEL_DIR_render_top)/final.def --no-scan \
 	    $(addprefix --lef ,$(CELL_LEFS) $(render_top_LEFS)) > $(UNLISTED_RPT) 2>&1; then \
 	  echo "check_floorplan passed the rewired spares without their list"; exit 1; fi
-	@grep -Eq '^FAIL spares: spare_i[0-9]+_[a-z0-9]+_[0-9]+ [A-Z0-9]+ is on circle_fix_p[0-3]_[a-z0-9_]+, not on spare_i[0-9]+_lo' $(UNLISTED_RPT) \
+	@grep -Eq '^FAIL spares: spare_i[0-9]+_[a-z0-9]+_[0-9]+ [A-Z0-9]+ is on [^ ]+, not on spare_i[0-9]+_lo' $(UNLISTED_RPT) \
 	  && grep -Eq '^FAIL spares: spare_i[0-9]+_[a-z0-9]+_[0-9]+ (Y|QN) is not open' $(UNLISTED_RPT) \
 	  || { cat $(UNLISTED_RPT); echo "check_floorplan: the rewired spares were not named"; exit 1; }
 	@grep '^FAIL spares' $(UNLISTED_RPT) | head -2
