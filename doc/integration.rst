@@ -180,6 +180,11 @@ rebuild of the same commit gives the same digest. The GDS files of release
 other than the one in the manifest of release 1.0, although the tile is not
 laid out again.
 
+In release 1.4 the tile's views, the pin order, the top's LEF and the top's
+constraint files are release 1.3's byte for byte. The top's GDS, netlist,
+SPEF and Liberty views are written from the changed top. The manifest of
+run rel-5 marks each file against release 1.3.
+
 In release 1.3 every view of both levels is new but the pin order, the
 tile's LEF and the constraint sources of both levels. The top's LEF keeps
 its pins and outline, and its obstructions follow the new routing. The
@@ -392,8 +397,14 @@ slack +10.1 ps at FF), and in which every step passed unaided. Its first
 build, run rel-2 (commit 2e0832d), failed the top's floorplan check on one
 spare island and is superseded. The top's setup slack is 17.2 ps thinner
 than release 1.2's, for the cause given in the record of run rel-3
-(section 4). The items below lie outside sign-off or rest on estimates and
-samples.
+(section 4). Release 1.4 comes from run rel-5 (commit afd050c), one ``make
+signoff`` from a fresh clone that rebuilt release 1.3's top, checked it
+against run rel-3's GDS digest, made the metal-only change order and gave
+SIGNOFF PASS at both levels with the release bars, the power goals and the
+frozen table (top setup slack +13.0 ps at SS, hold slack +10.2 ps at FF),
+and in which every step passed unaided. Its first build, run rel-4 (commit
+1f40bfc), failed one bad case of its own checks and is superseded. The
+items below lie outside sign-off or rest on estimates and samples.
 
 ==================================== ================================================================
 Item                                 State

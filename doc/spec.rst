@@ -1834,3 +1834,24 @@ changed top's GDS layer by layer and fails if a held layer differs; the
 top's floorplan check takes the rewired spares from the change order's
 report (``--used``) and holds them to the rules of used spares, with a bad
 case of misused spares in CI and a run without the list that must fail.
+
+15.6 Results
+------------
+
+Run rel-5 built release 1.4 from a fresh clone and gave SIGNOFF PASS at both
+levels with the release bars, the power goals and the frozen table, and
+every project check passed. Its results are listed below, and the record of
+run rel-5 gives them beside release 1.3's.
+
+=============================== ==============================================
+Result                          render_top
+=============================== ==============================================
+spares used                     108 of 792 (4 flops, 104 gates) in 12 islands
+frozen figures                  no cell moved, resized or removed; 228 nets
+                                rerouted; 8 tie-high cells read as added
+layers changed                  M2 to M5 and V1 to V4; V0 and V5 to M9 held
+setup / hold                    +13.0 / +10.2 ps (release 1.3: +13.0 / +10.1)
+fix's own endpoints             +48.6 ps or more (flow's extraction)
+own cells' power                11.993 mW (release 1.3: 11.923 mW)
+tile                            views equal release 1.3's by digest
+=============================== ==============================================

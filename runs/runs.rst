@@ -23,7 +23,11 @@ was its first build. The rg and fx runs are trials of the top's second
 layout of release 1.3 on copies of the main build, judged by the flow's
 reports or by ``--only timing`` runs of sign-off (timing only). Run reh-4
 was stopped once the top's placement check had failed; reh-5 wrote the
-top's new figures with --record, and rel-3 is release 1.3.
+top's new figures with --record, and rel-3 is release 1.3. The co runs are
+trials of release 1.4's change order on the main build's copy of release
+1.3's top, judged at the change order's final report; cf-1 signed one off
+with an --out folder of its own. Run rel-4 was the first build of release
+1.4, which failed one bad case of its own checks, and rel-5 is release 1.4.
 
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
 Run         Level       Commit      Stage reached  WNS    TNS    Hold  Overflow DRC   Area um2 Record
@@ -90,4 +94,16 @@ rg-7        render_top  trial       timing only    +13.0  0      +10.1 0        
 reh-5       render_top  74add95     sign-off PASS  +13.0  0      +10.1 0        0     10,802   release_1_3_rel_3.rst
 rel-3       render_tile 21a4054     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_3_rel_3.rst
 rel-3       render_top  21a4054     sign-off PASS  +13.0  0      +10.1 0        0     10,802   release_1_3_rel_3.rst
+co-1        render_top  trial       final          -499.6 -4105  +9.3  0        0     n/a      release_1_4_rel_5.rst
+co-2        render_top  trial       final          -72.8  -81.7  +9.3  0        0     n/a      release_1_4_rel_5.rst
+co-3        render_top  trial       final          +2.6   0      +9.3  0        0     n/a      release_1_4_rel_5.rst
+co-4        render_top  trial       final          +2.6   0      +9.3  0        0     n/a      release_1_4_rel_5.rst
+co-5        render_top  trial       final          +2.6   0      +9.3  0        0     n/a      release_1_4_rel_5.rst
+co-6        render_top  trial       final          +2.6   0      +9.3  0        0     n/a      release_1_4_rel_5.rst
+cf-1        render_top  68b97fb     sign-off FAIL, +13.0  0      +10.2 0        0     10,802   release_1_4_rel_5.rst
+                                    frozen
+rel-4       render_tile 1f40bfc     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_4_rel_5.rst
+rel-4       render_top  1f40bfc     sign-off PASS  +13.0  0      +10.2 0        0     10,802   release_1_4_rel_5.rst
+rel-5       render_tile afd050c     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_4_rel_5.rst
+rel-5       render_top  afd050c     sign-off PASS  +13.0  0      +10.2 0        0     10,802   release_1_4_rel_5.rst
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
