@@ -93,6 +93,7 @@ module render_top
   logic [PORTS-1:0]                              access_blocked;
   logic [PORTS-1:0]                              load_start;
   logic [PORTS-1:0]                              load_busy;
+  logic [PORTS-1:0]                              access_busy;
   logic [PORTS-1:0]                              load_late;
   logic [PORTS-1:0]                              strobe_error;
   logic [PORTS-1:0]                              commit_clear;
@@ -245,9 +246,12 @@ module render_top
   // Ports
   // ==========================================================================
 
-  // An access waits from the cycle in which a frame strobe is accepted, so
-  // that the load takes the registers as they were at the strobe.
-  assign access_blocked = load_busy | frame_accept;
+  // An access waits from the cycle in which a frame strobe starts a load to
+  // the load's last cycle, so that the load takes the registers as they were
+  // at its accepting edge. A write in the last cycle takes effect at the
+  // accepting edge of a load whose strobe follows without a gap, and counts
+  // for that load, so the access never waits for more than one load.
+  assign access_blocked = access_busy | (frame_accept & ~load_busy);
 
   assign frame_strobe = {link3_frame_strobe, link2_frame_strobe, link1_frame_strobe, link0_frame_strobe};
   assign line_strobe  = {link3_line_strobe, link2_line_strobe, link1_line_strobe, link0_line_strobe};
@@ -309,6 +313,7 @@ module render_top
       .rst             (pix_rst),
       .start           (load_start[port]),
       .busy            (load_busy[port]),
+      .access_busy     (access_busy[port]),
       .commit_clear    (commit_clear[port]),
       .commit          (commit[port]),
       .hold            (hold[port]),

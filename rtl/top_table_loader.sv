@@ -11,6 +11,7 @@ module top_table_loader
   input  logic                                      rst,
   input  logic                                      start,
   output logic                                      busy,
+  output logic                                      access_busy,
   output logic                                      commit_clear,
 
   // Register values
@@ -64,6 +65,7 @@ module top_table_loader
   logic                                 held;
   logic                                 running;
   logic [7:0]                           counter;
+  logic                                 last_cycle;
   logic [1:0]                           phase;
   logic [4:0]                           group;
   logic                                 fetch;
@@ -147,7 +149,13 @@ module top_table_loader
     end
   end
 
+  // busy covers the L cycles of the load, from the cycle of start to the
+  // last cycle. A register access performed in the last cycle takes effect
+  // at the edge that ends the load, at which the load samples the old value,
+  // so register accesses wait only until the last cycle.
+  assign last_cycle   = full ? counter == 8'(FULL_CYCLES - 1) : counter == 8'(MOTION_CYCLES - 1);
   assign busy         = start || counter != '0;
+  assign access_busy  = start || (counter != '0 && !last_cycle);
   assign commit_clear = start && commit;
 
   // The phase is the gamut unit's slot less the port number, kept here as
@@ -177,7 +185,7 @@ module top_table_loader
         held    <= hold;
       end
       else if (counter != '0) begin
-        if (full ? counter == 8'(FULL_CYCLES - 1) : counter == 8'(MOTION_CYCLES - 1)) begin
+        if (last_cycle) begin
           counter <= '0;
         end
         else begin
