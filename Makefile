@@ -21,19 +21,15 @@ THREADS      ?= 4
 # The run that a build belongs to, as the generated tables name it
 RUN          ?= a local build
 
-# The checks and the hand-off read each level from its release folder. The
-# tile is laid out from rtl/ by the stages below. Release 1.4's top is release
-# 1.3's routed top, built by the same stages from release 1.3's RTL, after the
-# metal-only change order of mk/circle_fix.mk. The functional ECO stage of
-# release 1.1 (mk/eco.mk) works in folders of its own and is not part of a
+# The checks and the hand-off read each level from its release folder. Both
+# levels are laid out from rtl/ by the stages below. The functional ECO stage
+# of release 1.1 (mk/eco.mk) works in folders of its own and is not part of a
 # release run.
 ECO_DIR               := $(BUILD)/render_top/eco
 ECO_REPAIR_DIR        := $(ECO_DIR)/repair
 ECO_SYNTH             := $(BUILD)/synth/render_top_eco
-FIX_DIR               := $(BUILD)/render_top/metal
-FIX_SYNTH             := $(BUILD)/synth/render_top_fix
 LEVEL_DIR_render_tile := $(BUILD)/render_tile
-LEVEL_DIR_render_top  := $(FIX_DIR)
+LEVEL_DIR_render_top  := $(BUILD)/render_top
 
 .PHONY: all tile top FORCE
 all: tile
@@ -82,7 +78,6 @@ CLOCK_GATE_MAX_BITS := 128
 # Tile RTL; the package comes first.
 render_tile_RTL := rtl/render_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/render_tile.sv
 render_tile_SDC := constraints/render_tile.sdc
-render_tile_LAYOUT_RTL = $(render_tile_RTL)
 
 # Files whose content decides a stage's result, besides the previous
 # database: the stage's script and common.tcl, the level's settings and
@@ -113,13 +108,13 @@ endef
 
 # $(1) level
 define synth_rules
-$(BUILD)/synth/$(1)/$(1).sum: $$($(1)_LAYOUT_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$$(call digest,$$($(1)_LAYOUT_RTL) $$($(1)_SDC) $$($(1)_LIBS_SLOW) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(DONT_USE) $(LIBS_SLOW) threads=$(THREADS) gate=$(CLOCK_GATE)/$(CLOCK_GATE_MIN_BITS)/$(CLOCK_GATE_MAX_BITS))
+$(BUILD)/synth/$(1)/$(1).sum: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$$(call digest,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_LIBS_SLOW) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(DONT_USE) $(LIBS_SLOW) threads=$(THREADS) gate=$(CLOCK_GATE)/$(CLOCK_GATE_MIN_BITS)/$(CLOCK_GATE_MAX_BITS))
 
 $(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/$(1).sum
 	rm -rf $(BUILD)/synth/$(1)/stages $(BUILD)/synth/$(1)/hints
 	@echo "$(1): synthesis"
-	@SYNTH_TOP=$(1) SYNTH_RTL="$$($(1)_LAYOUT_RTL)" SYNTH_SDC=$$($(1)_SDC) \
+	@SYNTH_TOP=$(1) SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) \
 	SYNTH_OUT=$(BUILD)/synth/$(1) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_LIBS="$(LIBS_SLOW) $$($(1)_LIBS_SLOW)" SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) \
@@ -280,11 +275,6 @@ include mk/power.mk
 
 # The ECO stage: a functional change order on a routed top
 include mk/eco.mk
-
-# Release 1.4: the metal-only change order on release 1.3's top, and the
-# bad case of its frozen table
-include mk/circle_fix.mk
-include mk/frozen.mk
 
 # Hand-off views, view checks and the latency table
 include mk/handoff.mk

@@ -84,15 +84,15 @@ views-placed-render_tile: $(TILE_PLACED_FILES)
 # Early constraint checks
 # =============================================================================
 
-# The tile on its placed DEF, the top on the synthesis of the fixed RTL with
-# the placed tile's views
+# The tile on its placed DEF, the top on its synthesized netlist with the
+# placed tile's views
 EARLY_render_tile  := $(BUILD)/render_tile/repair.def
-EARLY_render_top   := $(FIX_SYNTH)/render_top.v
+EARLY_render_top   := $(BUILD)/synth/render_top/render_top.v
 DEFINES_render_top := -D tile_views=$(TILE_PLACED_VIEWS)
 
 .PHONY: early-render_tile early-render_top
 early-render_tile: $(BUILD)/render_tile/checks.rpt
-early-render_top: $(FIX_SYNTH)/render_top.v $(TILE_PLACED_FILES)
+early-render_top: $(BUILD)/synth/render_top/render_top.v $(TILE_PLACED_FILES)
 early-render_tile early-render_top: early-%:
 	$(SIGNOFF) run $(CONFIG_$*) --early $(EARLY_$*) $(DEFINES_$*) --out $(CHECKS)/$*.early
 
@@ -134,8 +134,7 @@ SPARES_DEF_render_tile   := $(BUILD)/render_tile/repair.def
 SPARES_DEF_render_top    := $(LEVEL_DIR_render_top)/final.def
 SPARES_CHECK_render_tile  = scripts/check_tile_floorplan.py --chains $(BUILD)/render_tile/scan_chains.txt \
                             $(addprefix --lef ,$(CELL_LEFS))
-SPARES_CHECK_render_top   = scripts/check_floorplan.py --used $(LEVEL_DIR_render_top)/reports/circle_fix.spares \
-                            $(addprefix --lef ,$(CELL_LEFS) $(render_top_LEFS))
+SPARES_CHECK_render_top   = scripts/check_floorplan.py $(addprefix --lef ,$(CELL_LEFS) $(render_top_LEFS))
 
 .PHONY: spares-check-bad-render_tile spares-check-bad-render_top
 spares-check-bad-render_tile: $(BUILD)/render_tile/repair.odb
@@ -211,6 +210,35 @@ spares-used-bad:
 	@echo "spares-used-bad: the bad case fails as expected ($$(grep -c '^FAIL spares' $(SPARES_USED_LOG)/used.log) spares failures)"
 
 # =============================================================================
+# Tile views against the last release
+# =============================================================================
+
+# The tile's RTL, constraints and flow are those of release 1.3, so its
+# hand-off views must equal run rel-3's byte for byte. The bad case alters
+# one digest, which the same check must fail.
+TILE_DIGESTS     := eco/release_1_3/render_tile.sha256
+TILE_DIGESTS_BAD := tests/cases/tile_unchanged_bad/render_tile.sha256
+TILE_UNCHANGED   := $(CHECKS)/tile_unchanged
+
+tile_digest_check = (cd $(BUILD)/render_tile/views && sha256sum --check --strict $(CURDIR)/$(1))
+
+.PHONY: tile-unchanged tile-unchanged-bad
+tile-unchanged: $(addprefix $(BUILD)/render_tile/views/render_tile,.gds .lef _slow.lib _typical.lib _fast.lib .v .spef)
+	@mkdir -p $(TILE_UNCHANGED)
+	@$(call tile_digest_check,$(TILE_DIGESTS)) > $(TILE_UNCHANGED)/check.log 2>&1 \
+	  || { cat $(TILE_UNCHANGED)/check.log; echo "tile-unchanged: the tile's views differ from release 1.3's"; exit 1; }
+	@cat $(TILE_UNCHANGED)/check.log
+	@echo "tile-unchanged: $$(grep -c ': OK$$' $(TILE_UNCHANGED)/check.log) views equal release 1.3's"
+
+tile-unchanged-bad: $(BUILD)/render_tile/views/render_tile.gds
+	@mkdir -p $(TILE_UNCHANGED)
+	@if $(call tile_digest_check,$(TILE_DIGESTS_BAD)) > $(TILE_UNCHANGED)/bad.log 2>&1; then \
+	  cat $(TILE_UNCHANGED)/bad.log; echo "tile-unchanged-bad: an altered digest passed"; exit 1; fi
+	@grep -q '^render_tile.gds: FAILED$$' $(TILE_UNCHANGED)/bad.log \
+	  || { cat $(TILE_UNCHANGED)/bad.log; echo "tile-unchanged-bad: the altered digest was not named"; exit 1; }
+	@echo "tile-unchanged-bad: the altered digest fails as expected"
+
+# =============================================================================
 # Four-state reset simulation of the top
 # =============================================================================
 
@@ -278,8 +306,7 @@ ci:
 # The whole run of each level, tile first, and the checks that the command
 # leaves to the project. Outside CI.
 SIGNOFF_STEPS := reset-sim floorplan-check floorplan-check-bad \
-                 check-floorplan-render_top check-floorplan-render_top-bad check-floorplan-render_top-unlisted \
-                 spares-used-bad tile-unchanged tile-unchanged-bad mask-diff frozen-layers-bad spares-used-table \
+                 check-floorplan-render_top check-floorplan-render_top-bad spares-used-bad tile-unchanged tile-unchanged-bad \
                  spares-check-bad-render_tile spares-check-bad-render_top scan-spare-bad \
                  scan-sim-render_tile scan-sim-render_top stage-table measure-targets \
                  flat-timing tile-power-check latency-table latency-table-bad check-views-bad \
@@ -294,7 +321,7 @@ SIGNOFF_FLAGS ?=
 
 signoff-render_tile: views-render_tile gds-render_tile
 	$(SIGNOFF) run $(CONFIG_render_tile) $(SIGNOFF_FLAGS)
-signoff-render_top: circle-fix-views $(FIX_DIR)/final.gds $(FIX_SYNTH)/render_top.v
+signoff-render_top: views-render_top gds-render_top
 	$(SIGNOFF) run $(CONFIG_render_top) $(SIGNOFF_FLAGS)
 
 # Each step is a make of its own, so that the top is read only once the tile

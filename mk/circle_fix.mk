@@ -2,6 +2,9 @@
 # circle_fix.mk : metal-only change order of release 1.4
 # =============================================================================
 
+# Not included by the Makefile since release 1.5, whose top is laid out from
+# rtl/. The change order runs at commit afd050c.
+
 # The layout stages build release 1.3's routed top in $(BUILD)/render_top from
 # its own RTL (render_top_LAYOUT_RTL). The change order rewires spare cells
 # of that top in FIX_DIR, which is release 1.4's top, and rtl/ is synthesized

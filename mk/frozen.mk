@@ -2,6 +2,8 @@
 # frozen.mk : bad case of the frozen table
 # =============================================================================
 
+# Not included by the Makefile since release 1.5. It runs at commit afd050c.
+
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 

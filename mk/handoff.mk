@@ -9,7 +9,7 @@ HANDOFF_RUN    ?= $(RUN)
 # The commit is marked modified only for changes outside the documents that
 # the run itself writes.
 RUN_DOCUMENTS  := README.rst doc/stage_table.rst doc/top_cells.rst doc/latency_table.rst runs/handoff_manifest.rst \
-                  runs/signoff.csv runs/release_1_4_spares.rst
+                  runs/signoff.csv
 HANDOFF_COMMIT ?= $(shell git rev-parse --short=7 HEAD 2>/dev/null)$(shell git diff --quiet HEAD -- . \
                     $(addprefix ':!',$(RUN_DOCUMENTS)) 2>/dev/null || echo -modified)
 
@@ -92,7 +92,7 @@ handoff: check-views $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_VIEWS,$(le
 	cp $(call HANDOFF_VIEWS,render_top) $(HANDOFF)/render_top/
 	cp flow/render_top/pin_order.csv doc/stage_table.rst doc/latency_table.rst $(HANDOFF)/
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) \
-	  --previous runs/handoff_manifest_1_3.rst --previous-name "release 1.3 (run rel-3)" \
+	  --previous runs/handoff_manifest_1_4.rst --previous-name "release 1.4 (run rel-5)" \
 	  $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json) \
 	  --out $(HANDOFF)/manifest.rst
 	cp $(HANDOFF)/manifest.rst runs/handoff_manifest.rst

@@ -2,22 +2,19 @@
 # render_top.toml : sign-off of the renderer top level
 # =============================================================================
 
-include = ["signoff/render_top.limits.toml", "signoff/render_top.frozen.toml"]
+include = "signoff/render_top.limits.toml"
 design = "design.json"
 
-# Release 1.4: the routed top of release 1.3 after the metal-only change order
-# of the circle fix. synth is the synthesis of the fixed RTL in rtl/.
-#
 # The tile's views. CI points tile_views at views of the placed tile
 # (-D tile_views=build/render_tile/views_placed), which have no GDS.
-# top_dir names the routed top to judge: build/render_top is release 1.3's,
-# which the change order starts from.
+# top_dir names the routed top to judge: the ECO stage reads the extraction
+# of its own layouts with -D top_dir=build/render_top/eco.
 [vars]
 tile_views = "build/render_tile/views"
-top_dir    = "build/render_top/metal"
+top_dir    = "build/render_top"
 
 [files]
-synth = "build/synth/render_top_fix/render_top.v"
+synth = "build/synth/render_top/render_top.v"
 def   = "$top_dir/final.def"
 gds   = "$top_dir/final.gds"
 

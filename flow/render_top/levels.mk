@@ -13,12 +13,6 @@ render_top_RTL := rtl/render_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv \
                   $(sort $(wildcard rtl/top_*.sv)) rtl/render_top.sv
 render_top_SDC := constraints/render_top.sdc
 
-# Release 1.4 is a metal-only change order on the routed top of release 1.3.
-# The layout stages build that top from release 1.3's RTL, which differs from
-# rtl/ in the table loader alone, and rtl/ is synthesized again as the
-# reference of the change (mk/eco.mk).
-render_top_LAYOUT_RTL = $(patsubst rtl/top_table_loader.sv,eco/release_1_3/top_table_loader.sv,$(render_top_RTL))
-
 # =============================================================================
 # SRAMs
 # =============================================================================
@@ -111,36 +105,19 @@ $(BUILD)/render_top/floorplan.sum: $(render_top_VIEWS)
 # Floorplan and scan check
 # =============================================================================
 
-# Holds the routed top to its floorplan, pins, layers and scan chains. The
-# spares that the circle fix rewired are held to the rules of used spares.
-FIX_SPARES := $(LEVEL_DIR_render_top)/reports/circle_fix.spares
-
+# Holds the routed top to its floorplan, pins, layers and scan chains.
 $(BUILD)/render_top/floorplan_check.rpt: $(LEVEL_DIR_render_top)/final.odb scripts/check_floorplan.py \
     scripts/check_tile_floorplan.py flow/lib/common.tcl flow/render_top/setup.tcl flow/render_top/pin_order.csv
-	python3 scripts/check_floorplan.py $(LEVEL_DIR_render_top)/final.def --used $(FIX_SPARES) \
+	python3 scripts/check_floorplan.py $(LEVEL_DIR_render_top)/final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(render_top_LEFS)) > $@.tmp \
 	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv -f $@.tmp $@
 	@tail -1 $@
 
-# Without its list of used spares the changed top must fail the same check,
-# on the inputs and outputs of the spares that the circle fix rewired.
-UNLISTED_RPT := $(BUILD)/render_top/floorplan_unlisted.rpt
-
-.PHONY: check-floorplan-render_top-unlisted
-check-floorplan-render_top-unlisted: $(LEVEL_DIR_render_top)/final.odb
-	@if python3 scripts/check_floorplan.py $(LEVEL_DIR_render_top)/final.def --no-scan \
-	    $(addprefix --lef ,$(CELL_LEFS) $(render_top_LEFS)) > $(UNLISTED_RPT) 2>&1; then \
-	  echo "check_floorplan passed the rewired spares without their list"; exit 1; fi
-	@grep -Eq '^FAIL spares: spare_i[0-9]+_[a-z0-9]+_[0-9]+ [A-Z0-9]+ is on [^ ]+, not on spare_i[0-9]+_lo' $(UNLISTED_RPT) \
-	  && grep -Eq '^FAIL spares: spare_i[0-9]+_[a-z0-9]+_[0-9]+ (Y|QN) is not open' $(UNLISTED_RPT) \
-	  || { cat $(UNLISTED_RPT); echo "check_floorplan: the rewired spares were not named"; exit 1; }
-	@grep '^FAIL spares' $(UNLISTED_RPT) | head -2
-
 .PHONY: check-floorplan-render_top
 check-floorplan-render_top: $(BUILD)/render_top/floorplan_check.rpt
 
-top: circle-fix-views circle-fix-picture
+top: views-render_top picture-render_top
 
 # The committed bad floorplan must fail the same check, the spares group
 # included, because it holds no island, and the regions group, because a
