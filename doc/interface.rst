@@ -229,7 +229,8 @@ memory for groups 0 to ``H_ACTIVE - 1`` in consecutive cycles, the first at
 edge S + 2, and then adds one to the line count. The raster takes
 ``H_ACTIVE`` and ``V_ACTIVE`` when it accepts the line strobe, so a change of
 either takes effect at the next line. A line strobe with the line count at
-``V_ACTIVE`` or above starts nothing.
+``V_ACTIVE`` or above starts nothing and leaves the count as it is, also
+during a load, where it still sets STATUS.LOAD_LATE.
 
 The line started at edge S is active until its last read at edge
 S + 1 + ``H_ACTIVE``. A strobe sampled at an edge S' with
@@ -239,8 +240,10 @@ strobe can follow the last group without a gap.
 A line strobe during a load (section 6.5) starts no line but still adds one
 to the line count, so that line is lost and the lines after it keep their
 positions. A frame whose line 0 is lost carries no frame mark. When a frame
-strobe and a line strobe are sampled at one edge, the frame strobe is acted
-on and the line falls during the load it starts.
+strobe and a line strobe are sampled at one edge, whether or not a load is
+running, the frame strobe is acted on first and the line is then lost as a
+line strobe during a load. A strobe that is high as the pixel logic leaves
+reset is first sampled high at the first edge at which the logic runs.
 
 Group n of line y carries pixels x = 4n to 4n + 3; lane l carries x = 4n + l.
 The group whose read is issued at edge R (the edge at which the pattern memory
@@ -309,10 +312,12 @@ The node sends each packet as eight consecutive bytes with
 ``ring_out_valid`` high, and holds ``ring_out_valid`` low otherwise. The node
 is busy from the first byte of a packet until the last byte of its response
 or forwarded copy has been sent; a packet whose first byte arrives while the
-node is busy is dropped whole. The controller therefore keeps one packet at a
-time on the ring. A response leaves the node within 8 ring cycles of the
-request's last byte, or within 48 when the access waits for a load of its
-port (section 8). The data of a NOT_READY or NO_REGISTER response is the
+node is busy is dropped whole. A packet whose first byte arrives in the
+cycle of the node's last byte out, or later, is taken. The controller
+therefore keeps one packet at a time on the ring. A response leaves the node
+within 8 ring cycles of the request's last byte, or within 48 when the
+access waits for a load of its port (section 8). A forwarded copy leaves
+within 8 ring cycles of the packet's last byte. The data of a NOT_READY or NO_REGISTER response is the
 data received for a write and 0 for a read.
 
 5.2 Register map
@@ -397,8 +402,8 @@ sweep  c0 and c1 += 16 vx, within S15.8
 none   no change
 ====== ===================================================================
 
-An object that reaches the limit of its field stays there until software
-commits new positions. A moved box or circle position is written to the tile
+A position that reaches the limit of its field stays there while its
+velocity points past the limit. A moved box or circle position is written to the tile
 with bits [23:20] equal to the sign of bits [19:0]. The registers OBJ_P0 to
 OBJ_P3 are never changed by motion.
 
@@ -533,8 +538,10 @@ writes:
 - curve store: word 2n from ``tdata[31:0]`` and word 2n + 1 from
   ``tdata[63:32]``, for n below 128.
 
-Beats past the end of the memory are accepted and dropped. Each beat goes to
-the destination of its own ``tdest``.
+A curve beat is written as two words, low word first, in two free cycles of
+its store. Beats past the end of the memory are accepted and dropped. These
+beats, and those discarded after a pixel reset, write nothing and never wait
+for a memory. Each beat goes to the destination of its own ``tdest``.
 
 ``load_axis_tready`` is a register: it is high when the renderer's two-entry
 stream buffer has a free entry. The oldest beat in the buffer is written in
@@ -561,7 +568,10 @@ stream write and loader read of    never in one cycle; the write waits; each
 one curve store                    segment is loaded from the word as it is
                                    at the loader's read
 ring access and a load of the      the access to that port's registers waits
-same port                          until the load ends
+same port                          until the load ends, and for one load at
+                                   most at any spacing of frame strobes; a
+                                   write that takes effect at the accepting
+                                   edge of the next load counts for that load
 ring write of COMMIT or HOLD       takes effect at the next accepted frame
 during a load of the same port     strobe; the load keeps the COMMIT and HOLD
                                    that it took
@@ -606,8 +616,8 @@ logic is in reset:
 - ``load_axis_tready`` is low, and no beat is accepted;
 - ``out{p}_valid``, ``out{p}_line`` and ``out{p}_frame`` are low and
   ``out{p}_data`` is zero;
-- the ring node answers every request to the registers with NOT_READY and
-  touches no register.
+- the ring node answers every request to node 1, whatever its address, with
+  NOT_READY and touches no register.
 
 A pixel reset clears every register of section 5.2 (HOLD among them), the
 rasters, the loads, the stream buffer and the tiles' tables, and leaves the
