@@ -12,8 +12,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import curves  # noqa: E402
-from render_model import GAMUT_MATRICES, KIND_BOX, KIND_SWEEP, PORTS, RING_OK, Renderer, \
-    box_coverage, curve_code, pack_pixel, segment_word, tile_pixel  # noqa: E402
+from render_model import GAMUT_MATRICES, KIND_BOX, KIND_SWEEP, OBJECTS, PORTS, RING_OK, \
+    TILE_LATENCY, Renderer, box_coverage, curve_code, pack_pixel, segment_word, \
+    tile_pixel  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -37,6 +38,8 @@ RING_OP_BUDGET = 450     # most, for the watchdog
 FULL_LOAD_MAX = 256
 MOTION_LOAD_MAX = 64
 LOAD_SURE = 8            # cycles after a frame strobe in which a load surely runs
+FULL_LOAD = TILE_LATENCY + 6 + 4 * (16 + 2 * OBJECTS)
+MOTION_LOAD = TILE_LATENCY + 3 + 4 * OBJECTS
 VBLANK = 300
 LOST_LINE_STEP = 1       # a line strobe lost to a load still counts its line
 
@@ -68,7 +71,10 @@ class Case:
     The builder keeps the reference model in step with the commands and
     follows each port's raster, so that strobes get the outcome that the
     specification gives them. Times are pixel cycles from the start; after a
-    blocking ring access the time is a lower bound.
+    blocking ring access the time is a lower bound. Loads are taken to last
+    up to FULL_LOAD_MAX or MOTION_LOAD_MAX cycles, or, with exact_lengths
+    set, exactly FULL_LOAD or MOTION_LOAD, so that a strobe L + 1 cycles
+    after the one that started a load starts the next.
     """
 
     def __init__(self, name, phase_ps, seed):
@@ -85,6 +91,7 @@ class Case:
         self.load_start = [-10 ** 9] * PORTS
         self.load_max = [0] * PORTS
         self.load_exact = [False] * PORTS
+        self.exact_lengths = False
         self.measure = [False] * PORTS
         self.emit("phase %d" % phase_ps)
 
@@ -112,7 +119,8 @@ class Case:
         since = edge - self.load_start[port]
         if since >= self.load_max[port] + 1:
             return "ended"
-        if self.load_exact[port] and 1 <= since <= LOAD_SURE:
+        sure = self.load_max[port] if self.exact_lengths else LOAD_SURE
+        if self.load_exact[port] and 1 <= since <= sure:
             return "running"
         return "unknown"
 
@@ -259,7 +267,10 @@ class Case:
         full = bool(self.model.register(port, REG_CONTROL) & 1)
         self.model.frame_load(port)
         self.load_start[port] = edge
-        self.load_max[port] = FULL_LOAD_MAX if full else MOTION_LOAD_MAX
+        if self.exact_lengths:
+            self.load_max[port] = FULL_LOAD if full else MOTION_LOAD
+        else:
+            self.load_max[port] = FULL_LOAD_MAX if full else MOTION_LOAD_MAX
         self.load_exact[port] = True
         return "full" if full else "motion"
 
@@ -282,8 +293,10 @@ class Case:
         h_active = self.model.register(port, REG_H_ACTIVE)
         if y >= v_active:
             return "none"
+        # A strobe up to edge S + H_ACTIVE - 1 falls during the line, so the
+        # next line can follow its last read without a gap.
         self.line_count[port] += 1
-        self.line_end[port] = edge + 1 + h_active
+        self.line_end[port] = edge + h_active - 1
         groups = []
         for n in range(h_active):
             word = 0
