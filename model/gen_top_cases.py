@@ -1464,6 +1464,192 @@ def case_circles():
     return case
 
 
+# ============================================================================
+# Ring accesses between back-to-back loads
+# ============================================================================
+
+def load_train(case, trains, accesses=()):
+    """Frame strobes without lines, and ring accesses, at fixed cycles.
+
+    TRAINS maps a port to (first, pitch, count), ACCESSES holds (cycle,
+    action) pairs, cycles counted from now. Each strobe must start a load,
+    and the outcomes are returned by port in strobe order.
+    """
+    start = case.time
+    strobes = {}
+    for port, (first, pitch, count) in trains.items():
+        for number in range(count):
+            strobes.setdefault(start + first + number * pitch, []).append(port)
+    events = [(cycle, 0, ports) for cycle, ports in strobes.items()]
+    events += [(start + cycle, -1, action) for cycle, action in accesses]
+    outcomes = {port: [] for port in trains}
+    for cycle, _, item in sorted(events, key=lambda event: event[:2]):
+        case.wait(cycle - case.time)
+        if callable(item):
+            item()
+            continue
+        for port, outcome in case.strobe(frames=item).items():
+            if outcome not in ("full", "motion"):
+                raise AssertionError("%s: port %d strobe at %d gives %s"
+                                     % (case.name, port, cycle, outcome))
+            outcomes[port].append(outcome)
+    return outcomes
+
+
+def step_shows(case, port, slot, axis=0):
+    """One step of motion of SLOT more or less would change the window."""
+    h_active = case.model.register(port, REG_H_ACTIVE)
+    v_active = case.model.register(port, REG_V_ACTIVE)
+    tables = case.model.tables[port]
+    kind = tables.slots[slot].kind
+    if window(case.model, port, h_active, v_active) == \
+            window(case.model, port, h_active, v_active, nudged(tables, slot, kind, axis)):
+        raise AssertionError("%s: port %d slot %d: a step of motion does not show at %d"
+                             % (case.name, port, slot, case.time))
+
+
+def ringloads_objects(port):
+    shift = 16 * port
+    return [box(16 * 2 + 5 + shift // 4, 16 * 1 + 3, 16 * 6 + 11, 16 * 3 + 9,
+                (60000, 6000, 3000), 1, vx=1, vy=0),
+            circle(16 * 12 + 4 - shift // 8, 16 * 2 + 7, 16 * 2 + 5, (4000, 58000, 12000), 2,
+                   vx=-1, vy=0),
+            sweep(2 ** 21, 3 * 2 ** 20, 256 * 3 + 40, 256 * 5 + 90, (9000, 20000, 62000), 0,
+                  vx=1)]
+
+
+def case_ringloads():
+    """Ring accesses while frame strobes start loads back to back.
+
+    With strobes L + 1 cycles apart every load follows the one before it
+    without a free cycle, and an access to that port's registers must still
+    be answered within RING_LIMIT_LOAD ring cycles.
+    """
+    case = Case("ringloads", 6400, 15)
+    case.exact_lengths = True
+    rng = case.random
+    h_active, v_active, hblank = 4, 4, 12
+    control = [address(port, REG_CONTROL) for port in range(PORTS)]
+    status = [address(port, REG_STATUS) for port in range(PORTS)]
+    width = [address(port, REG_H_ACTIVE) for port in range(PORTS)]
+    case.start()
+    for port in range(PORTS):
+        case.load_pattern(port, random_pattern(rng, 64, 8))
+        case.load_curves(port, [[CURVE_SDR, CURVE_HLG, CURVE_PQ, CURVE_SDR][port]])
+    objects = {port: ringloads_objects(port) for port in range(PORTS)}
+    for obj in objects[2]:
+        obj["vx"] = obj["vy"] = 0
+    for port in range(PORTS):
+        case.configure(port, h_active, v_active, palette_colors(8, 2 * port), objects[port],
+                       gamut=port % 3)
+    case.stream_join()
+    case.frame(range(PORTS), v_active, hblank, h_active)
+
+    def access(kind, addr, data=0, **options):
+        options.setdefault("flags", NONBLOCK)
+        options.setdefault("limit", RING_LIMIT_LOAD)
+        if kind == "write":
+            return lambda: case.write(addr, data, **options)
+        return lambda: case.read(addr, **options)
+
+    # Motion loads back to back on port 0, which moves, and on port 3, which
+    # is held. The write of OBJ_P0 counts only for a full load and the
+    # velocity only once HOLD is cleared, so neither depends on which load
+    # the write meets.
+    case.write(control[3], 0x2)
+    case.write(width[0], h_active)
+    new_p0 = 16 * 1 + 9
+    new_velocity = (0xFFFF & -2) | (1 << 16)
+    velocity_3 = address(3, REG_OBJECT + 7)
+    accesses = [(100, access("read", width[0])),
+                (100, access("read", width[3])),
+                (100, access("write", address(0, REG_OBJECT + 3), new_p0)),
+                (100, access("write", velocity_3, new_velocity)),
+                (100, access("read", velocity_3)),
+                (100, access("read", status[0])),
+                (100, access("read", status[3]))]
+    pitch = MOTION_LOAD + 1
+    outcomes = load_train(case, {0: (0, pitch, 60), 3: (17, pitch, 60)}, accesses)
+    if outcomes[0] != ["motion"] * 60 or outcomes[3] != ["motion"] * 60:
+        raise AssertionError("%s: the motion trains hold other loads" % case.name)
+    case.ring_join()
+    case.read(status[0])
+    case.read(status[3])
+    case.frame((0, 3), v_active, hblank, h_active)
+    step_shows(case, 0, 0)
+    case.write(control[3], 0x0)
+    case.frame((0, 3), v_active, hblank, h_active)
+    for port in (0, 3):
+        step_shows(case, port, 0)
+    case.write(control[0], 0x1)
+    case.frame((0, 3), v_active, hblank, h_active)
+
+    # Full loads on port 1, with HOLD set so that a full load and a motion
+    # load write the same tables. The first strobe starts a full load and
+    # the COMMIT written during it gives another, after it or back to back,
+    # so CONTROL may read either value while the strobes go on. Curve store
+    # beats must go in between the loads' reads.
+    case.write(control[1], 0x3)
+    velocity_1 = address(1, REG_OBJECT + 0x10 + 7)
+    accesses = [(-25, access("write", control[1], 0x3)),
+                (-25, access("write", velocity_1, new_velocity)),
+                (-25, access("read", control[1], flags=NONBLOCK | ALT_DATA, value=0x2,
+                             alt=0x3)),
+                (-25, access("write", control[1], 0x3)),
+                (-25, access("read", status[1]))]
+    curve_1 = case.model.curve_store[1][:32]
+    for number in range(2):
+        begin = 1 + number * (FULL_LOAD + 1)
+        accesses.append((begin, lambda: case.load_curves(1, [curve_1])))
+        accesses.append((begin, lambda: case.emit("sbegin")))
+        accesses.append((begin + FULL_LOAD, lambda: case.emit("scheck 16 16")))
+    load_train(case, {1: (0, FULL_LOAD + 1, 30)}, accesses)
+    case.ring_join()
+    case.read(control[1])
+    case.read(status[1])
+    case.write(control[1], 0x0)
+    case.frame((1,), v_active, hblank, h_active)
+    for slot in range(OBJECTS):
+        step_shows(case, 1, slot)
+
+    # One access in each train of port 2, started at every pixel phase of
+    # the ring clock: a train begins 0 to 10 pixel cycles after the ring edge
+    # that ends a blocking read.
+    for phase in range(11):
+        case.read(status[2])
+        case.wait(phase)
+        if phase % 2:
+            entry = address(2, REG_PALETTE + 2 * (phase % 8))
+            step = access("write", entry, 0x01000000 * phase + 0x00405060)
+        else:
+            step = access("read", width[2])
+        load_train(case, {2: (0, pitch, 26)}, [(100, step)])
+    case.ring_join()
+    case.read(status[2])
+
+    # Lines H_ACTIVE + 1 cycles apart leave one cycle without a read after
+    # each line, in which a stream beat must be written. Beats taken differ
+    # from beats written by at most the buffer's two entries.
+    lines = 24
+    case.write(address(2, REG_V_ACTIVE), lines)
+    case.write(control[2], 0x1)
+    case.strobe(frames=(2,), expect={2: "full"})
+    case.wait(VBLANK)
+    for number in range(lines):
+        case.strobe(lines=(2,), expect={2: "line"})
+        if number == 1:
+            case.stream(2, case.model.pattern[2][:40])
+            case.emit("sbegin")
+        if number == 21:
+            case.emit("scheck 18 22")
+        case.wait(h_active)
+    case.stream_join()
+    case.read(status[2])
+    case.write(address(2, REG_V_ACTIVE), v_active)
+    case.frame((0, 1, 2, 3), v_active, hblank, h_active)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "collide": case_collide,
@@ -1479,6 +1665,7 @@ BUILDERS = {
     "loads": case_loads,
     "hold": case_hold,
     "circles": case_circles,
+    "ringloads": case_ringloads,
 }
 
 
