@@ -64,7 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=collide",
-      "+test=ring",
+      "+test=ring,ringloads",
       "+test=pixrst",
       "+test=cdc_write",
       "+test=cdc_read",
