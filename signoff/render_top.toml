@@ -179,3 +179,13 @@ fails = "bench"
 name  = "circle_zero_on_moved"
 patch = "tests/cases/faults/circle_zero_on_moved.patch"
 fails = "bench"
+
+# =============================================================================
+# Faults of the ring access block
+# =============================================================================
+
+# Only the ringloads case catches the first: the locked cases pass with it.
+[[fault]]
+name  = "access_wait_last_removed"
+patch = "tests/cases/faults/access_wait_last_removed.patch"
+fails = "bench"
