@@ -189,3 +189,12 @@ fails = "bench"
 name  = "access_wait_last_removed"
 patch = "tests/cases/faults/access_wait_last_removed.patch"
 fails = "bench"
+
+# No case catches the second. The outside sees a write one edge after the
+# accepting edge that counts for the load as a write at the accepting edge,
+# which the Interface Specification allows (section 8), because the time at
+# which a request reaches the pixel logic is not specified.
+[[fault]]
+name  = "access_accept_unblocked"
+patch = "tests/cases/faults/access_accept_unblocked.patch"
+fails = "bench"
