@@ -309,7 +309,7 @@ SIGNOFF_STEPS := reset-sim floorplan-check floorplan-check-bad \
                  check-floorplan-render_top check-floorplan-render_top-bad spares-used-bad tile-unchanged tile-unchanged-bad \
                  spares-check-bad-render_tile spares-check-bad-render_top scan-spare-bad \
                  scan-sim-render_tile scan-sim-render_top stage-table measure-targets \
-                 flat-timing tile-power-check latency-table latency-table-bad check-views-bad \
+                 flat-timing clock-arrival clock-arrival-bad tile-power-check latency-table latency-table-bad check-views-bad \
                  unit-cells unit-cells-bad stage-table-bad scan-sim-render_tile-bad \
                  scan-sim-render_top-bad flat-timing-bad tile-power-check-bad \
                  tile-ir-sources-bad measure-targets-bad scan-report-bad power-report power-report-bad \

@@ -11,6 +11,43 @@ STAGE_TABLE := $(CHECKS)/stage_table
 MEASURE     := $(CHECKS)/measure_targets
 
 # =============================================================================
+# Clock arrival at the top's registers
+# =============================================================================
+
+# The port budgets count from the mean clock arrival at the registers, which
+# the hand-off's counterparts must take as their edge. One session a corner;
+# the report holds a line a clock and corner.
+CLOCK_ARRIVAL := $(CHECKS)/clock_arrival
+
+.PHONY: clock-arrival
+clock-arrival: $(LEVEL_DIR_render_top)/final.odb $(LEVEL_DIR_render_top)/final.spef flow/lib/clock_arrival.tcl
+	@rm -rf $(CLOCK_ARRIVAL) && mkdir -p $(CLOCK_ARRIVAL)
+	@for corner in slow fast; do \
+	  $(call flow_env,render_top) FLOW_BUILD=$(LEVEL_DIR_render_top) FLOW_STAGE=views SDC_MODE=func \
+	  FLOW_INPUT=$(LEVEL_DIR_render_top)/final.odb FLOW_CORNER=$$corner FLOW_CLOCKS="pix_clk ring_clk" \
+	  FLOW_REPORT=$(CLOCK_ARRIVAL)/$$corner.rpt \
+	  $(call pnr_cmd,flow/lib/clock_arrival.tcl,$(CLOCK_ARRIVAL)/$$corner.log) > /dev/null \
+	  || { tail -20 $(CLOCK_ARRIVAL)/$$corner.log; exit 1; }; \
+	done
+	@cat $(CLOCK_ARRIVAL)/slow.rpt $(CLOCK_ARRIVAL)/fast.rpt > $(CLOCK_ARRIVAL)/arrival.rpt
+	@test $$(grep -cE '^(pix|ring)_clk +(slow|fast) +[0-9]+\.[0-9] ps$$' $(CLOCK_ARRIVAL)/arrival.rpt) -eq 4 \
+	  || { cat $(CLOCK_ARRIVAL)/arrival.rpt; echo "clock-arrival: expected a figure for each clock at slow and fast"; exit 1; }
+	@cat $(CLOCK_ARRIVAL)/arrival.rpt
+
+# A clock that the top does not have must stop the script.
+.PHONY: clock-arrival-bad
+clock-arrival-bad: $(LEVEL_DIR_render_top)/final.odb $(LEVEL_DIR_render_top)/final.spef flow/lib/clock_arrival.tcl
+	@mkdir -p $(CLOCK_ARRIVAL)
+	@if $(call flow_env,render_top) FLOW_BUILD=$(LEVEL_DIR_render_top) FLOW_STAGE=views SDC_MODE=func \
+	  FLOW_INPUT=$(LEVEL_DIR_render_top)/final.odb FLOW_CORNER=fast FLOW_CLOCKS="pix_clk link_clk" \
+	  FLOW_REPORT=$(CLOCK_ARRIVAL)/bad.rpt \
+	  $(call pnr_cmd,flow/lib/clock_arrival.tcl,$(CLOCK_ARRIVAL)/bad.log) > /dev/null; then \
+	  echo "clock-arrival-bad: an absent clock gave a report"; exit 1; fi
+	@grep -q 'clock_arrival: no clock link_clk' $(CLOCK_ARRIVAL)/bad.log \
+	  || { tail -20 $(CLOCK_ARRIVAL)/bad.log; echo "clock-arrival-bad: the absent clock was not named"; exit 1; }
+	@echo "clock-arrival-bad: the absent clock fails as expected"
+
+# =============================================================================
 # Scan shift simulation
 # =============================================================================
 
