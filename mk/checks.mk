@@ -266,6 +266,44 @@ reset-sim-bad:
 	@echo "reset-sim-bad: the bad case fails as expected"
 
 # =============================================================================
+# Ring accesses against loads
+# =============================================================================
+
+# The bench asserts on the top's internal signals, so it runs at RTL only.
+# Each seed gives the ring clock another phase.
+RING_ACCESS        := $(CHECKS)/ring_access
+RING_ACCESS_BENCH  := $(sort $(wildcard tb/models/*.sv)) tb/ring_access_tb.sv
+RING_ACCESS_SEEDS  := 1 2 3
+RING_ACCESS_FAULT  := tests/cases/faults/access_accept_unblocked.patch
+RING_ACCESS_BAD    := $(RING_ACCESS)/bad
+
+.PHONY: ring-access-check ring-access-check-bad
+ring-access-check:
+	@mkdir -p $(RING_ACCESS)
+	@for seed in $(RING_ACCESS_SEEDS); do \
+	  log=$(RING_ACCESS)/seed_$$seed.log; \
+	  $(call sim_cmd,$(DESIGN_FILES) $(RING_ACCESS_BENCH),ring_access_tb,$$seed,+seed=$$seed) > $$log 2>&1 \
+	    || { tail -12 $$log; exit 1; }; \
+	  tail -1 $$log | grep -qx "RING ACCESS PASS" || { tail -12 $$log; exit 1; }; \
+	  grep "^ring_access_tb: accesses" $$log; \
+	done
+	@echo "ring-access-check: pass"
+
+# The bad case plants a fault of the access block in a copy of rtl/, and the
+# bench must name the rule that it breaks.
+ring-access-check-bad:
+	@rm -rf $(RING_ACCESS_BAD)
+	@mkdir -p $(RING_ACCESS_BAD)
+	@cp -r rtl $(RING_ACCESS_BAD)/
+	@patch -s -p1 --no-backup-if-mismatch -d $(RING_ACCESS_BAD) < $(RING_ACCESS_FAULT)
+	@if $(call sim_cmd,$(patsubst rtl/%,$(RING_ACCESS_BAD)/rtl/%,$(DESIGN_FILES)) $(RING_ACCESS_BENCH),ring_access_tb,1,+seed=1) \
+	  > $(RING_ACCESS)/bad.log 2>&1; then \
+	  tail -12 $(RING_ACCESS)/bad.log; echo "ring-access-check-bad: the bad case passed"; exit 1; fi
+	@tail -1 $(RING_ACCESS)/bad.log | grep "^RING ACCESS FAIL: access after the accepting edge" \
+	  || { tail -12 $(RING_ACCESS)/bad.log; echo "ring-access-check-bad: failed without naming the rule"; exit 1; }
+	@echo "ring-access-check-bad: the bad case fails as expected"
+
+# =============================================================================
 # CI
 # =============================================================================
 
@@ -278,6 +316,7 @@ CI_STEPS := function-render_tile function-render_top model-tests \
             check-render_tile equiv-render_tile early-render_tile \
             views-placed-render_tile early-render_top \
             floorplan-check floorplan-check-bad reset-sim reset-sim-bad \
+            ring-access-check ring-access-check-bad \
             check-floorplan-render_top-bad stage-table-bad measure-targets-bad \
             unit-cells-bad latency-table-bad check-views-bad tile-power-check-bad \
             tile-ir-sources-bad power-report-bad correlate-bad gating-proofs gating-proofs-bad \
@@ -305,7 +344,8 @@ ci:
 
 # The whole run of each level, tile first, and the checks that the command
 # leaves to the project. Outside CI.
-SIGNOFF_STEPS := reset-sim floorplan-check floorplan-check-bad \
+SIGNOFF_STEPS := reset-sim ring-access-check ring-access-check-bad \
+                 floorplan-check floorplan-check-bad \
                  check-floorplan-render_top check-floorplan-render_top-bad spares-used-bad tile-unchanged tile-unchanged-bad \
                  spares-check-bad-render_tile spares-check-bad-render_top scan-spare-bad \
                  scan-sim-render_tile scan-sim-render_top stage-table measure-targets \
