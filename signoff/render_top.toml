@@ -190,11 +190,13 @@ name  = "access_wait_last_removed"
 patch = "tests/cases/faults/access_wait_last_removed.patch"
 fails = "bench"
 
-# No case catches the second. The outside sees a write one edge after the
-# accepting edge that counts for the load as a write at the accepting edge,
-# which the Interface Specification allows (section 8), because the time at
-# which a request reaches the pixel logic is not specified.
+# No case catches the second, because the outside sees a write one edge
+# after the accepting edge that counts for the load as a write at the
+# accepting edge, which the Interface Specification allows (section 8). The
+# ring access bench catches it on the raster's and the loader's signals, as
+# an access performed in the cycle in which the load is accepted.
 [[fault]]
-name  = "access_accept_unblocked"
-patch = "tests/cases/faults/access_accept_unblocked.patch"
-fails = "bench"
+name    = "access_accept_unblocked"
+patch   = "tests/cases/faults/access_accept_unblocked.patch"
+command = "make ring-access-check"
+says    = "access after the accepting edge"
