@@ -141,7 +141,8 @@ stage_prev_cts          = $(BUILD)/$(1)/repair.odb
 stage_prev_global_route = $(BUILD)/$(1)/cts.odb
 stage_prev_fill         = $(BUILD)/$(1)/global_route.odb
 stage_prev_detail_route = $(BUILD)/$(1)/fill.odb
-stage_prev_final        = $(BUILD)/$(1)/detail_route.odb
+stage_prev_final        = $(BUILD)/$(1)/$(if $($(1)_TIMING_ECO),timing_eco,detail_route).odb
+stage_prev_timing_eco   = $(BUILD)/$(1)/detail_route.odb
 
 # Environment of every layout run of level $(1)
 flow_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM_DIR) \

@@ -93,8 +93,29 @@ render_top_SCAN_INPUTS := $(BUILD)/render_tile/chain_lengths.txt
 $(BUILD)/render_tile/chain_lengths.txt: $(BUILD)/render_tile/final.v scripts/scan_sim.py
 	$(PYTHON) scripts/scan_sim.py lengths --netlist $< --out $@
 
+# The top has a timing ECO stage before its final stage (below).
+render_top_TIMING_ECO := 1
+
 $(eval $(call synth_rules,render_top))
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,render_top,$(stage))))
+
+# Threshold swaps on the routed top, between detailed routing and the final
+# stage: one session finds them on the extracted wires, a second applies
+# them to the routed database.
+$(BUILD)/render_top/timing_eco.sum: $(BUILD)/render_top/detail_route.odb $(call flow_inputs,render_top,timing_eco) FORCE
+	$(call digest,$(BUILD)/render_top/detail_route.odb $(call flow_inputs,render_top,timing_eco),$(call flow_settings,render_top))
+
+$(BUILD)/render_top/timing_eco.odb: $(BUILD)/render_top/timing_eco.sum
+	@mkdir -p $(BUILD)/render_top/logs $(BUILD)/render_top/reports
+	@echo "render_top: timing_eco"
+	@for pass in plan apply; do \
+	  $(call flow_env,render_top) FLOW_STAGE=timing_eco FLOW_ECO_PASS=$$pass FLOW_INPUT=$(BUILD)/render_top/detail_route.odb \
+	  $(call pnr_cmd,flow/lib/timing_eco.tcl,$(BUILD)/render_top/logs/timing_eco_$$pass.log) > /dev/null \
+	  || { tail -30 $(BUILD)/render_top/logs/timing_eco_$$pass.log; exit 1; }; \
+	done
+
+.PHONY: timing_eco-render_top
+timing_eco-render_top: $(BUILD)/render_top/timing_eco.odb
 $(eval $(call finish_rules,render_top))
 
 # Synthesis reads the tile's slow view, and the floorplan every view.
