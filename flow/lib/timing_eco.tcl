@@ -1,5 +1,5 @@
 # =============================================================================
-# timing_eco.tcl : threshold swaps on the routed database
+# timing_eco.tcl : threshold swaps for the routed database's missing paths
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -10,30 +10,9 @@ flow_load
 set block      [ord::get_db_block]
 set swaps_file [file join $report_dir timing_eco.swaps]
 
-# =============================================================================
-# Apply
-# =============================================================================
-
-# Extraction drops the router's patches from the database, so the swaps are
-# found in a session of their own and applied here to the routed database.
-if {$::env(FLOW_ECO_PASS) eq "apply"} {
-  set count 0
-  set file [open $swaps_file r]
-  while {[gets $file line] >= 0} {
-    lassign $line inst_name master_name
-    set inst [$block findInst $inst_name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-      error "timing_eco: cannot apply '$line'"
-    }
-    $inst swapMaster $master
-    incr count
-  }
-  close $file
-  puts "TIMING_ECO: $count swaps applied"
-  flow_save
-  return
-}
+# Extraction drops the router's patches from the database, so this session
+# only finds the swaps, and timing_eco_apply.tcl makes them on the routed
+# database.
 
 # =============================================================================
 # Timing of the routed wires

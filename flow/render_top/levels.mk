@@ -100,18 +100,20 @@ $(eval $(call synth_rules,render_top))
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,render_top,$(stage))))
 
 # Threshold swaps on the routed top, between detailed routing and the final
-# stage: one session finds them on the extracted wires, a second applies
-# them to the routed database.
-$(BUILD)/render_top/timing_eco.sum: $(BUILD)/render_top/detail_route.odb $(call flow_inputs,render_top,timing_eco) FORCE
-	$(call digest,$(BUILD)/render_top/detail_route.odb $(call flow_inputs,render_top,timing_eco),$(call flow_settings,render_top))
+# stage: one session finds them on the extracted wires, a second makes them
+# on the routed database.
+TIMING_ECO_INPUTS = $(BUILD)/render_top/detail_route.odb $(call flow_inputs,render_top,timing_eco) flow/lib/timing_eco_apply.tcl
+
+$(BUILD)/render_top/timing_eco.sum: $(TIMING_ECO_INPUTS) FORCE
+	$(call digest,$(TIMING_ECO_INPUTS),$(call flow_settings,render_top))
 
 $(BUILD)/render_top/timing_eco.odb: $(BUILD)/render_top/timing_eco.sum
 	@mkdir -p $(BUILD)/render_top/logs $(BUILD)/render_top/reports
 	@echo "render_top: timing_eco"
-	@for pass in plan apply; do \
-	  $(call flow_env,render_top) FLOW_STAGE=timing_eco FLOW_ECO_PASS=$$pass FLOW_INPUT=$(BUILD)/render_top/detail_route.odb \
-	  $(call pnr_cmd,flow/lib/timing_eco.tcl,$(BUILD)/render_top/logs/timing_eco_$$pass.log) > /dev/null \
-	  || { tail -30 $(BUILD)/render_top/logs/timing_eco_$$pass.log; exit 1; }; \
+	@for script in timing_eco timing_eco_apply; do \
+	  $(call flow_env,render_top) FLOW_STAGE=timing_eco FLOW_INPUT=$(BUILD)/render_top/detail_route.odb \
+	  $(call pnr_cmd,flow/lib/$$script.tcl,$(BUILD)/render_top/logs/$$script.log) > /dev/null \
+	  || { tail -30 $(BUILD)/render_top/logs/$$script.log; exit 1; }; \
 	done
 
 .PHONY: timing_eco-render_top
