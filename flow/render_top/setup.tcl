@@ -181,7 +181,7 @@ set setup_margin        0
 set hold_margin         25
 # Threshold swaps after routing: the setup slack they aim at on the flow's
 # extraction, the hold slack below which no swap may go, and their rounds
-set eco_setup_target    2
+set eco_setup_target    10
 set eco_hold_floor      8
 set eco_rounds          3
 
