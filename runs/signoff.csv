@@ -14,17 +14,17 @@ render_tile,timed_endpoints,21126
 render_tile,wire_length_um,146725
 render_top,bench_latency_cycles,24
 render_top,bench_pixels_per_cycle,16
-render_top,cell_area_um2,10801.8
+render_top,cell_area_um2,11203.6
 render_top,core_area_um2,212039
 render_top,die_area_um2,212039
 render_top,excepted_endpoints,504
 render_top,exceptions,10
-render_top,hold_slack_ns,0.010056
+render_top,hold_slack_ns,0.005726
 render_top,max_delays_ns,0.941
-render_top,own_power_mw,11.9227
+render_top,own_power_mw,12.1783
 render_top,period_ns,0.941
-render_top,power_mw,158.474
-render_top,setup_slack_ns,0.013041
-render_top,synth_cells,36215
-render_top,timed_endpoints,61232
-render_top,wire_length_um,899013
+render_top,power_mw,158.729
+render_top,setup_slack_ns,0.005014
+render_top,synth_cells,36495
+render_top,timed_endpoints,61248
+render_top,wire_length_um,924057
