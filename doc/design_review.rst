@@ -325,3 +325,61 @@ R    obs.     Release 1.2's gates raised the top's           No fix asked. The r
               60% of the period, with a pix_clk skew of      these, and what limits them.
               95 ps (release 1.0: 465 to 594 ps, 128.5 ps).
 ==== ======== ============================================== ============================================ ==============================
+
+7 Review of Release 1.5
+=======================
+
+Release 1.5 changes when a ring access may meet a load and lays the top out
+again from the RTL, with the circle fix of release 1.4 in its netlist
+(HDR Moving-Pattern Renderer Specification, section 16). A reading of the
+RTL against the Interface Specification found Y, and a reading of the
+documents against the constraints found Z to AB. The first layout of this
+release found AC, and the new top case found AD in its own generator. They
+are listed below.
+
+==== ======== ============================================== ============================================ ==============================
+ID   Severity Failing case                                   Fix                                          Covered by
+==== ======== ============================================== ============================================ ==============================
+Y    high     Frame strobes L + 1 cycles apart on one port   An access waits only to the load's last      The top case ringloads (fails
+              (motion loads, L = 34) left no cycle in which  cycle, whose write takes effect at the edge  on release 1.4's RTL with no
+              a ring access to that port could be            that ends the load, and is blocked in the    response within 48 ring
+              performed: the block on accesses was the       accepting cycle only when the strobe starts  cycles), the fault
+              load's busy flag or an accepted frame strobe,  a load (Specification, section 16.1). A      access_wait_last_removed, and
+              and the next load's accepting cycle followed   write in the last cycle counts for a load    ``make ring-access-check``
+              the last busy cycle. A read of H_ACTIVE was    that follows without a gap, as the           with the fault
+              answered 118 ring cycles after its last byte,  Interface Specification allows for a write   access_accept_unblocked as its
+              after 40 strobes, against the 48 of section    by the accepting edge (section 8).           bad case.
+              5.1.
+Z    medium   The Integration Notes (section 5) gave the     Section 5 names the mean arrival at the      ``make clock-arrival`` in the
+              port budgets against the clock at the block's  block's registers as the reference and       release run, with a bad case.
+              pin. The constraints and sign-off count them   gives it at SS and FF from the release
+              from the mean arrival at the registers, about  run. The row on clock skew to the link
+              600 ps later at SS, so a link layer clocked at layer and the Specification, section 6,
+              the pin would lose that much of its 330 ps and refer to it.
+              of its hold.
+AA   low      The Interface Specification (section 6.1) said The sentence reads that a position at its    Documents only.
+              that an object at the limit of its field stays limit stays there while its velocity points
+              there until software commits new positions. A  past the limit.
+              motion load takes the velocities at every
+              strobe, so a saturated position moves back as
+              soon as its velocity turns.
+AB   low      Nine outcomes were not stated: a line strobe   Each is stated where a reader looks          Documents only. Each was read
+              at or above V_ACTIVE during a load, frame and  (sections 4.1, 5.1, 7 and 9.1).              against the raster, the ring
+              line strobe at one edge during a load, a                                                    node, the stream loader and
+              strobe across a pixel reset, the end of the                                                 the ring access RTL.
+              node's busy time, the bound on forwarded
+              copies, the curve beat's two words, dropped
+              and discarded beats, and NOT_READY for any
+              address in a pixel reset.
+AC   medium   The first top laid out from this release's RTL A timing ECO stage between detailed routing  Sign-off's slack check in the
+              missed setup at sign-off by 1.8 ps on the      and the final stage swaps the cells of paths release run.
+              write data of port 0's curve store, a path     under 10 ps of slack to the next faster
+              that hold repair had lengthened with 14        threshold of their footprint, with no place
+              buffers, and the flow had no timing repair     or wire changed and hold held above 8 ps
+              after detailed routing.                        (Specification, section 16.2).
+AD   low      The top case generator took a line strobe up   The generator takes the window of section    The ringloads case, whose
+              to edge S + H_ACTIVE + 1 as falling during the 4.1. No existing case changes.               lines H_ACTIVE + 1 cycles apart
+              line, where section 4.1 gives S + H_ACTIVE -                                                pass the bench.
+              1, so no case could put lines H_ACTIVE + 1
+              cycles apart.
+==== ======== ============================================== ============================================ ==============================

@@ -143,6 +143,27 @@ unchanged: its GDS, LEF, Liberty, netlist and SPEF equal release 1.3's byte
 for byte. Pins, pin order, outline, clocks, scan chains, the power grid,
 latency (24 cycles on every lane) and throughput are those of release 1.3.
 
+1.6 Release 1.5
+---------------
+
+Release 1.5 mends one functional defect. With frame strobes L + 1 cycles
+apart on a port (35 cycles for motion loads, 114 for full loads, Interface
+Specification, section 6.5), a ring access to that port's registers was not
+performed while the strobes went on, and the ring controller, which keeps
+one packet at a time on the ring, stalled with it. An access now waits for
+one load at most, at any spacing of frame strobes, and is answered within
+the 48 ring cycles of section 5.1. A write that takes effect at the
+accepting edge of the next load counts for that load (section 8). Load
+lengths, latency (24 cycles on every lane) and throughput are unchanged.
+
+The top is laid out again from the RTL, which also holds release 1.4's
+circle fix, so release 1.4's metal-only change order is not part of the
+build. Pins, pin order, outline, clocks, scan chains, supplies and the power
+grid are those of release 1.4, and the tile's views equal release 1.3's
+byte for byte. Every spare cell of the new top is unused. The HDR
+Moving-Pattern Renderer Specification, section 16, gives the change and the
+layout.
+
 2 Hand-off Views
 ================
 
@@ -179,6 +200,10 @@ rebuild of the same commit gives the same digest. The GDS files of release
 1.0 carried their write dates, so the tile's GDS of release 1.1 has a digest
 other than the one in the manifest of release 1.0, although the tile is not
 laid out again.
+
+In release 1.5 the tile's views and the pin order are release 1.3's byte for
+byte. Every view of the top is written from its new layout. The manifest of
+run rel-6 marks each file against release 1.4.
 
 In release 1.4 the tile's views, the pin order, the top's LEF and the top's
 constraint files are release 1.3's byte for byte. The top's GDS, netlist,
@@ -266,8 +291,9 @@ The minimum reset lengths are 8 cycles of ``pix_clk`` for ``pix_rst_n`` and
 5 Timing at the Boundary
 ========================
 
-The port budgets are external delays relative to ``pix_clk`` or
-``ring_clk`` at the block's pin. They are listed below.
+The port budgets are external delays that count from the mean arrival of
+``pix_clk`` or ``ring_clk`` at the block's registers, as the constraints and
+sign-off count them. They are listed below.
 
 ============ ========= ======== ======== ========================================
 Interface    Clock     Maximum  Minimum  Counterpart
@@ -279,12 +305,28 @@ ring_*       ring_clk  4 ns     0 ns     neighbouring ring nodes
 scan_*       either    5 ns     0 ns     tester, shift mode at 100 MHz
 ============ ========= ======== ======== ========================================
 
+The mean arrivals of release 1.5 are listed below, from ``make
+clock-arrival`` in run rel-6, which reads the routed top with its
+extraction at one corner a session.
+
+========== =========== ===========
+Clock      SS          FF
+========== =========== ===========
+pix_clk    605.9 ps    366.0 ps
+ring_clk   129.8 ps    72.5 ps
+========== =========== ===========
+
+The link layer, the DMA fabric and the neighbouring ring nodes must clock
+their registers at that arrival, or take the difference from their own
+share of the budget. A counterpart clocked at the block's clock pin instead
+sees its edge that much earlier, which costs the outputs that much of their
+330 ps and the inputs that much of their hold, since the minimum delays of
+0 ps then no longer cover it.
+
 The block is closed with every input driven by a BUFx4_ASAP7_75t_R and every
 output loaded with 5 fF. A stronger load or a weaker driver is outside the
-closed budget. The budgets take the clock at the block's pin and at the link
-layer as one edge, so any chip-level skew between the two comes out of the
-link layer's 330 ps. Setup is closed at SS, 0.63 V, 100 C and hold at SS and
-FF, with 28 ps and 8 ps of uncertainty.
+closed budget. Setup is closed at SS, 0.63 V, 100 C and hold at SS and FF,
+with 28 ps and 8 ps of uncertainty.
 
 6 Power
 =======
@@ -403,8 +445,13 @@ against run rel-3's GDS digest, made the metal-only change order and gave
 SIGNOFF PASS at both levels with the release bars, the power goals and the
 frozen table (top setup slack +13.0 ps at SS, hold slack +10.2 ps at FF),
 and in which every step passed unaided. Its first build, run rel-4 (commit
-1f40bfc), failed one bad case of its own checks and is superseded. The
-items below lie outside sign-off or rest on estimates and samples.
+1f40bfc), failed one bad case of its own checks and is superseded. Release
+1.5 comes from run rel-6 (commit 4ee4939), one ``make signoff`` from a
+fresh clone that laid out the top again from the RTL with its timing ECO
+and gave SIGNOFF PASS at both levels with the release bars and the power
+goals (top setup slack +5.0 ps at SS, hold slack +5.7 ps at FF), and in
+which every step passed unaided. The items below lie outside sign-off or
+rest on estimates and samples.
 
 ==================================== ================================================================
 Item                                 State
@@ -430,8 +477,7 @@ power                                the sign-off command's figures at TT on the
 dynamic IR drop and current density  not judged. Only the static drop is, so what the decaps of
                                      release 1.3 do for supply noise is not measured.
 spare cells                          checked for mix, places, ties and scan by the project's
-                                     floorplan checks; release 1.4's change order uses 108 at the
-                                     top, which the check holds to the rules of used spares
+                                     floorplan checks; every spare of release 1.5 is unused
 decap cells                          no Liberty view, so their leakage (1.4 uW for the block at TT,
                                      simulated from the kit's netlists) is outside the power
                                      figures
@@ -442,7 +488,9 @@ test patterns                        no ATPG has been run. The chains are checke
                                      report takes each tile chain's length from the tile's
                                      netlist, and the shift simulation fails on a report that
                                      states another length.
-clock skew to the link layer         outside the block, taken from the link layer's share
+clock skew to the link layer         outside the block: the counterparts clock their registers at the
+                                     mean arrival at the block's registers (section 5), or take the
+                                     difference from their own share
 chip grid drop                       outside the block's 3%
 ==================================== ================================================================
 
@@ -463,16 +511,10 @@ render_top  44      the strip (three lines, under and beside the  792 cells
                     SRAMs) and the channel between the tile rows
 =========== ======= ============================================ ==================================
 
-Release 1.4 uses 108 of the top's spares (4 flops and 104 gates) from 12
-islands, 27 for each table loader, for the circle fix.
-Their inputs and outputs are on the fix's nets, and the tie-high cells of
-those 12 islands drive tie nets of their own (``spare_iNN_hi``). The
-top's floorplan check reads the change order's list of used spares. The
-islands left whole and the unused cells of the 12 remain for later fixes:
-684 cells at the top and every tile spare. The used islands are
-``spare_i08``, ``i14`` to ``i18``, ``i24`` to ``i29``, in the strip
-beside the table loaders, so a later fix near a loader draws on islands a
-little farther away.
+Release 1.5 lays the top out again, so every spare of both levels is
+unused: 792 cells at the top and 432 in each tile. Release 1.4 had used 108
+of the top's spares for its circle fix, which the new layout carries in its
+netlist.
 
 Every spare is named ``spare_iNN_KIND_N``, for example ``spare_i07_nand2_1``
 or ``spare_i07_flop_0``, with the island's ``spare_iNN_tielo``,

@@ -484,8 +484,9 @@ ring_rst_n                port   ring and pixel  a two-flop synchronizer in each
 
 The ports are listed in the Interface Specification, section 1. Their
 budgets are given below by interface. The external figure is the delay
-outside the block, and the internal figure is what is left of the period
-after it and the setup uncertainty.
+outside the block, counted from the mean clock arrival at the block's
+registers (HDR Renderer Integration Notes, section 5), and the internal
+figure is what is left of the period after it and the setup uncertainty.
 
 =================== ========================== ============== ========= ============= ===========
 Interface           Ports                      Edge           Clock     External      Left inside
@@ -852,6 +853,12 @@ raster      function   ports on different timings, lines back to back, long stro
 collide     R2,        strobes, ring accesses and stream writes that meet a load or an active
             outcomes   line, a beat for a busy memory, blanking shorter than the load
 ring        ring       packets of wrong length, for other nodes and while the node is busy
+ringloads   Y          release 1.5: frame strobes L + 1 cycles apart on three ports (motion
+                       and full loads), ring reads and writes of those ports that must be
+                       answered within 48 ring cycles and whose writes show in later frames,
+                       one access in each of eleven trains of strobes at another pixel cycle
+                       after a ring edge, stream beats between lines H_ACTIVE + 1 cycles apart
+                       and curve beats during full loads
 cdc_write   R1         pixel reset alone in each cycle of a ring write
 cdc_read    R1         pixel reset alone in each cycle of a ring read
 pixrst      R4, S3     pixel resets in mid-traffic and in the middle of a stream packet
@@ -874,11 +881,11 @@ hold        U1         release 1.1: HOLD on some ports while others move, new ve
 
 The loads and hold cases share one simulation (``+test=loads,hold``), in
 which the hold case follows the loads case, and so do the edges and circles
-cases (``+test=edges,circles``), because sign-off takes at most twelve
-runs. Each case of such a run starts as a run does, with both resets
+cases (``+test=edges,circles``) and the ring and ringloads cases
+(``+test=ring,ringloads``), because sign-off takes at most twelve runs. Each case of such a run starts as a run does, with both resets
 asserted, the ring clock stopped and nothing expected. Sign-off's bench
 check (``make function-render_top``) therefore makes twelve runs for the
-fourteen cases, and its gate-level check makes the same twelve on the
+fifteen cases, and its gate-level check makes the same twelve on the
 synthesized and on the final netlist. Release 1.0 had no
 hold case. In its run top-s4 all 12 bench runs and all 24 gate-level runs
 passed, and the workload case measured 24 cycles on every lane and group
@@ -926,6 +933,18 @@ floorplan checks)                                                spread, ties or
                                                                  section 14, or a spare flop is on a chain
 documents                 ``check-rst``                    all   a committed document gives a parser
                                                                  warning or error
+ring access next to loads ``ring-access-check``            top   at RTL, with random frame strobes around
+                                                                 L and L + 1 cycles apart and random ring
+                                                                 packets at three seeds: a register access
+                                                                 is performed in a cycle whose end edge is
+                                                                 1 to L edges after a load's accepting
+                                                                 edge, a load's busy time is not L, an
+                                                                 access waits more than 115 pixel cycles,
+                                                                 or a response leaves more than 48 ring
+                                                                 cycles after its request
+clock arrival             ``clock-arrival``                top   a clock has no register with a propagated
+                                                                 arrival at SS or FF, or a report line is
+                                                                 missing
 top cells by unit         ``unit-cells``                   top   a register or clock gate belongs to no unit
                                                                  or is missing from the register record, a
                                                                  net has two drivers, the logic has a loop,
@@ -1644,6 +1663,12 @@ section 4).
 15 Release 1.4 Circle Fix
 =========================
 
+Release 1.4 made the circle fix as a metal-only change order on release
+1.3's routed top, as this section describes. From release 1.5 the top is
+laid out again from the RTL, which holds the fix (section 16), and the
+change order's make include ``mk/circle_fix.mk`` and its scripts are kept
+outside the build. They run at commit afd050c.
+
 15.1 Defect
 -----------
 
@@ -1763,9 +1788,9 @@ the GDS layers that differ from release 1.3's, measured by
 15.4 Flow
 ---------
 
-The layout stages build release 1.3's top from its own RTL: the table
+The layout stages built release 1.3's top from its own RTL: the table
 loader of release 1.3 is kept in ``eco/release_1_3/``, and the rest of the
-RTL is unchanged. The change order (``make circle-fix``) then runs the steps
+RTL was unchanged. The change order (``make circle-fix``) then ran the steps
 listed below.
 
 =========== =================================================================
@@ -1802,7 +1827,7 @@ took the 10,185 nets with wire above M5 as unrouted.
 15.5 Sign-off
 -------------
 
-The top's sign-off configuration reads the changed top
+The top's sign-off configuration of release 1.4 read the changed top
 (``top_dir = build/render_top/metal``), the synthesis of the fixed RTL as
 ``files.synth``, and the frozen table ``signoff/render_top.frozen.toml``,
 which is listed below.
@@ -1827,10 +1852,10 @@ project (``circle_fix_removed``, ``circle_zero_kept`` and
 cases alone pass on each of them, so the new case is the one that catches
 them.
 
-The release run adds these project checks: ``tile-unchanged`` holds the
-tile's GDS, LEF, Liberty, netlist and SPEF to release 1.3's digests, with a
-bad case of one altered digest; ``mask-diff`` compares the base and the
-changed top's GDS layer by layer and fails if a held layer differs; the
+The release run of 1.4 added these project checks: ``tile-unchanged`` holds
+the tile's GDS, LEF, Liberty, netlist and SPEF to release 1.3's digests,
+with a bad case of one altered digest; ``mask-diff`` compares the base and
+the changed top's GDS layer by layer and fails if a held layer differs; the
 top's floorplan check takes the rewired spares from the change order's
 report (``--used``) and holds them to the rules of used spares, with a bad
 case of misused spares in CI and a run without the list that must fail.
@@ -1853,5 +1878,91 @@ layers changed                  M2 to M5 and V1 to V4; V0 and V5 to M9 held
 setup / hold                    +13.0 / +10.2 ps (release 1.3: +13.0 / +10.1)
 fix's own endpoints             +48.6 ps or more (flow's extraction)
 own cells' power                11.993 mW (release 1.3: 11.923 mW)
+tile                            views equal release 1.3's by digest
+=============================== ==============================================
+
+
+16 Release 1.5 Ring Access and Top Layout
+=========================================
+
+16.1 Access next to a load
+--------------------------
+
+A ring access to a port's registers waits while that port's load may still
+take them. The table loader gives two flags, and ``render_top`` joins them
+with the raster's frame accept, as listed below. L is the load's length
+(Interface Specification, section 6.5), counted from the cycle of start.
+
+================== ===============================================================
+Signal             High
+================== ===============================================================
+busy               in the L cycles of a load, from the cycle of start to the last
+                   cycle; the raster takes a strobe in these cycles as one during
+                   the load
+access_busy        as busy, but low in the load's last cycle
+access_blocked     access_busy, or a frame strobe accepted with busy low, which
+                   starts a load
+================== ===============================================================
+
+The ring access performs a waiting access in the first cycle in which
+``access_blocked`` of its port is low. A write performed in a load's last
+cycle takes effect at the edge that ends the load, at which the load samples
+the old value. The cycle of a frame strobe that starts a load is blocked, so
+that the load takes the registers as they are at its accepting edge, while a
+strobe that falls during a load blocks nothing. With frame strobes L + 1
+cycles apart the last cycle of one load is followed by the accepting cycle
+of the next. An access is then performed in the last cycle, takes effect at
+the next load's accepting edge and counts for that load, which the Interface
+Specification allows for a write that takes effect by the accepting edge
+(section 8). An access therefore waits for one load at most, at any spacing
+of frame strobes: 115 pixel cycles for a full load (about 108 ns), against
+the 48 ring cycles (480 ns) of section 5.1.
+
+16.2 Layout
+-----------
+
+Release 1.5 lays the top out again from the RTL, which holds the circle fix
+of release 1.4 (section 15.2) and the access rule above. The floorplan,
+pins, outline, power grid, clock tree, spare islands and decaps follow the
+same scripts as release 1.3, and the tile is not laid out again: its views
+equal release 1.3's by digest (``make tile-unchanged``). Every spare cell of
+the new top is unused.
+
+After detailed routing the top takes a timing ECO stage
+(``flow/lib/timing_eco.tcl``). It extracts the routed wires, and every cell
+on a path under 10 ps of setup slack on the flow's extraction takes the next
+faster threshold of its own footprint (RVT to LVT, LVT to SLVT), so no cell
+moves and no wire changes. Registers, clock cells, hold buffers, spares and
+cells held by the flow keep their threshold, and the swaps of a path are
+taken back if they bring the worst hold slack below 8 ps. A second session
+(``flow/lib/timing_eco_apply.tcl``) makes the swaps on the routed database,
+since extraction drops the router's patches from the database it runs on.
+The final stage then extracts and reports as before. The stage is needed
+because the flow repairs hold into the SRAMs with 50 ps more uncertainty
+than at the registers, since their typical-only views need about that much
+more hold at every corner, which lengthens the SRAMs' input paths, and the
+flow has no other timing repair after detailed routing.
+
+16.3 Results
+------------
+
+Run rel-6 built release 1.5 from a fresh clone and gave SIGNOFF PASS at both
+levels with the release bars and the power goals, and every project check
+passed. Its results are listed below, and the record of run rel-6 gives
+them beside release 1.4's.
+
+=============================== ==============================================
+Result                          render_top
+=============================== ==============================================
+setup / hold                    +5.0 / +5.7 ps (release 1.4: +13.0 / +10.2)
+worst setup path                the motion adder of port 2's table loader
+worst hold path                 the pixel reset synchronizer's second stage
+timing ECO                      104 cells to a faster threshold; the flow's
+                                setup from -6.4 to +2.5 ps, hold +8.0 ps
+flat timing                     func setup +1.9 ps at SS, hold +5.7 ps at FF
+port skew                       42.9 ps (limit 47.05 ps)
+own cells' power                12.178 mW (release 1.4: 11.993 mW)
+cells at synthesis              36,495 (release 1.4: 36,421)
+spares                          792 in 44 islands, all unused
 tile                            views equal release 1.3's by digest
 =============================== ==============================================

@@ -28,6 +28,10 @@ trials of release 1.4's change order on the main build's copy of release
 1.3's top, judged at the change order's final report; cf-1 signed one off
 with an --out folder of its own. Run rel-4 was the first build of release
 1.4, which failed one bad case of its own checks, and rel-5 is release 1.4.
+The tr runs are trials of release 1.5's new top on copies of the build,
+each a whole ``make signoff`` from an empty folder (tr-2 resumed from its
+own routed top after a fix of the ECO stage's script). Run reh-6 wrote the
+top's new figures with --record, and rel-6 is release 1.5.
 
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
 Run         Level       Commit      Stage reached  WNS    TNS    Hold  Overflow DRC   Area um2 Record
@@ -106,4 +110,11 @@ rel-4       render_tile 1f40bfc     sign-off PASS  +32.9  0      +17.6 0        
 rel-4       render_top  1f40bfc     sign-off PASS  +13.0  0      +10.2 0        0     10,802   release_1_4_rel_5.rst
 rel-5       render_tile afd050c     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_4_rel_5.rst
 rel-5       render_top  afd050c     sign-off PASS  +13.0  0      +10.2 0        0     10,802   release_1_4_rel_5.rst
+tr-1        render_top  b873e4a     sign-off FAIL  -1.8   -2.5   +5.7  0        n/a   n/a      release_1_5_rel_6.rst
+tr-2        render_top  894bd69     sign-off FAIL, +5.0   0      +5.7  0        0     11,204   release_1_5_rel_6.rst
+                                    record
+reh-6       render_tile a729e7f     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_5_rel_6.rst
+reh-6       render_top  a729e7f     sign-off PASS  +5.0   0      +5.7  0        0     11,204   release_1_5_rel_6.rst
+rel-6       render_tile 4ee4939     sign-off PASS  +32.9  0      +17.6 0        0     5,075    release_1_5_rel_6.rst
+rel-6       render_top  4ee4939     sign-off PASS  +5.0   0      +5.7  0        0     11,204   release_1_5_rel_6.rst
 =========== =========== =========== ============== ====== ====== ===== ======== ===== ======== =====================
