@@ -22,6 +22,33 @@ were::
     SIGNOFF PASS render_top: 31 passed; not applicable: frozen, antenna,
     rebuilt
 
+Lines of the top's sign-off report (``build/signoff/render_top``,
+report.json and the run's log) follow, shortened to the worst item of each
+check::
+
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        36 of 36 items passed
+      setup/func/SS  0.005014 ns (at least 0),
+        g_port[2].u_table_loader.motion_value[0]$_DFF_P_/QN to
+        g_port[2].u_table_loader.moved_value[19]$_DFF_P_/D
+      hold/func/FF   0.005726 ns (at least 0),
+        u_reset.u_pix_sync.meta$_DFF_P_/QN to u_reset.u_pix_sync.q$_DFF_P_/D
+    PASS  clocks       16 of 16 items passed
+      port_skew/func/SS/pix_clk  0.04287 ns (at most 0.04705)
+    PASS  ir           2 of 2 items passed
+      drop/VSS  1.14 % (at most 2)
+    PASS  drc          3 of 3 items passed
+      the deck ran on 436 of the die's 2178 windows
+    PASS  goals        5 of 5 items passed
+      power_mw 158.73 (at most 171), own_power_mw 12.178 (at most 15.7)
+    PASS  faults       12 of 12 items passed
+      access_accept_unblocked  the command exited with 2 and printed
+        'access after the accepting edge'
+      access_wait_last_removed  caught by bench:run/test=ring,ringloads:
+        ring: no response within 48 ring cycles
+    PASS  record       18 of 18 items passed
+
 The steps and their wall times are listed below.
 
 =================================== =========== ==================================================
